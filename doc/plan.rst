@@ -1,0 +1,454 @@
+Lewisia-ISU design plan
+=======================
+
+Lewisia-ISU is built as two levels on ASAP7 at an 800 MHz core clock.
+``isu_slice`` holds one media channel's queues, buffers and completion pick,
+and is hardened once and placed eight times. ``isu_top`` holds the host
+interface, the address decode, the request broadcast, the completion merge,
+the global registers and the eight slice instances. The behaviour at the ports
+and registers is specified in the Lewisia-ISU ports and registers document,
+and this plan gives the structure, floorplan and clocking that implement it.
+
+Figures marked (est.) are estimates from the requirements' cell counts and
+the macros' abstract views. The macros have typical-only Liberty, so every
+timing and power figure that rests on them is also an estimate until it is
+measured on the routed design.
+
+
+Units
+-----
+
+.. list-table:: ``isu_top``
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Host ingress
+     - a two-entry skid buffer on Req (66 bits) and on RwD (579 bits), with
+       registered readies
+   * - Decode
+     - Req and RwD arbitration, eight decoders compared in parallel, and a
+       two-stage position and DPA calculation with modulo and division by 3
+       over the 44-bit line index
+   * - Slot credits
+     - one counter of 0 to ``ENTRIES`` for each slice
+   * - Broadcast
+     - one 584-bit register for each floorplan branch (data, DPA, tag, write,
+       poison and a one-hot slice select), all loaded at the same edge
+   * - Unmapped answers
+     - a four-entry FIFO of tag and write flag, the unmapped count and the
+       first unmapped address
+   * - Completion merge
+     - four two-input weighted round-robin stages in the spine, a five-input
+       stage at the hub, each with a registered input buffer
+   * - S2M output
+     - the DRS and NDR output registers
+   * - Registers
+     - the decoder, weight and unmapped registers and the top's ring node
+   * - Reset
+     - a synchronizer and a distribution register for each reset
+
+.. list-table:: ``isu_slice``
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Ingress
+     - the slice's request input register (577 bits)
+   * - Slot allocation
+     - a free list of ``ENTRIES`` slots and the queue bypass
+   * - Request queue
+     - ``fakeregfile_64x64`` as a FIFO of 54-bit descriptors (DPA 46, write,
+       poison, slot 6)
+   * - Tag table
+     - ``fakeregfile_64x64`` indexed by slot (tag 16, opcode 4)
+   * - Write buffer
+     - two ``fakeram7_64x256`` indexed by slot, one 512-bit line each
+   * - Media request
+     - the media request register, the media credit counter and the limit
+       for the slice's tier
+   * - Media response
+     - the media ingress register and the checks that drop a response
+   * - Completion buffer
+     - two ``fakeram7_64x256`` indexed by slot
+   * - Slot state
+     - waiting, write flag, ready and error flops for each slot
+   * - Age pick
+     - an ``ENTRIES`` x ``ENTRIES`` age matrix that picks the oldest ready
+       slot and clears it in one cycle
+   * - Output
+     - the slice output register (532 bits)
+   * - Registers
+     - tier, credit limits, status registers and the slice's ring node
+
+The slice sees the top only through registers. Its outputs to the top come
+from flops and its inputs come from top registers, so each side of the
+boundary gets 40% of the period (500 ps) and the boundary wires fit in the
+rest. The top sends a request to a slice only while it holds a slot credit for
+it, so the slice has no request ready. Every macro sits behind a wrapper
+(``isu_sram_64x256``, ``isu_regfile_64x64``), and every synchronizer and
+clock gate likewise (``isu_sync2``, ``isu_clock_gate``).
+
+
+Pipeline and latency
+--------------------
+
+Edge 0 is the transfer at the port, and each later edge is one register
+stage. A stage waits only under contention (see Latency and throughput in the
+ports and registers document).
+
+.. list-table:: Host request to media request
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - top
+     - transfer into the Req or RwD skid buffer
+   * - 1
+     - top
+     - host ingress register at the head of the skid buffers
+   * - 2
+     - top
+     - Req and RwD arbitration and the compare of all eight decoders
+   * - 3
+     - top
+     - position and DPA, first half (offset, shift by G, first half of the
+       division by W)
+   * - 4
+     - top
+     - position and DPA, second half (position, quotient, DPA, target slice,
+       tier check)
+   * - 5
+     - top
+     - broadcast register, with the slot credit spent
+   * - 6
+     - slice
+     - slice ingress register
+   * - 7
+     - slice
+     - slot allocation, with the queue bypassed when the queue and its read
+       pipeline are empty and a media credit is free
+   * - 8
+     - slice
+     - media request register, ``mediaN_req_valid`` high
+
+.. list-table:: Media response to host completion
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - slice
+     - transfer into the media ingress register
+   * - 1
+     - slice
+     - completion buffer write (read data) and slot marked ready
+   * - 2
+     - slice
+     - age pick of the oldest ready slot, cleared in the same cycle
+   * - 3
+     - slice
+     - completion buffer and tag table read
+   * - 4
+     - slice
+     - slice output register (the macro output is not a flop)
+   * - 5
+     - top
+     - first spine merge stage (slices 0 and 1, slices 5 and 4)
+   * - 6
+     - top
+     - second spine merge stage (with slice 2, with slice 3)
+   * - 7
+     - top
+     - hub merge
+   * - 8
+     - top
+     - host output register, ``host_drs_valid`` or ``host_ndr_valid`` high
+
+Both paths take 8 cycles against the bound of 9, which leaves one stage of
+margin for the RTL. Slices 2 and 3 pass one spine stage and take 7 cycles, and
+slices 6 and 7 enter the hub directly and take 6. A write takes the same path
+as a read. Its data go to the write buffer at edge 7, or travel with the
+request into the media request register when the queue is bypassed, because
+the ingress register holds the next request by then.
+
+
+Slice size and outline
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Area (um2)
+   * - Standard cells (est.)
+     - 25,000 cells at 0.14 um2
+     - 3,500
+   * - Large macros
+     - 4 x ``fakeram7_64x256`` at 33.25 x 46.8 um
+     - 6,224
+   * - Register files
+     - 2 x ``fakeregfile_64x64`` at 8.36 x 28 um
+     - 468
+   * - Total placed
+     -
+     - 10,193
+   * - Outline at 54%
+     - 10,193 / 0.54 = 18,876, taken as 236 x 80 um
+     - 18,880
+
+The four large macros stand in a row along one long side, in facing pairs with
+a pin channel between the two macros of each pair. The row takes 133 um of the
+236 um length (four widths of 33.25 um) and 46.8 um of the 80 um height, and
+leaves a 33 um strip along the other long side for the logic. The age matrix
+and pick sit beside the completion buffer pair, and the two register files
+beside the queue and allocation logic. Macro pins are all on the left edge on
+M4, so each macro is placed with its pins towards the logic that uses them.
+
+The media port is on one short side and the top-facing port on the other.
+
+.. list-table:: Slice pins against an 80 um edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Sites
+     - Use
+   * - media side
+     - 1,090 (request 568, response 522)
+     - 1,458
+     - 75%
+   * - top side
+     - 1,161 (broadcast 577, completion 532, ring 35, tier 2, clocks, resets
+       and scan 15)
+     - 1,458
+     - 80%
+
+An 80 um edge holds 1,666 M4 tracks (48 nm pitch) and 1,250 M6 tracks (64 nm
+pitch). Pins go on both layers at a two-track pitch, which gives 833 + 625 =
+1,458 sites. The M6 power straps are kept out of the pin bands, and the 297
+spare sites on the top side leave room for them. The slice routes on M1 to
+M6, with power on M1 and M2 rails and M5 and M6 straps.
+
+
+Top size and outline
+--------------------
+
+Slices cannot be turned by 90 degrees, so all eight lie with their long side
+along x. The outline is an L cut from a box of 588 x 540 um (est.), with the
+notch for the link controller in the upper right quadrant (294 x 270 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+   * - width 588 um
+     - 8 um media strip + 236 um slice + 50 um spine = 294 um, twice
+   * - height 540 um
+     - six slices of 80 um and five 12 um channels in the left column
+   * - L area 238,140 um2
+     - 317,520 um2 box less the 79,380 um2 notch
+   * - slice area 151,040 um2
+     - 63% of the L
+   * - hub region
+     - 294 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
+       172 um)
+
+Slices 0 to 5 are stacked in the left column from the top edge down, with
+their media ports to the left edge. Slices 6 and 7 lie mirrored in the lower
+right, slice 6 at the bottom edge, with their media ports to the right edge.
+Channels between slices are 12 um, the specification's maximum. An 8 um strip
+between each media side and the die edge holds the media pins and the port
+buffers, since every switching port needs a buffer of the top's own. The
+spine, 50 um wide, runs beside the notch's left edge down to the hub under
+the notch's bottom edge. The host ingress, the decode and the upper broadcast
+register sit in the spine beside the M2S pins, just above the corner. The hub
+holds the merge root, the S2M registers and the top's ring node. The ring
+therefore runs from the hub up to slice 0, down the column, across to slice 6
+and back to the hub.
+
+.. list-table:: Top cells
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - own logic (est.)
+     - 17,000
+     - 2,380
+   * - port buffers, one per switching port (BUFx2, 0.073 um2)
+     - about 10,000
+     - 730
+   * - total
+     - about 27,000
+     - 3,110
+
+The ceiling for the size check is 34,000 cells, so the estimate leaves about
+20%. The top's cells fill about 5% of the 70,000 um2 left outside the slices and
+their channels, so the top is limited by wiring, not by area.
+
+Only one broadcast bundle and one completion stream cross the notch corner,
+about 1,170 wires (broadcast 584, completion 552, ring 35). The 50 um spine
+holds 1,388 M3, 1,041 M5 and 781 M7 vertical tracks (3,210), of which M5 and
+M7 (1,822) carry the long routes at 64% use.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Sites at two-track pitch
+   * - notch left edge, near the corner (M2S)
+     - 649
+     - 2,812 on M4 over 270 um
+   * - notch bottom edge (S2M)
+     - 555
+     - 3,062 on M5 over 294 um
+   * - left and right edges, for each slice (media)
+     - 1,090
+     - 1,458 on M4 and M6 over 80 um
+   * - beside the notch corner (ring, clocks, resets, scan)
+     - 64
+     -
+
+The top routes on M1 to M7 and may cross the slices on M7. M8 and M9 carry
+the power mesh.
+
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - macro power
+     - 4 x 3 mW + 2 x 1.5 mW = 15 mW
+     - 8 x 15 mW = 120 mW
+   * - logic power at the workload's activity
+     - pending first power run
+     - pending first power run
+   * - static IR drop share
+     - 0.75% (4.7 mV at 0.63 V)
+     - 1.75% (11.0 mV at 0.63 V)
+
+The two shares add up to the specification's 2.5% per rail, since the drop in
+a slice comes on top of the drop in the top's grid above it. The slice is
+powered by M1 and M2 rails and M5 and M6 straps. The top's M8 and M9 mesh is
+fed at bump sites on M9 and reaches each slice's straps from above. Sign-off
+adds the required macro power to the Liberty's own, so the power run reads
+copies of the macros' Liberty with their internal and leakage power removed.
+
+
+Clocking
+--------
+
+``core_clk`` enters beside the hub. In each slice a clock tree is built and
+checked at the slow corner (SS, 0.63 V, 100 C), and its insertion delay at the
+slice's clock pin is read from the routed slice. The top drives the slices
+through a buffered trunk whose arrival is the same at every slice pin, and
+builds its own tree so that its registers are clocked at that arrival plus the
+slice's insertion delay. Registers on either side of the slice boundary then
+see the same clock, and the boundary's 500 ps per side holds. ``ring_clk``
+follows the same structure with its own, much smaller trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - slice ``core_clk`` insertion delay, slow corner
+     - pending routed slice
+   * - top trunk arrival at the slice pins, slow corner
+     - pending top clock tree
+   * - skew between top and slice boundary registers
+     - pending top clock tree
+
+Clock gates are the kit's ICG behind ``isu_clock_gate``, with the test
+enable on ``scan_en``. In mode ``shift`` both clocks run at 10 ns.
+
+
+Scan
+----
+
+All flops are on scan chains, and no chain mixes clock domains. Each slice has chains 0 to 3 on ``core_clk`` and chain 4 on
+``ring_clk``. At the top, chains 0 to 4 run through the same-numbered chain of
+``u_slice0`` to ``u_slice7`` in order, chains 5 to 10 (``core_clk``) and 11
+(``ring_clk``) hold the top's own flops, and all twelve have their own
+``scan_in`` and ``scan_out`` pins. In the RTL the slice's ``scan_out`` and the
+top's ``scan_out[11:5]`` are tied low, and chains are stitched after
+synthesis. A chain never ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - slice 0 to 3
+     - ``core_clk``
+     - pending first scan netlist
+   * - slice 4
+     - ``ring_clk``
+     - pending first scan netlist
+   * - top 0 to 3 (through eight slices)
+     - ``core_clk``
+     - pending first scan netlist
+   * - top 4 (through eight slices)
+     - ``ring_clk``
+     - pending first scan netlist
+   * - top 5 to 10
+     - ``core_clk``
+     - pending first scan netlist
+   * - top 11
+     - ``ring_clk``
+     - pending first scan netlist
+
+
+First synthesis
+---------------
+
+The sizes above come from the estimates. The first synthesis sets
+``ENTRIES`` (planned 64, accepted 32 to 64) to come nearest 25,000 cells per
+slice, and the slice outline is derived again from its counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``isu_slice``
+     - ``isu_top`` (own)
+   * - cells
+     - pending first synthesis
+     - pending first synthesis
+   * - cell area (um2)
+     - pending first synthesis
+     - pending first synthesis
+   * - flops
+     - pending first synthesis
+     - pending first synthesis
+   * - SLVT share
+     - pending first synthesis
+     - pending first synthesis
+   * - ``ENTRIES``
+     - pending first synthesis
+     -
+   * - outline at 54%
+     - pending first synthesis
+     -
+
+
+RTL freeze
+----------
+
+RTL freeze has not been declared. At freeze the outline joins the sign-off
+limits and coverage joins the checks run on every change. A later change to
+the architecture is reviewed again, and its faults are added to the Lewisia-ISU
+design review.
