@@ -13,7 +13,7 @@ yet.
    :header-rows: 1
    :widths: 3 37 8 32 20
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
