@@ -37,8 +37,8 @@ yet.
      - A pick or a queue read is made only in a cycle whose buffer port is
        known one cycle ahead to be free, and neither is ever dropped.
        Back-to-back responses to one slice count as contention.
-     - ``+test=media``, response bursts to one slice; ``make model``, slice
-       pipeline model (planned)
+     - ``+test=media`` (response bursts to one slice) and ``make model``
+       (slice pipeline model), planned
    * - 3
      - W1 to line A is read from the queue while every media credit is busy.
        A credit frees, and R2 to line A, accepted later, finds the queue
@@ -81,8 +81,8 @@ yet.
      - Each slot keeps a waiting bit and its write flag, and a response that
        matches no waiting slot is dropped and counted. The controllers must
        hold no transfer across a core reset.
-     - ``+test=media``, unknown, repeated and out-of-range ids;
-       ``+test=reset``, core reset with responses pending (planned)
+     - ``+test=media`` (unknown, repeated and out-of-range ids) and
+       ``+test=reset`` (core reset with responses pending), planned
    * - 8
      - A write with poison is stored as good, because the media request has
        no poison bit, and a later read returns it unpoisoned. Media read
@@ -127,8 +127,8 @@ yet.
        two cycles (25.6 GB/s).
      - moderate
      - A two-entry skid buffer on each host channel.
-     - ``+test=stalls``, host-side stalls checked by the model;
-       ``+test=workload`` (planned)
+     - ``+test=stalls`` (host-side stalls checked by the model) and
+       ``+test=workload``, planned
    * - 13
      - The slice's 80 um short sides need about 1,100 and 1,200 pins. M6 alone
        has 1,250 tracks there, fewer than 1,070 after the straps.
