@@ -1,0 +1,139 @@
+module isu_slice_completion (
+  input  logic                        clk,
+  input  logic                        reset_n,
+  input  logic                        scan_en,
+  input  logic                        allocated_valid,
+  input  logic [isu_pkg::SLOT_W-1:0]  allocated_slot,
+  input  logic                        allocated_write,
+  input  logic [15:0]                 allocated_tag,
+  input  logic [45:0]                 allocated_dpa,
+  input  logic                        response_read,
+  input  logic                        store,
+  input  logic [isu_pkg::SLOT_W-1:0]  store_slot,
+  input  logic [511:0]                store_data,
+  input  logic                        pick_any,
+  input  logic [isu_pkg::ENTRIES-1:0] pick,
+  input  logic [isu_pkg::SLOT_W-1:0]  pick_slot,
+  input  logic [isu_pkg::ENTRIES-1:0] slot_write,
+  input  logic [isu_pkg::ENTRIES-1:0] slot_error,
+  output logic                        pick_fire,
+  output logic                        cpl_valid,
+  input  logic                        cpl_ready,
+  output logic                        cpl_write,
+  output logic                        cpl_poison,
+  output logic [15:0]                 cpl_tag,
+  output logic [511:0]                cpl_data,
+  output logic                        write_error,
+  output logic [45:0]                 write_error_dpa
+);
+
+  logic                       pick_write;
+  logic                       pick_error;
+  logic                       buffer_read;
+  logic [isu_pkg::SLOT_W-1:0] buffer_addr;
+  logic [511:0]               buffer_rdata;
+  logic [63:0]                tag_rdata;
+  logic                       tag_unused;
+  logic                       entry_write;
+  logic                       read_valid;
+  logic                       read_error;
+  logic                       read_move;
+  logic                       meta_clk;
+  logic                       data_clk;
+
+  // pick gating
+  // a read response in the ingress register writes the buffer at the next edge, so no pick
+  // is made beside it; the read stage may also hold while the output register is full
+  assign read_move = read_valid & (~cpl_valid | cpl_ready);
+  assign pick_fire = pick_any & (~read_valid | read_move) & ~response_read;
+  assign pick_write = |(pick & slot_write);
+  assign pick_error = |(pick & slot_error);
+
+  // completion buffer
+  assign buffer_read = pick_fire & ~pick_write;
+  assign buffer_addr = response_read ? store_slot : pick_slot;
+
+  isu_sram_64x256 u_buffer_low (
+    .clk(clk),
+    .ce(store | buffer_read),
+    .we(store),
+    .addr(buffer_addr),
+    .wdata(store_data[255:0]),
+    .rdata(buffer_rdata[255:0])
+  );
+
+  isu_sram_64x256 u_buffer_high (
+    .clk(clk),
+    .ce(store | buffer_read),
+    .we(store),
+    .addr(buffer_addr),
+    .wdata(store_data[511:256]),
+    .rdata(buffer_rdata[511:256])
+  );
+
+  // tag table
+  isu_regfile_64x64 u_tag_table (
+    .clk(clk),
+    .read(pick_fire),
+    .read_addr(pick_slot),
+    .rdata(tag_rdata),
+    .write(allocated_valid),
+    .write_addr(allocated_slot),
+    .wdata({1'b0, allocated_write, allocated_dpa, allocated_tag})
+  );
+
+  assign entry_write = tag_rdata[62];
+  assign tag_unused = tag_rdata[63];
+
+  // read stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= pick_fire | (read_valid & ~read_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_fire) begin
+      read_error <= pick_error;
+    end
+  end
+
+  assign write_error = read_move & entry_write & read_error;
+  assign write_error_dpa = tag_rdata[61:16];
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cpl_valid <= 1'b0;
+    end else begin
+      cpl_valid <= read_move | (cpl_valid & ~cpl_ready);
+    end
+  end
+
+  isu_clock_gate u_meta_gate (
+    .clk(clk),
+    .enable(read_move),
+    .scan_en(scan_en),
+    .gated_clk(meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    cpl_write <= entry_write;
+    cpl_poison <= read_error & ~entry_write;
+    cpl_tag <= tag_rdata[15:0];
+  end
+
+  isu_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_move & ~entry_write),
+    .scan_en(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    cpl_data <= buffer_rdata;
+  end
+
+endmodule
