@@ -1,0 +1,332 @@
+set platform_dir $::env(PLATFORM_DIR)
+set output_dir [file normalize $::env(TECH_DIR)]
+set fitted_rc [file normalize [file join [file dirname [info script]] rc_fitted.tcl]]
+file mkdir $output_dir
+
+proc fail {message} {
+  puts stderr "tech: $message"
+  exit 1
+}
+
+proc only_file {pattern} {
+  set found [glob -nocomplain $pattern]
+  if {[llength $found] != 1} {
+    fail "expected one file for $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# kit views
+source $platform_dir/liberty_suppressions.tcl
+set flavors {L R SL}
+set macros {fakeram7_64x256 fakeregfile_64x64}
+
+read_lef [only_file $platform_dir/lef/asap7_tech_1x_*.lef]
+foreach flavor $flavors {
+  read_lef [only_file $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_*.lef]
+}
+foreach macro $macros {
+  read_lef [only_file $platform_dir/lef/$macro.lef]
+}
+
+foreach flavor $flavors {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [only_file $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_*.lib*]
+  }
+}
+foreach macro $macros {
+  read_liberty [only_file $platform_dir/lib/NLDM/$macro.lib]
+}
+
+# cells and their views
+set cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} continue
+    dict set cells [$master getName] type [$master getType]
+  }
+}
+foreach lib_cell [get_lib_cells *] {
+  set name [get_name $lib_cell]
+  if {$name in $macros} continue
+  if {![dict exists $cells $name]} {
+    fail "$name has timing but no layout"
+  }
+  dict set cells $name timing 1
+}
+foreach macro $macros {
+  if {[llength [get_lib_cells */$macro]] != 1} {
+    fail "$macro has no timing view"
+  }
+}
+set names [lsort [dict keys $cells]]
+
+# exclusion rules
+# each rule is a pattern and its reason, first match wins. A pattern that
+# matches no cell stops the generator, so a renamed kit cell is not passed over.
+set physical_reason "physical only (tap, filler or decap), no timing view"
+
+set synthesis_rules {
+  {*xp*_ASAP7_75t_* "fractional drive, its pins are hard to reach in detailed routing (as the platform)"}
+  {*x1p*_ASAP7_75t_* "fractional drive, its pins are hard to reach in detailed routing (as the platform)"}
+  {SDF*_ASAP7_75t_* "scan flop, swapped in by the scan step only"}
+  {ICG*_ASAP7_75t_* "clock gate, instantiated only through isu_clock_gate"}
+  {DFFHQx4_ASAP7_75t_* "no scan twin, and yosys would map every register to it"}
+  {DFFL*_ASAP7_75t_* "falling-edge flop, every register is rising-edge"}
+  {DFFASRHQN*_ASAP7_75t_* "asynchronous set and reset, resets are synchronous and no scan flop has one"}
+  {DHL*_ASAP7_75t_* "latch, the design holds none"}
+  {DLL*_ASAP7_75t_* "latch, the design holds none (scan adds lockups itself)"}
+  {FAx1_ASAP7_75t_* "full adder cell is slow at SS, adders are built from gates"}
+  {CKINVDC*_ASAP7_75t_* "clock inverter, left to the clock tree"}
+}
+
+# optimization may also resize the flops that synthesis chose, so it keeps the
+# synthesis exclusions and bars the hold delay cells from setup repair.
+set optimization_rules [concat $synthesis_rules {
+  {HB*_ASAP7_75t_* "hold delay cell, left to hold repair"}
+}]
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_rules {
+  {*_ASAP7_75t_R "RVT, slower buffers lengthen insertion and spread it more across corners"}
+  {*_ASAP7_75t_SL "SLVT, counts against the SLVT share and leaks most"}
+  {INV*_ASAP7_75t_* "the tree is built of buffers alone, so every sink sees the same polarity"}
+  {CKINVDC*_ASAP7_75t_* "the tree is built of buffers alone, so every sink sees the same polarity"}
+  {BUFx2_ASAP7_75t_* "too weak for the clock slew limit on a loaded net"}
+  {BUFx3_ASAP7_75t_* "too weak for the clock slew limit on a loaded net"}
+  {BUFx24_ASAP7_75t_* "input load slows the stage ahead more than its drive gains"}
+  {BUF*_ASAP7_75t_* "sizes 4, 8 and 12 and the root buffer cover the range"}
+  {HB*_ASAP7_75t_* "delay cell, never in a clock path"}
+}
+
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set hold_rules {
+  {*_ASAP7_75t_L "LVT, less delay for each cell added"}
+  {*_ASAP7_75t_SL "SLVT, least delay for each cell and counts against the SLVT share"}
+  {BUF*_ASAP7_75t_R "a larger buffer adds area and load, not delay"}
+}
+
+# apply rules
+proc matched_by {rules name} {
+  foreach rule $rules {
+    lassign $rule pattern reason
+    if {[string match $pattern $name]} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+proc check_rules {rules names} {
+  foreach rule $rules {
+    set pattern [lindex $rule 0]
+    if {![llength [lsearch -all -glob $names $pattern]]} {
+      fail "rule $pattern matches no cell"
+    }
+  }
+}
+
+set table {}
+set dont_use {}
+set synthesis_dont_use {}
+foreach name $names {
+  set timed [dict exists $cells $name timing]
+  foreach list {synthesis optimization} {
+    set reason [matched_by [set ${list}_rules] $name]
+    if {!$timed} {
+      set reason $physical_reason
+    }
+    if {$reason eq ""} {
+      lappend table [list $list $name use ""]
+    } else {
+      lappend table [list $list $name exclude $reason]
+    }
+  }
+  if {!$timed} {
+    lappend dont_use $name
+  } elseif {[matched_by $optimization_rules $name] ne ""} {
+    lappend dont_use $name
+  }
+}
+foreach rule $synthesis_rules {
+  lappend synthesis_dont_use [lindex $rule 0]
+}
+check_rules $synthesis_rules $names
+check_rules $optimization_rules $names
+check_rules $clock_rules $names
+check_rules $hold_rules $names
+
+foreach {list allowed rules} [list clock [concat $clock_buffers $clock_root_buffer] $clock_rules hold $hold_buffers $hold_rules] {
+  foreach name $allowed {
+    if {![dict exists $cells $name timing]} {
+      fail "$list cell $name is not in the kit"
+    }
+  }
+  foreach name $names {
+    if {$name in $allowed} {
+      lappend table [list $list $name use ""]
+      continue
+    }
+    set reason [matched_by $rules $name]
+    if {![dict exists $cells $name timing]} {
+      set reason $physical_reason
+    } elseif {$reason eq "" && ![[lindex [get_lib_cells */$name] 0] is_buffer]} {
+      set reason "not a buffer"
+    }
+    if {$reason eq ""} {
+      fail "$list list has no reason to exclude $name"
+    }
+    lappend table [list $list $name exclude $reason]
+  }
+}
+
+set stream [open $output_dir/cells.tsv w]
+puts $stream "list\tcell\tstatus\treason"
+foreach row $table {
+  puts $stream [join $row "\t"]
+}
+close $stream
+
+set stream [open $output_dir/synthesis_dont_use.txt w]
+puts $stream [join $synthesis_dont_use "\n"]
+close $stream
+
+set physical {}
+foreach name $names {
+  if {![dict exists $cells $name timing]} {
+    lappend physical $name
+  }
+}
+set stream [open $output_dir/cells.tcl w]
+puts $stream "namespace eval tech {"
+puts $stream "  variable synthesis_dont_use [list $synthesis_dont_use]"
+puts $stream "  variable dont_use [list $dont_use]"
+puts $stream "  variable clock_buffers [list $clock_buffers]"
+puts $stream "  variable clock_root_buffer $clock_root_buffer"
+puts $stream "  variable hold_buffers [list $hold_buffers]"
+puts $stream "  variable physical_only [list $physical]"
+puts $stream "  variable macros [list $macros]"
+puts $stream "}"
+close $stream
+
+# layer map
+# GDS numbers come from the platform's KLayout technology, which streams the
+# final layout, so the map and the GDS cannot disagree.
+set lyt [read [open $platform_dir/KLayout/asap7.lyt]]
+if {![regexp {<lefdef>.*?layer_map\(([^)]*)\)} $lyt -> gds_map]} {
+  fail "no LEF/DEF layer map in the platform's KLayout technology"
+}
+set gds {}
+foreach entry [regexp -all -inline {'[^']*'} $gds_map] {
+  if {[regexp {'(\S+) : (\d+)/(\d+)'} $entry -> layer number datatype]} {
+    dict set gds $layer [list $number $datatype]
+  }
+}
+
+set tech [ord::get_db_tech]
+set micron [$tech getDbUnitsPerMicron]
+set stream [open $output_dir/layers.tcl w]
+puts $stream "namespace eval tech {"
+puts $stream "  variable layers {"
+foreach layer [$tech getLayers] {
+  set name [$layer getName]
+  set type [string tolower [$layer getType]]
+  if {$type ni {routing cut}} continue
+  if {$name eq "Pad"} continue
+  if {![dict exists $gds $name]} {
+    fail "$name has no GDS layer in the platform's map"
+  }
+  set fields [list type $type gds [dict get $gds $name]]
+  if {$type eq "routing"} {
+    foreach suffix {PIN LABEL} {
+      if {![dict exists $gds $name.$suffix]} {
+        fail "$name has no $suffix layer in the platform's map"
+      }
+    }
+    lappend fields level [$layer getRoutingLevel] direction [string tolower [$layer getDirection]]
+    lappend fields pitch [expr {double([$layer getPitch]) / $micron}] width [expr {double([$layer getWidth]) / $micron}]
+    lappend fields pin [dict get $gds $name.PIN] label [dict get $gds $name.LABEL]
+  }
+  puts $stream "    $name [list $fields]"
+}
+puts $stream "  }"
+
+# routing by level
+# M1 carries the cell rails and M8 and M9 the top's power mesh, so signals
+# start on M2 and stop at each level's top layer.
+puts $stream {  variable signal_layers {isu_slice {M2 M6} isu_top {M2 M7}}}
+puts $stream {  variable clock_layers {isu_slice {M4 M6} isu_top {M4 M7}}}
+puts $stream {  variable power_layers {isu_slice {M1 M2 M5 M6} isu_top {M1 M2 M5 M6 M7 M8 M9}}}
+puts $stream {  variable pin_layers {isu_slice {M4 M6} isu_top {M4 M5 M6}}}
+puts $stream "}"
+close $stream
+
+# resistance and capacitance
+# kit values come from the platform's estimate, which the platform fitted on
+# other designs. M8 and M9 have none there, so their resistance is the
+# extraction rules' value at minimum width (they carry only power).
+set rc {}
+foreach line [split [read [open $platform_dir/setRC.tcl]] "\n"] {
+  if {[regexp {^set_layer_rc\s+-(layer|via)\s+(\S+)\s+(.*)$} $line -> kind layer values]} {
+    if {[$tech findLayer $layer] eq "NULL"} {
+      fail "setRC names $layer, which the technology lacks"
+    }
+    dict set rc $layer [dict create source platform kind $kind {*}[string map {-resistance resistance -capacitance capacitance} $values]]
+  } elseif {[regexp {^set_wire_rc\s+-(signal|clock)\s+(.*)$} $line -> use values]} {
+    dict set wire_rc $use [string map {-resistance resistance -capacitance capacitance} $values]
+  }
+}
+
+set rules [read [open $platform_dir/rcx_patterns.rules]]
+foreach {layer level} {M8 8 M9 9} {
+  if {![regexp "Metal $level RESOVER 0\\s+DIST count \\d+ width \\S+\\s+\\S+ \\S+ \\S+ (\\S+)" $rules -> resistance]} {
+    fail "no resistance for $layer in the extraction rules"
+  }
+  dict set rc $layer [dict create source extraction_rules kind layer resistance $resistance]
+}
+
+if {[file exists $fitted_rc]} {
+  foreach line [split [read [open $fitted_rc]] "\n"] {
+    if {[regexp {^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer resistance capacitance]} {
+      if {![dict exists $rc $layer]} {
+        fail "the fitted values name $layer, which has no kit value"
+      }
+      dict set rc $layer [dict create source fitted kind layer resistance $resistance capacitance $capacitance]
+    }
+  }
+}
+
+set stream [open $output_dir/rc.tcl w]
+dict for {layer values} $rc {
+  set command "set_layer_rc -[dict get $values kind] $layer"
+  foreach key {resistance capacitance} {
+    if {[dict exists $values $key]} {
+      append command " -$key [dict get $values $key]"
+    }
+  }
+  puts $stream $command
+}
+puts $stream "set_wire_rc -signal -layers {M2 M3 M4 M5 M6}"
+puts $stream "set_wire_rc -clock -layers {M5 M6}"
+puts $stream "namespace eval tech {"
+puts $stream "  variable rc_source [list [dict map {layer values} $rc {dict get $values source}]]"
+puts $stream "  variable platform_wire_rc [list $wire_rc]"
+puts $stream "}"
+close $stream
+
+# stage margins
+# setup slack at a stage, less its margin, must not be more than 25 ps above
+# the extracted slack after routing at the 200 worst endpoints. Placement has
+# ideal clocks and no detours, so it carries the skew and the detours. After
+# the tree only detours and coupling remain. Global routing has read 20 to 45 ps
+# pessimistic on this kit, so it carries none. Hold keeps 10 ps from the
+# tree on, for the 4 to 6 ps that a slice loses in flat timing.
+set stream [open $output_dir/margins.tcl w]
+puts $stream "namespace eval tech {"
+puts $stream "  variable setup_margin_ps {placement 60 cts 25 global_route 0}"
+puts $stream "  variable hold_margin_ps {placement 0 cts 10 global_route 10}"
+puts $stream "}"
+close $stream
+
+puts "tech: [llength $names] cells, [llength $dont_use] barred from optimization, [dict size $rc] layers with RC, written to $output_dir"

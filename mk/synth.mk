@@ -1,0 +1,56 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(PROJECT_ROOT)/build
+TECH_DIR := $(BUILD)/tech
+PYTHON ?= python3
+
+.PHONY: tech synth-slice synth-top
+
+# technology set-up
+tech: $(TECH_DIR)/cells.tcl
+
+$(TECH_DIR)/cells.tcl: $(PROJECT_ROOT)/flow/tech/generate.tcl $(wildcard $(PROJECT_ROOT)/flow/tech/rc_fitted.tcl)
+	mkdir -p $(TECH_DIR)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_DIR=$(TECH_DIR) \
+	  openroad -no_init -no_splash -threads 1 -exit $< > $(TECH_DIR)/generate.log 2>&1 \
+	  || { tail -5 $(TECH_DIR)/generate.log; exit 1; }
+
+# rtl by level
+# the design description names the files once it exists; until then every
+# source of the level's folders is read, and slang finds the top itself.
+rtl_fallback_isu_slice := rtl/common/*.sv rtl/slice/*.sv
+rtl_fallback_isu_top := rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv
+rtl_files = $(if $(wildcard $(PROJECT_ROOT)/designs/$(1).json),\
+  $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json; import sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if f.startswith("rtl/")))' $(PROJECT_ROOT)/designs/$(1).json)),\
+  $(sort $(wildcard $(addprefix $(PROJECT_ROOT)/,$(rtl_fallback_$(1))))))
+
+# synthesis by level
+# the platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+synth_netlist = $(BUILD)/$(1)/synth/results/asap7/$(1)/base/1_2_yosys.v
+
+define synthesis
+$(BUILD)/$(1)/synth.v: $(TECH_DIR)/cells.tcl $(PROJECT_ROOT)/flow/synth/$(1)/config.mk $(PROJECT_ROOT)/constraints/$(1)_func.sdc $(call rtl_files,$(1))
+	rm -f $(call synth_netlist,$(1))
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/synth/$(1)/config.mk \
+	  PROJECT_ROOT=$(PROJECT_ROOT) \
+	  WORK_HOME=$(BUILD)/$(1)/synth \
+	  NUM_CORES=4 \
+	  VERILOG_FILES="$(call rtl_files,$(1))" \
+	  DONT_USE_CELLS="$$$$(tr '\n' ' ' < $(TECH_DIR)/synthesis_dont_use.txt)" \
+	  $(call synth_netlist,$(1))
+	cp $(call synth_netlist,$(1)) $$@
+
+$(BUILD)/$(1)/synth/timing.txt: $(BUILD)/$(1)/synth.v $(PROJECT_ROOT)/flow/synth/report.tcl
+	LEVEL=$(1) NETLIST=$$< SDC=$(PROJECT_ROOT)/constraints/$(1)_func.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  sta -no_init -no_splash -threads 4 -exit $(PROJECT_ROOT)/flow/synth/report.tcl > $$@.log 2>&1 \
+	  || { tail -5 $$@.log; exit 1; }
+	mv $$@.log $$@
+endef
+
+$(eval $(call synthesis,isu_slice))
+$(eval $(call synthesis,isu_top))
+
+synth-slice: $(BUILD)/isu_slice/synth/timing.txt
+synth-top: $(BUILD)/isu_top/synth/timing.txt
