@@ -42,8 +42,9 @@ module isu_slice_completion (
   logic                       data_clk;
 
   // pick gating
-  // a read response in the ingress register writes the buffer at the next edge, so no pick
-  // is made beside it; the read stage may also hold while the output register is full
+  // no pick is made while a read response sits in the ingress register, because that
+  // response writes the buffer at the next edge. The read stage holds while the output
+  // register is full, and the macro outputs keep their word until the next read.
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
   assign pick_fire = pick_any & (~read_valid | read_move) & ~response_read;
   assign pick_write = |(pick & slot_write);
@@ -112,16 +113,25 @@ module isu_slice_completion (
     end
   end
 
+  // the gate opens in reset so the control fields leave it known
   isu_clock_gate u_meta_gate (
     .clk(clk),
-    .enable(read_move),
+    .enable(read_move | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(meta_clk)
   );
 
   always_ff @(posedge meta_clk) begin
-    cpl_write <= entry_write;
-    cpl_poison <= read_error & ~entry_write;
+    if (!reset_n) begin
+      cpl_write <= 1'b0;
+      cpl_poison <= 1'b0;
+    end else begin
+      cpl_write <= entry_write;
+      cpl_poison <= read_error & ~entry_write;
+    end
+  end
+
+  always_ff @(posedge meta_clk) begin
     cpl_tag <= tag_rdata[15:0];
   end
 

@@ -171,23 +171,34 @@ module isu_slice_issue (
     end
   end
 
+  // the gate opens in reset so the control fields leave it known
   isu_clock_gate u_media_meta_gate (
     .clk(clk),
-    .enable(media_load),
+    .enable(media_load | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(media_meta_clk)
   );
 
   always_ff @(posedge media_meta_clk) begin
-    if (line_valid) begin
+    if (!reset_n) begin
+      media_req_write <= 1'b0;
+      media_req_poison <= 1'b0;
+      media_req_id <= '0;
+    end else if (line_valid) begin
       media_req_write <= line_write;
       media_req_poison <= line_poison;
       media_req_id <= line_slot;
-      media_req_addr <= line_dpa;
     end else begin
       media_req_write <= allocated_write;
       media_req_poison <= allocated_poison;
       media_req_id <= allocated_slot;
+    end
+  end
+
+  always_ff @(posedge media_meta_clk) begin
+    if (line_valid) begin
+      media_req_addr <= line_dpa;
+    end else begin
       media_req_addr <= allocated_dpa;
     end
   end

@@ -120,7 +120,6 @@ module isu_slice_regs (
       WRITE_ERROR_DPA0: reg_rdata = error_dpa[15:0];
       WRITE_ERROR_DPA1: reg_rdata = error_dpa[31:16];
       WRITE_ERROR_DPA2: reg_rdata = {error_dpa_valid, 1'b0, error_dpa[45:32]};
-      default: reg_rdata = '0;
     endcase
   end
 
