@@ -1,0 +1,25 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+THREADS ?= 4
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all bench bench-slice bench-top early-slice early-top ci signoff clean
+
+all: place-top
+
+include $(sort $(wildcard mk/*.mk))
+
+# bench on the rtl, each level in its own report folder
+bench: bench-top bench-slice
+
+bench-top:
+	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/isu_top.bench
+
+bench-slice:
+	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/isu_slice.bench
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/*
