@@ -1,0 +1,122 @@
+source flow/common/libraries.tcl
+source flow/common/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design isu_slice
+source $tech_dir/rc.tcl
+set block [ord::get_db_block]
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    puts stderr "floorplan: [llength $found] macros match $pattern, expected one"
+    exit 1
+  }
+  return [lindex $found 0]
+}
+
+# size
+# The height is fixed by the column of six slices in the top. The width gives
+# the planned utilization once scan flops, taps and placement repair are in.
+set cell_area 0.0
+set macro_area 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[string match DFFHQN* [$master getName]]} {
+    incr registers
+  }
+}
+set scan_area [expr {$registers * (0.3645 - 0.2916)}]
+set placement_growth 0.10
+set utilization 0.54
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $placement_growth) + $macro_area}]
+
+set site_width 0.054
+set row_height 0.27
+set height 80.0
+set pin_band 2.16
+set edge_margin 0.54
+set rows [expr {int(($height - 2 * $edge_margin) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$placed_area / $utilization / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set width [expr {$core_width + 2 * $pin_band}]
+puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
+  $cell_area $scan_area $macro_area $width $height]
+
+initialize_floorplan \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $pin_band $edge_margin [expr {$width - $pin_band}] [expr {$edge_margin + $core_height}]] \
+  -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
+  -clock [join [dict get $tech::clock_layers isu_slice] -]
+
+# macro row
+# Media port on the left edge, top port on the right. Each buffer pair faces
+# its pins into one channel: the write buffer on the media side, the
+# completion buffer with the pick on the top side, and the queue and tag table
+# between them beside the allocation logic.
+set write_low [find_macro *write_buffer_low*]
+set write_high [find_macro *write_buffer_high*]
+set completion_low [find_macro *completion*buffer_low*]
+set completion_high [find_macro *completion*buffer_high*]
+set queue [find_macro *u_queue*]
+set tag_table [find_macro *tag_table*]
+
+set ram_width 33.25
+set regfile_width 8.36
+set pin_channel 16.0
+set regfile_channel 12.0
+set back_gap 4.0
+set row_width [expr {4 * $ram_width + 2 * $regfile_width + 2 * $pin_channel + $regfile_channel + 2 * $back_gap}]
+set x [expr {$pin_band + ($core_width - $row_width) / 2.0}]
+set y $edge_margin
+if {$x < $pin_band + 10.0} {
+  puts stderr "floorplan: macro row of $row_width um leaves under 10 um at the ports"
+  exit 1
+}
+
+foreach {inst orientation width gap} [list \
+    $write_low MY $ram_width $pin_channel \
+    $write_high R0 $ram_width $back_gap \
+    $queue MY $regfile_width $regfile_channel \
+    $tag_table R0 $regfile_width $back_gap \
+    $completion_low MY $ram_width $pin_channel \
+    $completion_high R0 $ram_width 0.0] {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width + $gap}]
+}
+
+# pins
+source flow/slice/pins.tcl
+
+# scan flops
+scan_swap scan_en
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 \
+  -halo_width_y 2.0
+
+report_design_area
+write_db $::env(BUILD_DIR)/floorplan.odb
