@@ -21,9 +21,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-# the clock pins are fed by the top's tree, which has no cell to name here and
-# keeps its slew under the clock pin limit of 60 ps.
-set_input_transition 60 [get_ports {core_clk ring_clk}]
+if {[info exists ::timing_view] && $::timing_view} {
+  # write_timing_model counts a clock pin's driving cell into every arc of the
+  # slice's views, so a session that writes them sets timing_view to 1 and gets
+  # the top's clock slew limit of 60 ps instead.
+  set_input_transition 60 [get_ports {core_clk ring_clk}]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 

@@ -29,7 +29,7 @@ rtl_files = $(if $(wildcard $(PROJECT_ROOT)/designs/$(1).json),\
 synth_netlist = $(BUILD)/$(1)/synth/results/asap7/$(1)/base/1_2_yosys.v
 
 define synthesis
-$(BUILD)/$(1)/synth.v: $(TECH_DIR)/cells.tcl $(PROJECT_ROOT)/flow/synth/$(1)/config.mk $(PROJECT_ROOT)/constraints/$(1)_func.sdc $(call rtl_files,$(1))
+$(BUILD)/$(1)/synth.v: $(TECH_DIR)/cells.tcl $(PROJECT_ROOT)/flow/synth/$(1)/config.mk $(PROJECT_ROOT)/constraints/$(1)_func.sdc $(wildcard $(PROJECT_ROOT)/flow/synth/$(1)/*.tcl) $(call rtl_files,$(1))
 	rm -f $(call synth_netlist,$(1))
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/synth/$(1)/config.mk \
