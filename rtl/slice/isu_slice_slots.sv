@@ -34,8 +34,8 @@ module isu_slice_slots (
   // lowest free slot
   always_comb begin
     free_below = slot_free << 1;
-    for (int span = 1; span < ENTRIES; span = span * 2) begin
-      free_below = free_below | (free_below << span);
+    for (int level = 0; level < isu_pkg::SLOT_W; level++) begin
+      free_below = free_below | (free_below << (1 << level));
     end
   end
 
