@@ -42,9 +42,8 @@ module isu_slice_completion (
   logic                       data_clk;
 
   // pick gating
-  // no pick is made while a read response sits in the ingress register, because that
-  // response writes the buffer at the next edge. The read stage holds while the output
-  // register is full, and the macro outputs keep their word until the next read.
+  // a read response in the ingress register writes the buffer at the next edge, so no pick goes beside it
+  // the read stage may hold, because the macro outputs keep their word until the next read
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
   assign pick_fire = pick_any & (~read_valid | read_move) & ~response_read;
   assign pick_write = |(pick & slot_write);
