@@ -1,0 +1,1597 @@
+`timescale 1ns/1ps
+
+module isu_tb;
+
+  import isu_pkg::*;
+  import isu_model_pkg::*;
+
+  localparam int RING_NO_NODE = 4;
+  localparam int RING_ABANDONED = 5;
+
+  // run settings
+  string test_name = "random";
+  logic [63:0] test_seed = 64'd1;
+  real core_period = 1.25;
+  real ring_period = 10.0;
+  real ring_offset = 3.3;
+  longint watchdog_cycles = 80000;
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  // host ports
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [3:0]   host_req_opcode;
+  logic [15:0]  host_req_tag;
+  logic [45:0]  host_req_addr;
+  logic         host_rwd_valid;
+  logic         host_rwd_ready;
+  logic [3:0]   host_rwd_opcode;
+  logic [15:0]  host_rwd_tag;
+  logic [45:0]  host_rwd_addr;
+  logic [511:0] host_rwd_data;
+  logic         host_rwd_poison;
+  logic [63:0]  host_rwd_seed;
+  logic         host_ndr_valid;
+  logic         host_ndr_ready;
+  logic [2:0]   host_ndr_opcode;
+  logic [15:0]  host_ndr_tag;
+  logic         host_drs_valid;
+  logic         host_drs_ready;
+  logic [2:0]   host_drs_opcode;
+  logic [15:0]  host_drs_tag;
+  logic [511:0] host_drs_data;
+  logic         host_drs_poison;
+
+  // media ports
+  logic         media_req_valid [SLICES];
+  logic         media_req_ready [SLICES];
+  logic         media_req_write [SLICES];
+  logic [5:0]   media_req_id [SLICES];
+  logic [45:0]  media_req_addr [SLICES];
+  logic [511:0] media_req_data [SLICES];
+  logic         media_req_poison [SLICES];
+  logic         media_rsp_valid [SLICES];
+  logic         media_rsp_ready [SLICES];
+  logic         media_rsp_write [SLICES];
+  logic [5:0]   media_rsp_id [SLICES];
+  logic         media_rsp_error [SLICES];
+  logic [511:0] media_rsp_data [SLICES];
+
+  // ring ports
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_in_ready;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  // stimulus settings
+  logic [63:0] host_seed = 64'd1;
+  int host_send_percent = 100;
+  int host_ready_percent = 100;
+  logic drs_block = 1'b0;
+  logic ndr_block = 1'b0;
+  logic [63:0] media_seed [SLICES];
+  int media_latency_min [SLICES];
+  int media_latency_max [SLICES];
+  int media_ready_percent [SLICES];
+  logic media_out_of_order [SLICES];
+  int media_burst [SLICES];
+  logic media_fault [SLICES];
+  int media_bad_percent [SLICES];
+  logic media_hold [SLICES];
+
+  isu_top dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_opcode(host_req_opcode),
+    .host_req_tag(host_req_tag),
+    .host_req_addr(host_req_addr),
+    .host_rwd_valid(host_rwd_valid),
+    .host_rwd_ready(host_rwd_ready),
+    .host_rwd_opcode(host_rwd_opcode),
+    .host_rwd_tag(host_rwd_tag),
+    .host_rwd_addr(host_rwd_addr),
+    .host_rwd_data(host_rwd_data),
+    .host_rwd_poison(host_rwd_poison),
+    .host_ndr_valid(host_ndr_valid),
+    .host_ndr_ready(host_ndr_ready),
+    .host_ndr_opcode(host_ndr_opcode),
+    .host_ndr_tag(host_ndr_tag),
+    .host_drs_valid(host_drs_valid),
+    .host_drs_ready(host_drs_ready),
+    .host_drs_opcode(host_drs_opcode),
+    .host_drs_tag(host_drs_tag),
+    .host_drs_data(host_drs_data),
+    .host_drs_poison(host_drs_poison),
+    .media0_req_valid(media_req_valid[0]),
+    .media0_req_ready(media_req_ready[0]),
+    .media0_req_write(media_req_write[0]),
+    .media0_req_id(media_req_id[0]),
+    .media0_req_addr(media_req_addr[0]),
+    .media0_req_data(media_req_data[0]),
+    .media0_req_poison(media_req_poison[0]),
+    .media0_rsp_valid(media_rsp_valid[0]),
+    .media0_rsp_ready(media_rsp_ready[0]),
+    .media0_rsp_write(media_rsp_write[0]),
+    .media0_rsp_id(media_rsp_id[0]),
+    .media0_rsp_error(media_rsp_error[0]),
+    .media0_rsp_data(media_rsp_data[0]),
+    .media1_req_valid(media_req_valid[1]),
+    .media1_req_ready(media_req_ready[1]),
+    .media1_req_write(media_req_write[1]),
+    .media1_req_id(media_req_id[1]),
+    .media1_req_addr(media_req_addr[1]),
+    .media1_req_data(media_req_data[1]),
+    .media1_req_poison(media_req_poison[1]),
+    .media1_rsp_valid(media_rsp_valid[1]),
+    .media1_rsp_ready(media_rsp_ready[1]),
+    .media1_rsp_write(media_rsp_write[1]),
+    .media1_rsp_id(media_rsp_id[1]),
+    .media1_rsp_error(media_rsp_error[1]),
+    .media1_rsp_data(media_rsp_data[1]),
+    .media2_req_valid(media_req_valid[2]),
+    .media2_req_ready(media_req_ready[2]),
+    .media2_req_write(media_req_write[2]),
+    .media2_req_id(media_req_id[2]),
+    .media2_req_addr(media_req_addr[2]),
+    .media2_req_data(media_req_data[2]),
+    .media2_req_poison(media_req_poison[2]),
+    .media2_rsp_valid(media_rsp_valid[2]),
+    .media2_rsp_ready(media_rsp_ready[2]),
+    .media2_rsp_write(media_rsp_write[2]),
+    .media2_rsp_id(media_rsp_id[2]),
+    .media2_rsp_error(media_rsp_error[2]),
+    .media2_rsp_data(media_rsp_data[2]),
+    .media3_req_valid(media_req_valid[3]),
+    .media3_req_ready(media_req_ready[3]),
+    .media3_req_write(media_req_write[3]),
+    .media3_req_id(media_req_id[3]),
+    .media3_req_addr(media_req_addr[3]),
+    .media3_req_data(media_req_data[3]),
+    .media3_req_poison(media_req_poison[3]),
+    .media3_rsp_valid(media_rsp_valid[3]),
+    .media3_rsp_ready(media_rsp_ready[3]),
+    .media3_rsp_write(media_rsp_write[3]),
+    .media3_rsp_id(media_rsp_id[3]),
+    .media3_rsp_error(media_rsp_error[3]),
+    .media3_rsp_data(media_rsp_data[3]),
+    .media4_req_valid(media_req_valid[4]),
+    .media4_req_ready(media_req_ready[4]),
+    .media4_req_write(media_req_write[4]),
+    .media4_req_id(media_req_id[4]),
+    .media4_req_addr(media_req_addr[4]),
+    .media4_req_data(media_req_data[4]),
+    .media4_req_poison(media_req_poison[4]),
+    .media4_rsp_valid(media_rsp_valid[4]),
+    .media4_rsp_ready(media_rsp_ready[4]),
+    .media4_rsp_write(media_rsp_write[4]),
+    .media4_rsp_id(media_rsp_id[4]),
+    .media4_rsp_error(media_rsp_error[4]),
+    .media4_rsp_data(media_rsp_data[4]),
+    .media5_req_valid(media_req_valid[5]),
+    .media5_req_ready(media_req_ready[5]),
+    .media5_req_write(media_req_write[5]),
+    .media5_req_id(media_req_id[5]),
+    .media5_req_addr(media_req_addr[5]),
+    .media5_req_data(media_req_data[5]),
+    .media5_req_poison(media_req_poison[5]),
+    .media5_rsp_valid(media_rsp_valid[5]),
+    .media5_rsp_ready(media_rsp_ready[5]),
+    .media5_rsp_write(media_rsp_write[5]),
+    .media5_rsp_id(media_rsp_id[5]),
+    .media5_rsp_error(media_rsp_error[5]),
+    .media5_rsp_data(media_rsp_data[5]),
+    .media6_req_valid(media_req_valid[6]),
+    .media6_req_ready(media_req_ready[6]),
+    .media6_req_write(media_req_write[6]),
+    .media6_req_id(media_req_id[6]),
+    .media6_req_addr(media_req_addr[6]),
+    .media6_req_data(media_req_data[6]),
+    .media6_req_poison(media_req_poison[6]),
+    .media6_rsp_valid(media_rsp_valid[6]),
+    .media6_rsp_ready(media_rsp_ready[6]),
+    .media6_rsp_write(media_rsp_write[6]),
+    .media6_rsp_id(media_rsp_id[6]),
+    .media6_rsp_error(media_rsp_error[6]),
+    .media6_rsp_data(media_rsp_data[6]),
+    .media7_req_valid(media_req_valid[7]),
+    .media7_req_ready(media_req_ready[7]),
+    .media7_req_write(media_req_write[7]),
+    .media7_req_id(media_req_id[7]),
+    .media7_req_addr(media_req_addr[7]),
+    .media7_req_data(media_req_data[7]),
+    .media7_req_poison(media_req_poison[7]),
+    .media7_rsp_valid(media_rsp_valid[7]),
+    .media7_rsp_ready(media_rsp_ready[7]),
+    .media7_rsp_write(media_rsp_write[7]),
+    .media7_rsp_id(media_rsp_id[7]),
+    .media7_rsp_error(media_rsp_error[7]),
+    .media7_rsp_data(media_rsp_data[7]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_in_ready(ring_in_ready),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  isu_tb_host u_host (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_opcode(host_req_opcode),
+    .host_req_tag(host_req_tag),
+    .host_req_addr(host_req_addr),
+    .host_rwd_valid(host_rwd_valid),
+    .host_rwd_ready(host_rwd_ready),
+    .host_rwd_opcode(host_rwd_opcode),
+    .host_rwd_tag(host_rwd_tag),
+    .host_rwd_addr(host_rwd_addr),
+    .host_rwd_data(host_rwd_data),
+    .host_rwd_poison(host_rwd_poison),
+    .host_rwd_seed(host_rwd_seed),
+    .host_ndr_ready(host_ndr_ready),
+    .host_drs_ready(host_drs_ready),
+    .seed(host_seed),
+    .send_percent(host_send_percent),
+    .ready_percent(host_ready_percent),
+    .drs_block(drs_block),
+    .ndr_block(ndr_block)
+  );
+
+  for (genvar c = 0; c < SLICES; c++) begin : channel
+    isu_tb_media #(.CHANNEL(c)) u_media (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .req_valid(media_req_valid[c]),
+      .req_ready(media_req_ready[c]),
+      .req_write(media_req_write[c]),
+      .req_id(media_req_id[c]),
+      .req_addr(media_req_addr[c]),
+      .req_data(media_req_data[c]),
+      .req_poison(media_req_poison[c]),
+      .rsp_valid(media_rsp_valid[c]),
+      .rsp_ready(media_rsp_ready[c]),
+      .rsp_write(media_rsp_write[c]),
+      .rsp_id(media_rsp_id[c]),
+      .rsp_error(media_rsp_error[c]),
+      .rsp_data(media_rsp_data[c]),
+      .seed(media_seed[c]),
+      .latency_min(media_latency_min[c]),
+      .latency_max(media_latency_max[c]),
+      .ready_percent(media_ready_percent[c]),
+      .out_of_order(media_out_of_order[c]),
+      .burst(media_burst[c]),
+      .fault_enable(media_fault[c]),
+      .bad_percent(media_bad_percent[c]),
+      .hold_across_reset(media_hold[c])
+    );
+  end
+
+  isu_tb_ring u_ring (
+    .ring_clk(ring_clk),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // scoreboard state
+  typedef struct {
+    bit          write;
+    logic [45:0] addr;
+    logic [63:0] seed;
+    logic        poison;
+    route_t      route;
+    longint      accepted;
+    int          write_index;
+    bit          at_media;
+    bit          answered;
+    logic        media_error;
+    logic [511:0] media_data;
+    bit          loose;
+    bit          exact;
+    logic [63:0] exact_seed;
+  } request_t;
+
+  isu_model model;
+  request_t outstanding[logic [15:0]];
+  logic [15:0] media_order[logic [49:0]][$];
+  bit slot_waiting [SLICES][64];
+  logic slot_write [SLICES][64];
+  logic [15:0] slot_tag [SLICES][64];
+  int media_outstanding [SLICES];
+  logic [63:0] exact_seed[logic [15:0]];
+  logic [15:0] next_tag = 16'h0;
+  logic [63:0] random_state = 64'h1;
+  longint cycle = 0;
+  int errors = 0;
+  int accepted_count = 0;
+  int completed_count = 0;
+  int lost_count = 0;
+  int read_completions = 0;
+  int write_completions = 0;
+  bit credit_check = 1'b1;
+  bit trace = 1'b0;
+  longint window_start = -1;
+  longint window_end = -1;
+  int window_reads = 0;
+  int window_writes = 0;
+
+  // reset tracking, in edges that saw the pin at its level
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_last_low = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  int ring_last_low = 0;
+  bit request_ready_seen = 1'b0;
+  bit write_ready_seen = 1'b0;
+  bit check_ready_after_reset = 1'b0;
+  int first_accepts_after_reset = 0;
+
+  // latency probes
+  bit request_probe = 1'b0;
+  longint request_probe_edge = 0;
+  int request_probe_slice = 0;
+  bit completion_probe = 1'b0;
+  longint completion_probe_edge = 0;
+  logic completion_probe_write = 1'b0;
+  int request_latency_max = 0;
+  int completion_latency_max = 0;
+  int request_latency_checks = 0;
+  int completion_latency_checks = 0;
+
+  function automatic int draw(int range);
+    random_state = mix64(random_state);
+    return int'(random_state[62:32] % 31'(range));
+  endfunction
+
+  function automatic logic [63:0] draw64();
+    random_state = mix64(random_state);
+    return random_state;
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    $display("ERROR at %t, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // requests accepted by the host port
+  function void accept(bit write, logic [15:0] tag, logic [45:0] addr, logic [63:0] data_seed, logic poison);
+    request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.seed = data_seed;
+    request.poison = poison;
+    request.route = model.route(addr);
+    request.accepted = cycle;
+    request.write_index = -1;
+    request.at_media = 1'b0;
+    request.answered = 1'b0;
+    request.media_error = 1'b0;
+    request.media_data = '0;
+    request.loose = !core_rst_n;
+    request.exact = exact_seed.exists(tag);
+    request.exact_seed = request.exact ? exact_seed[tag] : '0;
+    if (request.exact) exact_seed.delete(tag);
+    if (outstanding.exists(tag)) begin
+      fail($sformatf("bench reused tag %h", tag));
+    end
+    accepted_count++;
+    if (trace) $display("%0d accept tag %h %s line %h: hit %0d mapped %0d decoder %0d slice %0d DPA line %h", cycle, tag,
+                        write ? "write" : "read", addr, request.route.hit, request.route.mapped, request.route.decoder,
+                        request.route.slice, request.route.line);
+    if (!request.loose) begin
+      if (request.route.mapped) begin
+        media_order[{write, model.line_key(request.route)}].push_back(tag);
+        if (write) begin
+          request.write_index = model.write_accepted(request.route, data_seed, poison, cycle);
+        end
+      end else begin
+        model.unmapped_accepted(addr);
+      end
+    end
+    outstanding[tag] = request;
+  endfunction
+
+  function void media_request(int c);
+    logic [49:0] key;
+    logic [15:0] tag;
+    key = {media_req_write[c], 3'(c), media_req_addr[c]};
+    if (trace) $display("%0d media%0d req id %0d write %0d line %h", cycle, c, media_req_id[c], media_req_write[c], media_req_addr[c]);
+    if (!media_order.exists(key) || media_order[key].size() == 0) begin
+      if (core_low_edges == 0 && core_high_edges > 8) begin
+        fail($sformatf("media%0d %s of DPA line %h, id %0d, answers no host request",
+                       c, media_req_write[c] ? "write" : "read", media_req_addr[c], media_req_id[c]));
+      end
+      return;
+    end
+    tag = media_order[key].pop_front();
+    if (media_req_write[c]) begin
+      if (media_req_data[c] != line_data(outstanding[tag].seed) || media_req_poison[c] != outstanding[tag].poison) begin
+        fail($sformatf("media%0d write for tag %h carries wrong data or poison %0d", c, tag, media_req_poison[c]));
+      end
+    end
+    if (int'(media_req_id[c]) >= ENTRIES || slot_waiting[c][media_req_id[c]]) begin
+      fail($sformatf("media%0d request reuses id %0d, still waiting", c, media_req_id[c]));
+    end
+    if (credit_check && media_outstanding[c] >= model.credit_limit(c)) begin
+      fail($sformatf("media%0d has %0d requests outstanding, limit %0d", c, media_outstanding[c] + 1, model.credit_limit(c)));
+    end
+    slot_waiting[c][media_req_id[c]] = 1'b1;
+    slot_write[c][media_req_id[c]] = media_req_write[c];
+    slot_tag[c][media_req_id[c]] = tag;
+    media_outstanding[c]++;
+    outstanding[tag].at_media = 1'b1;
+  endfunction
+
+  function void media_response(int c);
+    logic [5:0] id;
+    logic [15:0] tag;
+    id = media_rsp_id[c];
+    if (int'(id) < ENTRIES && slot_waiting[c][id] && slot_write[c][id] == media_rsp_write[c]) begin
+      slot_waiting[c][id] = 1'b0;
+      media_outstanding[c]--;
+      tag = slot_tag[c][id];
+      if (outstanding.exists(tag)) begin
+        outstanding[tag].answered = 1'b1;
+        outstanding[tag].media_error = media_rsp_error[c];
+        outstanding[tag].media_data = media_rsp_data[c];
+        if (media_rsp_write[c] && media_rsp_error[c]) begin
+          model.media_write_error(c, outstanding[tag].route.line);
+        end
+      end
+    end else begin
+      model.media_dropped(c);
+    end
+  endfunction
+
+  function void complete(bit write, logic [15:0] tag, logic [2:0] opcode, logic poison, logic [511:0] data);
+    request_t request;
+    string expected;
+    string name;
+    name = write ? "NDR" : "DRS";
+    if (!outstanding.exists(tag)) begin
+      fail($sformatf("%s completion with tag %h matches no outstanding request", name, tag));
+      return;
+    end
+    request = outstanding[tag];
+    outstanding.delete(tag);
+    completed_count++;
+    if (write) write_completions++;
+    else read_completions++;
+    if (request.write != write) begin
+      fail($sformatf("tag %h: a %s completed on %s", tag, request.write ? "write" : "read", name));
+      return;
+    end
+    if (request.loose) return;
+    if (request.write_index >= 0) begin
+      model.write_completed(request.route, request.write_index, cycle);
+    end
+
+    if (!request.route.mapped) begin
+      model.unmapped_completed();
+      if (write && opcode != NDR_CMP) begin
+        fail($sformatf("unmapped write tag %h: opcode %b", tag, opcode));
+      end
+      if (!write && (opcode != DRS_MEMDATA_NXM || poison !== 1'b1 || data != '0)) begin
+        fail($sformatf("unmapped read tag %h of line %h: opcode %b poison %b data %0s zero",
+                       tag, request.addr, opcode, poison, data == '0 ? "is" : "not"));
+      end
+      return;
+    end
+
+    if (!request.answered) begin
+      fail($sformatf("tag %h completed before its media response (slice %0d, line %h)", tag, request.route.slice, request.route.line));
+      return;
+    end
+    if (write) begin
+      if (opcode != NDR_CMP) fail($sformatf("write tag %h: NDR opcode %b", tag, opcode));
+      return;
+    end
+    if (opcode != DRS_MEMDATA) begin
+      fail($sformatf("read tag %h: DRS opcode %b", tag, opcode));
+    end
+    if (poison !== request.media_error) begin
+      fail($sformatf("read tag %h: poison %b, media error was %b", tag, poison, request.media_error));
+    end
+    if (!poison && data != request.media_data) begin
+      fail($sformatf("read tag %h: data differ from the media response", tag));
+    end
+    if (request.exact && (poison || data != line_data(request.exact_seed))) begin
+      fail($sformatf("read tag %h of line %h: expected the data of seed %h", tag, request.addr, request.exact_seed));
+    end else if (!model.read_ok(request.route, request.accepted, cycle, poison, data, expected)) begin
+      fail($sformatf("read tag %h of HPA line %h (slice %0d DPA line %h) accepted at %0d: poison %b, allowed:%s",
+                     tag, request.addr, request.route.slice, request.route.line, request.accepted, poison, expected));
+    end
+  endfunction
+
+  // everything still in flight is lost to a core reset
+  function void core_reset_lost();
+    lost_count += outstanding.size();
+    outstanding.delete();
+    media_order.delete();
+    for (int c = 0; c < SLICES; c++) begin
+      media_outstanding[c] = 0;
+      for (int i = 0; i < 64; i++) slot_waiting[c][i] = 1'b0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit any_valid;
+    bit any_ready;
+    cycle <= cycle + 1;
+
+    // core reset tracking
+    if (!core_rst_n) begin
+      if (core_low_edges == 0) begin
+        model.reset_core();
+      end
+      core_low_edges <= core_low_edges + 1;
+      core_high_edges <= 0;
+    end else begin
+      if (core_high_edges == 0) core_last_low <= core_low_edges;
+      core_low_edges <= 0;
+      core_high_edges <= core_high_edges + 1;
+    end
+
+    // no transfer while the core logic is in reset
+    any_valid = host_ndr_valid || host_drs_valid;
+    any_ready = host_req_ready || host_rwd_ready;
+    for (int c = 0; c < SLICES; c++) begin
+      any_valid = any_valid || media_req_valid[c];
+      any_ready = any_ready || media_rsp_ready[c];
+    end
+    if ((!core_rst_n && core_low_edges >= 6) || (core_rst_n && core_high_edges == 0 && core_low_edges >= 7)) begin
+      if (any_ready) fail("a host ready or media response ready is high during core reset");
+      if (any_valid) fail("a completion or media request valid is high during core reset");
+    end
+    if (!core_rst_n && core_low_edges == 6) begin
+      core_reset_lost();
+    end
+
+    // measurement window of the workload
+    if (cycle >= window_start && cycle < window_end) begin
+      window_reads += int'(host_drs_valid && host_drs_ready);
+      window_writes += int'(host_ndr_valid && host_ndr_ready);
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      if (core_rst_n && core_high_edges >= 6 && core_last_low >= 7 && media_rsp_ready[c] !== 1'b1) begin
+        fail($sformatf("media%0d_rsp_ready is low with the slice out of reset", c));
+      end
+    end
+    // readies back line_index six edges, and an offer waiting is taken at once
+    if (core_rst_n && core_high_edges == 0) begin
+      request_ready_seen = 1'b0;
+      write_ready_seen = 1'b0;
+    end
+    if (core_rst_n && core_high_edges < 7) begin
+      if (host_req_ready && !request_ready_seen && host_req_valid) first_accepts_after_reset++;
+      if (host_rwd_ready && !write_ready_seen && host_rwd_valid) first_accepts_after_reset++;
+      request_ready_seen = request_ready_seen || host_req_ready;
+      write_ready_seen = write_ready_seen || host_rwd_ready;
+    end
+    if (core_rst_n && core_high_edges == 6 && core_last_low >= 7 && check_ready_after_reset) begin
+      if (!request_ready_seen || !write_ready_seen) fail("host readies not high by the 6th edge after core reset");
+    end
+
+    // transfers
+    if (host_req_valid && host_req_ready) begin
+      accept(1'b0, host_req_tag, host_req_addr, '0, 1'b0);
+    end
+    if (host_rwd_valid && host_rwd_ready) begin
+      accept(1'b1, host_rwd_tag, host_rwd_addr, host_rwd_seed, host_rwd_poison);
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      if (media_req_valid[c] && media_req_ready[c]) media_request(c);
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      if (media_rsp_valid[c] && media_rsp_ready[c]) media_response(c);
+    end
+    if (host_drs_valid && host_drs_ready) begin
+      complete(1'b0, host_drs_tag, host_drs_opcode, host_drs_poison, host_drs_data);
+    end
+    if (host_ndr_valid && host_ndr_ready) begin
+      complete(1'b1, host_ndr_tag, host_ndr_opcode, 1'b0, '0);
+    end
+
+    latency_probes();
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // both latency bounds on uncontended transfers
+  function void latency_probes();
+    int handshakes;
+    int responses;
+    int latency;
+    bit readies;
+    handshakes = int'(host_req_valid && host_req_ready) + int'(host_rwd_valid && host_rwd_ready);
+    responses = 0;
+    readies = host_drs_ready && host_ndr_ready;
+    for (int c = 0; c < SLICES; c++) begin
+      responses += int'(media_rsp_valid[c] && media_rsp_ready[c]);
+      readies = readies && media_req_ready[c];
+    end
+
+    if (request_probe) begin
+      latency = int'(cycle - request_probe_edge);
+      if (handshakes > 0 || !readies || !core_rst_n) begin
+        request_probe = 1'b0;
+      end else if (media_req_valid[request_probe_slice]) begin
+        request_probe = 1'b0;
+        request_latency_checks++;
+        if (latency > request_latency_max) request_latency_max = latency;
+        if (latency > 9) fail($sformatf("request to slice %0d reached its media port %0d cycles after the host transfer", request_probe_slice, latency));
+      end else if (latency > 9) begin
+        request_probe = 1'b0;
+        request_latency_checks++;
+        request_latency_max = latency;
+        fail($sformatf("uncontended request to slice %0d not at its media port after 9 cycles", request_probe_slice));
+      end
+    end
+    if (handshakes == 1 && outstanding.size() == 1 && core_rst_n) begin
+      foreach (outstanding[tag]) begin
+        if (outstanding[tag].route.mapped && outstanding[tag].accepted == cycle && !outstanding[tag].loose
+            && media_outstanding[outstanding[tag].route.slice] == 0) begin
+          request_probe = 1'b1;
+          request_probe_edge = cycle;
+          request_probe_slice = int'(outstanding[tag].route.slice);
+        end
+      end
+    end
+
+    if (completion_probe) begin
+      latency = int'(cycle - completion_probe_edge);
+      if (handshakes > 0 || responses > 0 || !readies || !core_rst_n) begin
+        completion_probe = 1'b0;
+      end else if (completion_probe_write ? host_ndr_valid : host_drs_valid) begin
+        completion_probe = 1'b0;
+        completion_latency_checks++;
+        if (latency > completion_latency_max) completion_latency_max = latency;
+        if (latency > 9) fail($sformatf("completion left %0d cycles after its media response", latency));
+      end else if (latency > 9) begin
+        completion_probe = 1'b0;
+        completion_latency_checks++;
+        completion_latency_max = latency;
+        fail("uncontended completion not at the host port 9 cycles after its media response");
+      end
+    end
+    if (responses == 1 && handshakes == 0 && outstanding.size() == 1 && core_rst_n) begin
+      foreach (outstanding[tag]) begin
+        if (outstanding[tag].answered && !outstanding[tag].loose) begin
+          for (int c = 0; c < SLICES; c++) begin
+            if (media_rsp_valid[c] && media_rsp_ready[c] && slot_tag[c][media_rsp_id[c]] == tag) begin
+              completion_probe = 1'b1;
+              completion_probe_edge = cycle;
+              completion_probe_write = outstanding[tag].write;
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ring domain reset checks
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_low_edges <= ring_low_edges + 1;
+      ring_high_edges <= 0;
+      if (ring_low_edges >= 6 && ring_in_ready) fail("ring_in_ready is high during ring reset");
+      if (ring_low_edges >= 6 && ring_out_valid) fail("ring_out_valid is high during ring reset");
+    end else begin
+      if (ring_high_edges == 0) ring_last_low <= ring_low_edges;
+      ring_low_edges <= 0;
+      ring_high_edges <= ring_high_edges + 1;
+      if (ring_high_edges >= 7 && !ring_in_ready) begin
+        fail($sformatf("ring_in_ready is low %0d ring cycles after ring reset ended", ring_high_edges));
+      end
+    end
+  end
+
+  // host traffic
+  function logic [15:0] new_tag();
+    while (outstanding.exists(next_tag) || exact_seed.exists(next_tag)) next_tag++;
+    next_tag++;
+    return next_tag - 16'd1;
+  endfunction
+
+  function logic [15:0] send_read(logic [45:0] addr);
+    logic [15:0] tag;
+    tag = new_tag();
+    u_host.push_read(addr, tag);
+    return tag;
+  endfunction
+
+  function logic [15:0] send_write(logic [45:0] addr, logic [63:0] data_seed, logic poison);
+    logic [15:0] tag;
+    tag = new_tag();
+    u_host.push_write(addr, tag, data_seed, poison);
+    return tag;
+  endfunction
+
+  // a line of decoder d: narrow draws from a few granules so lines meet
+  function logic [45:0] decoder_line(int d, bit narrow);
+    decoder_t decoder;
+    logic [51:0] span;
+    logic [51:0] x;
+    logic [51:0] line_index;
+    int shift;
+    decoder = model.decoders[d];
+    shift = granularity_shift(decoder.granularity_code);
+    span = ({28'b0, decoder.size} << 28) >> shift;
+    if (narrow) begin
+      x = 52'(draw(24));
+      line_index = 52'(draw(2));
+    end else begin
+      x = {draw64()} % span;
+      line_index = 52'(draw(1 << (shift - 6)));
+    end
+    return hpa_line(decoder, x, line_index);
+  endfunction
+
+  // a line that no decoder of the current setting hits
+  function logic [45:0] free_line(logic [23:0] region);
+    return {region, 16'(draw(65536)), 6'(draw(64))};
+  endfunction
+
+  task automatic random_traffic(int count, int write_percent, int poison_percent, int unmapped_percent,
+                                bit [7:0] decoders, int narrow_percent, logic [23:0] free_region);
+    int d;
+    logic [45:0] addr;
+    for (int i = 0; i < count; i++) begin
+      if (draw(100) < unmapped_percent) begin
+        addr = free_line(free_region);
+      end else begin
+        do d = draw(DECODERS); while (!decoders[d]);
+        addr = decoder_line(d, draw(100) < narrow_percent);
+      end
+      if (draw(100) < write_percent) begin
+        void'(send_write(addr, draw64(), draw(100) < poison_percent));
+      end else begin
+        void'(send_read(addr));
+      end
+      while (u_host.queued() > 24) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (u_host.queued() > 0 || outstanding.size() > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        foreach (outstanding[tag]) begin
+          fail($sformatf("tag %h (%s of HPA line %h, slice %0d, accepted at %0d, at media %0d, answered %0d) never completed",
+                         tag, outstanding[tag].write ? "write" : "read", outstanding[tag].addr, outstanding[tag].route.slice,
+                         outstanding[tag].accepted, outstanding[tag].at_media, outstanding[tag].answered));
+        end
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    repeat (16) @(posedge core_clk);
+  endtask
+
+  // register access through the ring
+  task automatic ring_access(int node, bit write, logic [9:0] address, logic [15:0] data, output int status, output logic [15:0] read_data);
+    u_ring.access(node, write, address, data, 1'b0, status, read_data);
+  endtask
+
+  task automatic register_write(int node, logic [9:0] address, logic [15:0] data);
+    int status;
+    logic [15:0] read_data;
+    int tries;
+    tries = 0;
+    do begin
+      ring_access(node, 1'b1, address, data, status, read_data);
+      tries++;
+    end while (status == int'(RING_BUSY) && tries < 8);
+    if (!model.register_mapped(node, address)) begin
+      if (status != int'(RING_ERROR)) fail($sformatf("write of node %0d address %h: status %0d, expected error", node, address, status));
+      return;
+    end
+    if (status != int'(RING_DONE)) begin
+      fail($sformatf("write of node %0d address %h: status %0d, expected done", node, address, status));
+      return;
+    end
+    model.register_write(node, address, data);
+  endtask
+
+  task automatic register_read(int node, logic [9:0] address, output logic [15:0] value);
+    int status;
+    int tries;
+    tries = 0;
+    do begin
+      ring_access(node, 1'b0, address, 16'h0, status, value);
+      tries++;
+    end while (status == int'(RING_BUSY) && tries < 8);
+    if (!model.register_mapped(node, address)) begin
+      if (status != int'(RING_ERROR)) fail($sformatf("read of node %0d address %h: status %0d, expected error", node, address, status));
+      return;
+    end
+    if (status != int'(RING_DATA)) begin
+      fail($sformatf("read of node %0d address %h: status %0d, expected read data", node, address, status));
+    end
+  endtask
+
+  // compare one register with the model; the unmapped address is checked whole
+  task automatic register_check(int node, logic [9:0] address);
+    logic [15:0] value;
+    logic [15:0] expected;
+    register_read(node, address, value);
+    if (!model.register_mapped(node, address)) return;
+    expected = model.register_value(node, address);
+    if (node == 0 && (address == REG_UNMAPPED_ADDR0 || address == REG_UNMAPPED_ADDR1)) return;
+    if (node == 0 && address == REG_UNMAPPED_ADDR2) begin
+      logic [15:0] low;
+      logic [15:0] middle;
+      register_read(0, REG_UNMAPPED_ADDR0, low);
+      register_read(0, REG_UNMAPPED_ADDR1, middle);
+      if (value[14] != 1'b0 || !model.unmapped_address_ok({value[13:0], middle, low}, value[15])) begin
+        fail($sformatf("UNMAPPED_ADDR reads valid %b line %h", value[15], {value[13:0], middle, low}));
+      end
+      return;
+    end
+    if (value != expected) begin
+      fail($sformatf("register %h of node %0d reads %h, expected %h", address, node, value, expected));
+    end
+  endtask
+
+  task automatic status_check(bit [8:0] nodes);
+    if (nodes[0]) begin
+      register_check(0, REG_UNMAPPED_COUNT);
+      register_check(0, REG_UNMAPPED_ADDR2);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!nodes[s + 1]) continue;
+      register_check(s + 1, REG_DROPPED_COUNT);
+      register_check(s + 1, REG_WRITE_ERROR_COUNT);
+      if (model.write_error_valid[s]) begin
+        register_check(s + 1, REG_WRITE_ERROR_DPA0);
+        register_check(s + 1, REG_WRITE_ERROR_DPA1);
+      end
+      register_check(s + 1, REG_WRITE_ERROR_DPA2);
+    end
+  endtask
+
+  task automatic configure_decoder(int d, decoder_t decoder);
+    logic [15:0] values[9];
+    logic [9:0] base;
+    decoder_t current;
+    base = 10'(16 * d);
+    current = model.decoders[d];
+    values[DEC_CTRL] = {7'b0, decoder.tier, 1'b0, decoder.granularity_code, decoder.ways_code, decoder.enable};
+    values[DEC_BASE_LO] = decoder.base[15:0];
+    values[DEC_BASE_HI] = {8'b0, decoder.base[23:16]};
+    values[DEC_SIZE_LO] = decoder.size[15:0];
+    values[DEC_SIZE_HI] = {8'b0, decoder.size[23:16]};
+    values[DEC_DPA_LO] = decoder.dpa_base[15:0];
+    values[DEC_DPA_HI] = {8'b0, decoder.dpa_base[23:16]};
+    values[DEC_TARGET_LO] = decoder.target_lo;
+    values[DEC_TARGET_HI] = decoder.target_hi;
+    for (int k = 0; k < 9; k++) begin
+      if (values[k] != model.register_value(0, base + 10'(k))) begin
+        register_write(0, base + 10'(k), values[k]);
+      end
+    end
+    current = model.decoders[d];
+    if (current != decoder) fail($sformatf("decoder %0d set-up does not match its registers", d));
+  endtask
+
+  function decoder_t make_decoder(bit enable, int ways, int granularity, bit tier, logic [23:0] base,
+                                  logic [23:0] size, logic [23:0] dpa_base, logic [31:0] targets);
+    decoder_t decoder;
+    decoder.enable = enable;
+    decoder.ways_code = (ways < 0) ? 3'(-ways) : ways_code(ways);
+    decoder.granularity_code = 3'(granularity);
+    decoder.tier = tier;
+    decoder.base = base;
+    decoder.size = size;
+    decoder.dpa_base = dpa_base;
+    decoder.target_lo = targets[15:0] & 16'h7777;
+    decoder.target_hi = targets[31:16] & 16'h7777;
+    return decoder;
+  endfunction
+
+  // resets at the specification's minimum lengths
+  function real core_reset_ns();
+    return 8.0 * core_period + 4.0 * ring_period;
+  endfunction
+
+  function real ring_reset_ns();
+    return 6.0 * ring_period;
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic settle_media(int latency_min, int latency_max, int ready_percent, bit out_of_order,
+                              int burst, int bad_percent);
+    for (int c = 0; c < SLICES; c++) begin
+      media_latency_min[c] = latency_min;
+      media_latency_max[c] = latency_max;
+      media_ready_percent[c] = ready_percent;
+      media_out_of_order[c] = out_of_order;
+      media_burst[c] = burst;
+      media_bad_percent[c] = bad_percent;
+    end
+  endtask
+
+  task automatic power_up();
+    #(core_reset_ns() + 0.3);
+    core_rst_n = 1'b1;
+    #(ring_reset_ns() - core_reset_ns() + 0.2);
+    ring_rst_n = 1'b1;
+    wait (ring_in_ready === 1'b1);
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  // decoder settings
+  task automatic setting_a();
+    configure_decoder(0, make_decoder(1'b1, 4, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_3210));
+    configure_decoder(1, make_decoder(1'b1, 2, 2, 1'b1, 24'h000001, 24'h000001, 24'h000000, 32'h0000_0045));
+    configure_decoder(2, make_decoder(1'b1, 1, 4, 1'b0, 24'h000002, 24'h000001, 24'h000010, 32'h0000_0000));
+    configure_decoder(3, make_decoder(1'b1, 3, 1, 1'b1, 24'h000003, 24'h000003, 24'h000004, 32'h0000_0746));
+    configure_decoder(4, make_decoder(1'b1, 3, 2, 1'b0, 24'h000010, 24'h000030, 24'h000002, 32'h0000_0210));
+    configure_decoder(5, make_decoder(1'b1, 1, 0, 1'b0, 24'h000002, 24'h000005, 24'h000000, 32'h0000_0006));
+    configure_decoder(6, make_decoder(1'b1, -6, 3, 1'b0, 24'h000007, 24'h000001, 24'h000000, 32'h0000_0000));
+    configure_decoder(7, make_decoder(1'b1, 2, 7, 1'b0, 24'hab1230, 24'h010000, 24'hfffff0, 32'h0000_0023));
+  endtask
+
+  // every slice DRAM, for 8 and 6 ways
+  task automatic setting_b();
+    for (int s = 4; s < SLICES; s++) register_write(s + 1, REG_TIER, 16'h0);
+    configure_decoder(0, make_decoder(1'b1, 8, 5, 1'b0, 24'h000000, 24'h000002, 24'h000000, 32'h0123_4567));
+    configure_decoder(1, make_decoder(1'b1, 6, 0, 1'b0, 24'h000100, 24'h000060, 24'h000020, 32'h0054_3210));
+    configure_decoder(2, make_decoder(1'b1, 6, 3, 1'b1, 24'h000002, 24'h000001, 24'h000000, 32'h0054_3210));
+    configure_decoder(3, make_decoder(1'b1, 3, 6, 1'b0, 24'h000003, 24'h000001, 24'h000080, 32'h0000_0357));
+    configure_decoder(4, make_decoder(1'b1, 1, 2, 1'b0, 24'h000004, 24'h000001, 24'h000100, 32'h0000_0004));
+    configure_decoder(5, make_decoder(1'b1, 8, 1, 1'b0, 24'hffff00, 24'h000100, 24'h000200, 32'h6420_7531));
+    configure_decoder(6, make_decoder(1'b0, 1, 0, 1'b0, 24'h000005, 24'h000001, 24'h000000, 32'h0000_0000));
+    configure_decoder(7, make_decoder(1'b1, 1, 0, 1'b0, 24'h000005, 24'h000000, 24'h000000, 32'h0000_0000));
+  endtask
+
+  task automatic restore_tiers();
+    for (int s = 4; s < SLICES; s++) register_write(s + 1, REG_TIER, 16'h1);
+  endtask
+
+  task automatic setting_small();
+    configure_decoder(0, make_decoder(1'b1, 4, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_3210));
+    configure_decoder(1, make_decoder(1'b1, 2, 1, 1'b1, 24'h000001, 24'h000001, 24'h000000, 32'h0000_0054));
+    configure_decoder(2, make_decoder(1'b1, 2, 3, 1'b1, 24'h000002, 24'h000001, 24'h000000, 32'h0000_0076));
+  endtask
+
+  task automatic set_faults(bit enable);
+    for (int c = 0; c < SLICES; c++) begin
+      media_fault[c] = enable;
+      model.fault_enable[c] = enable;
+    end
+  endtask
+
+  // sustained throughput, reads then writes
+  task automatic measure(bit write);
+    int total;
+    int earlier;
+    int count;
+    real gbps;
+    total = 6400;
+    earlier = write ? write_completions : read_completions;
+    for (int i = 0; i < total; i++) begin
+      if (write) void'(send_write(46'(i), draw64(), 1'b0));
+      else void'(send_read(46'(i)));
+    end
+    while ((write ? write_completions : read_completions) == earlier) @(posedge core_clk);
+    window_reads = 0;
+    window_writes = 0;
+    window_start = cycle + 512;
+    window_end = window_start + 4096;
+    while (cycle <= window_end) @(posedge core_clk);
+    if (u_host.queued() == 0) fail("workload: the host ran out of requests inside the window");
+    count = write ? window_writes : window_reads;
+    gbps = real'(count) / 4096.0 * 64.0 * 0.8;
+    $display("%s: %0d completions in 4096 cycles", write ? "writes" : "reads", count);
+    if (write) $display("FIGURE write_gbps %0.2f", gbps);
+    else $display("FIGURE read_gbps %0.2f", gbps);
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_workload();
+    settle_media(199, 199, 100, 1'b0, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    configure_decoder(0, make_decoder(1'b1, 4, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_3210));
+    measure(1'b0);
+    measure(1'b1);
+  endtask
+
+  // every interleave, granularity and DPA base
+  task automatic test_interleave();
+    logic [15:0] tag;
+    settle_media(2, 60, 85, 1'b1, 0, 0);
+    host_send_percent = 90;
+    host_ready_percent = 85;
+    setting_a();
+    tag = send_read(46'h400_0169);
+    random_traffic(900, 45, 0, 4, 8'hff, 70, 24'h000008);
+    wait_quiet(20000);
+    setting_b();
+    tag = send_write(46'h40_8d15_9e, draw64(), 1'b0);
+    random_traffic(900, 45, 0, 4, 8'hff, 70, 24'h000006);
+    wait_quiet(20000);
+    restore_tiers();
+  endtask
+
+  // same line, write buffer and completion buffer hazards, media credits
+  task automatic test_ordering();
+    logic [15:0] tag;
+    logic [63:0] data_seed;
+    decoder_t decoder;
+    setting_small();
+    decoder = model.decoders[0];
+
+    settle_media(2, 30, 80, 1'b1, 0, 0);
+    host_send_percent = 95;
+    host_ready_percent = 80;
+    for (int i = 0; i < 500; i++) begin
+      if (draw(2) == 1) void'(send_write(hpa_line(decoder, 52'(draw(3)), 52'(draw(2))), draw64(), 1'b0));
+      else void'(send_read(hpa_line(decoder, 52'(draw(3)), 52'(draw(2)))));
+      while (u_host.queued() > 16) @(posedge core_clk);
+    end
+    wait_quiet(10000);
+
+    // back-to-back writes to one slice with its queue empty
+    settle_media(3, 3, 100, 1'b0, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    for (int k = 0; k < 12; k++) begin
+      void'(send_write(hpa_line(decoder, 52'(8 * k + 1), 0), draw64(), 1'b0));
+      void'(send_write(hpa_line(decoder, 52'(8 * k + 5), 0), draw64(), 1'b0));
+      wait_quiet(2000);
+    end
+    for (int k = 0; k < 12; k++) begin
+      void'(send_read(hpa_line(decoder, 52'(8 * k + 1), 0)));
+      void'(send_read(hpa_line(decoder, 52'(8 * k + 5), 0)));
+    end
+    wait_quiet(4000);
+
+    // response bursts to one slice
+    settle_media(20, 40, 100, 1'b1, 8, 0);
+    for (int i = 0; i < 240; i++) begin
+      if (draw(3) == 0) void'(send_write(hpa_line(decoder, 52'(4 * draw(40) + 2), 52'(draw(4))), draw64(), 1'b0));
+      else void'(send_read(hpa_line(decoder, 52'(4 * draw(40) + 2), 52'(draw(4)))));
+    end
+    wait_quiet(10000);
+
+    // a read behind a write to its line while media credits are exhausted
+    settle_media(60, 60, 100, 1'b0, 0, 0);
+    register_write(1, REG_CREDIT_DRAM, 16'h1);
+    for (int k = 0; k < 4; k++) begin
+      void'(send_write(hpa_line(decoder, 52'(4 * (k + 100)), 0), draw64(), 1'b0));
+      void'(send_read(hpa_line(decoder, 52'(4 * (k + 200)), 0)));
+      repeat (20) @(posedge core_clk);
+      data_seed = draw64();
+      void'(send_write(hpa_line(decoder, 52'(4 * k), 1), data_seed, 1'b0));
+      repeat (20) @(posedge core_clk);
+      tag = send_read(hpa_line(decoder, 52'(4 * k), 1));
+      exact_seed[tag] = data_seed;
+      wait_quiet(4000);
+    end
+    register_write(1, REG_CREDIT_DRAM, 16'(ENTRIES));
+  endtask
+
+  // unmapped requests, poison, media errors and dropped responses
+  task automatic blocker();
+    repeat (6) begin
+      repeat (150) @(posedge core_clk);
+      drs_block = 1'b1;
+      repeat (20) @(posedge core_clk);
+      drs_block = 1'b0;
+    end
+  endtask
+
+  task automatic test_errors();
+    logic [45:0] lines[$];
+    logic [45:0] addr;
+    setting_a();
+    settle_media(4, 40, 90, 1'b1, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 90;
+
+    // the first unmapped address, alone
+    void'(send_write(free_line(24'h000008), draw64(), 1'b0));
+    wait_quiet(2000);
+    status_check(9'h001);
+
+    // poisoned writes read back
+    for (int i = 0; i < 24; i++) begin
+      addr = decoder_line(draw(5), 1'b1);
+      lines.push_back(addr);
+      void'(send_write(addr, draw64(), draw(3) != 0));
+    end
+    wait_quiet(4000);
+    foreach (lines[i]) void'(send_read(lines[i]));
+    wait_quiet(4000);
+
+    // media faults and responses to drop, under traffic with DRS stalls
+    set_faults(1'b1);
+    for (int c = 0; c < SLICES; c++) media_bad_percent[c] = 5;
+    host_ready_percent = 100;
+    fork
+      blocker();
+    join_none
+    random_traffic(800, 40, 5, 25, 8'hff, 50, 24'h000008);
+    wait_quiet(20000);
+    for (int c = 0; c < SLICES; c++) media_bad_percent[c] = 0;
+    set_faults(1'b0);
+    status_check(9'h1ff);
+
+    // clearing writes
+    register_write(0, REG_UNMAPPED_COUNT, 16'h0);
+    register_write(0, REG_UNMAPPED_ADDR0, 16'h0);
+    register_write(3, REG_DROPPED_COUNT, 16'h0);
+    register_write(3, REG_WRITE_ERROR_COUNT, 16'h0);
+    register_write(3, REG_WRITE_ERROR_DPA0, 16'h0);
+    status_check(9'h009);
+  endtask
+
+  // every register of every node
+  task automatic test_registers();
+    logic [9:0] address;
+    logic [15:0] value;
+    int status;
+    int first_status;
+    int second_status;
+    logic [15:0] read_data;
+
+    // reset values
+    for (int node = 0; node < NODES; node++) begin
+      for (int a = 0; a < 10'h085; a++) begin
+        address = 10'(a);
+        if (model.register_mapped(node, address)) begin
+          if (model.register_value(node, address) != model.reset_value(node, address)) fail("model reset value");
+          register_check(node, address);
+        end
+      end
+    end
+
+    // unmapped addresses and missing nodes
+    for (int node = 0; node < NODES; node++) begin
+      register_check(node, (node == 0) ? 10'h009 + 10'(16 * draw(8)) : 10'h008);
+      register_write(node, (node == 0) ? 10'h085 : 10'(8 + draw(1016)), 16'hffff);
+      register_check(node, 10'h3ff);
+    end
+    register_check(0, 10'h07f);
+    for (int hops = 9; hops < 16; hops++) begin
+      ring_access(hops, hops[0], 10'(draw(1024)), 16'h1234, status, read_data);
+      if (status != RING_NO_NODE) fail($sformatf("hops %0d: status %0d, expected the request back", hops, status));
+    end
+
+    // write and read back
+    for (int k = 0; k < 9; k++) begin
+      for (int d = 0; d < DECODERS; d++) begin
+        if (d != 0 && d != 7 && k != d) continue;
+        address = 10'(16 * d + k);
+        register_write(0, address, 16'(draw(65536)));
+        register_check(0, address);
+      end
+    end
+    for (int a = 10'h080; a <= 10'h084; a++) begin
+      register_write(0, 10'(a), 16'(draw(65536)));
+      register_check(0, 10'(a));
+    end
+    for (int node = 1; node < NODES; node++) begin
+      for (int a = 0; a < 8; a++) begin
+        register_write(node, 10'(a), 16'(draw(65536)));
+        register_check(node, 10'(a));
+      end
+    end
+
+    // back to back to one node, then a broken frame
+    for (int node = 0; node < NODES; node++) begin
+      address = (node == 0) ? 10'(16 * draw(8) + DEC_BASE_LO) : REG_CREDIT_NV;
+      value = 16'(draw(65536));
+      u_ring.access_pair(node, address, value, address ^ 10'h002, 16'h5555, first_status, second_status);
+      if (first_status != RING_DONE || second_status != RING_BUSY) begin
+        fail($sformatf("node %0d back-to-back writes answered %0d and %0d, expected done and busy", node, first_status, second_status));
+      end
+      model.register_write(node, address, value);
+      register_check(node, address);
+      register_check(node, address ^ 10'h002);
+      u_ring.broken_frame(node, 1'b1, address);
+      register_check(node, address);
+    end
+
+    // back to reset values, then a little traffic
+    for (int node = 0; node < NODES; node++) begin
+      for (int a = 0; a < 10'h085; a++) begin
+        address = 10'(a);
+        if (model.register_mapped(node, address) && model.register_mask(node, address) != 0
+            && model.register_value(node, address) != model.reset_value(node, address)) begin
+          register_write(node, address, model.reset_value(node, address));
+        end
+      end
+    end
+    setting_small();
+    random_traffic(100, 50, 0, 5, 8'h07, 50, 24'h000010);
+  endtask
+
+  // the register a reset test writes: a decoder base or a credit limit
+  function logic [9:0] probe_address(int node);
+    return (node == 0) ? 10'(16 * 3 + DEC_BASE_LO) : REG_CREDIT_NV;
+  endfunction
+
+  task automatic probe_check(int node, int status, logic [15:0] old_value, logic [15:0] value, bit core_was_reset);
+    logic [15:0] now;
+    logic [9:0] address;
+    bit ok;
+    address = probe_address(node);
+    register_read(node, address, now);
+    if (core_was_reset) begin
+      ok = (now == model.reset_value(node, address)) || (status == RING_DONE && now == (value & model.register_mask(node, address)));
+    end else begin
+      ok = (now == old_value) || (now == (value & model.register_mask(node, address)));
+      if (status == RING_DONE) ok = now == (value & model.register_mask(node, address));
+    end
+    if (!ok) begin
+      fail($sformatf("node %0d register %h reads %h after a reset during its write of %h (status %0d, before %h)",
+                     node, address, now, value, status, old_value));
+    end
+    model.register_write(node, address, now);
+  endtask
+
+  // resets in each cycle of a ring-to-core access
+  task automatic reset_sweep(bit core, bit ring, int steps, real step_ns);
+    int status;
+    int node;
+    logic [15:0] read_data;
+    logic [15:0] old_value;
+    logic [15:0] value;
+    real delay;
+    for (int k = 0; k < steps; k++) begin
+      node = (k % 3 == 0) ? 0 : ((k % 3 == 1) ? 1 : 8);
+      value = 16'(draw(65536)) | 16'h0001;
+      old_value = model.register_value(node, probe_address(node));
+      delay = step_ns * real'(k) + 0.05 * real'(draw(20));
+      if (core) void'(send_read(free_line(24'h000020)));
+      fork
+        u_ring.access(node, 1'b1, probe_address(node), value, 1'b0, status, read_data);
+        begin
+          #(delay);
+          fork
+            if (core) core_reset(core_reset_ns());
+            if (ring) ring_reset(ring_reset_ns());
+          join
+        end
+      join
+      if (!(status == RING_DONE || (core && status == RING_ERROR) || (ring && status == RING_ABANDONED))) begin
+        fail($sformatf("reset %0d ns into a write of node %0d: answer %0d", int'(delay), node, status));
+      end
+      wait (ring_rst_n && core_rst_n);
+      #(4.0 * ring_period);
+      wait (ring_in_ready === 1'b1);
+      probe_check(node, status, old_value, value, core);
+    end
+    wait_quiet(2000);
+  endtask
+
+  // traffic running across resets
+  task automatic background_traffic(int count, bit [7:0] decoders);
+    random_traffic(count, 40, 0, 5, decoders, 60, 24'h000010);
+  endtask
+
+  task automatic first_ring_access();
+    int status;
+    logic [15:0] read_data;
+    wait (ring_in_ready === 1'b0);
+    u_ring.access(0, 1'b0, REG_WEIGHT, 16'h0, 1'b1, status, read_data);
+    if (status != RING_DATA || read_data != model.register_value(0, REG_WEIGHT)) begin
+      fail($sformatf("first ring access after ring reset: status %0d data %h", status, read_data));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [15:0] tag;
+    setting_small();
+    settle_media(20, 80, 90, 1'b1, 0, 0);
+    host_send_percent = 80;
+    host_ready_percent = 90;
+    check_ready_after_reset = 1'b1;
+
+    // mid-traffic, at the minimum length, some responses held across it
+    for (int c = 0; c < SLICES; c++) media_hold[c] = (c % 2 == 1);
+    fork
+      background_traffic(300, 8'h07);
+      begin
+        repeat (250) @(posedge core_clk);
+        #(0.01 * real'(draw(125)));
+        core_reset(core_reset_ns());
+      end
+    join
+    wait_quiet(4000);
+    for (int c = 0; c < SLICES; c++) media_hold[c] = 1'b0;
+    if (first_accepts_after_reset == 0) fail("no request was offered in the first cycle after core reset");
+    status_check(9'h1ff);
+
+    // again, with the line contents left open by the lost writes
+    setting_small();
+    fork
+      background_traffic(300, 8'h07);
+      begin
+        repeat (300) @(posedge core_clk);
+        #(0.01 * real'(draw(125)));
+        core_reset(core_reset_ns());
+      end
+    join
+    wait_quiet(4000);
+    setting_small();
+    background_traffic(200, 8'h07);
+    wait_quiet(4000);
+
+    reset_sweep(1'b1, 1'b0, 48, 3.75);
+    setting_small();
+    background_traffic(100, 8'h07);
+  endtask
+
+  task automatic test_ring_reset();
+    setting_small();
+    settle_media(10, 60, 90, 1'b1, 0, 0);
+    host_send_percent = 70;
+    host_ready_percent = 90;
+    fork
+      background_traffic(1500, 8'h07);
+      begin
+        repeat (200) @(posedge core_clk);
+        fork
+          ring_reset(ring_reset_ns());
+          first_ring_access();
+        join
+        repeat (300) @(posedge core_clk);
+        fork
+          ring_reset(ring_reset_ns() + 3.3);
+          first_ring_access();
+        join
+        reset_sweep(1'b0, 1'b1, 24, 7.5);
+      end
+    join
+    wait_quiet(4000);
+    for (int d = 0; d < 3; d++) begin
+      for (int k = 0; k < 9; k++) register_check(0, 10'(16 * d + k));
+    end
+  endtask
+
+  task automatic test_both_resets();
+    setting_small();
+    settle_media(10, 60, 90, 1'b1, 0, 0);
+    host_send_percent = 80;
+    host_ready_percent = 90;
+    check_ready_after_reset = 1'b1;
+    fork
+      background_traffic(300, 8'h07);
+      begin
+        repeat (250) @(posedge core_clk);
+        #(0.01 * real'(draw(125)));
+        fork
+          core_reset(core_reset_ns());
+          ring_reset(ring_reset_ns());
+          first_ring_access();
+        join
+      end
+    join
+    wait_quiet(4000);
+    setting_small();
+    fork
+      background_traffic(300, 8'h07);
+      begin
+        repeat (250) @(posedge core_clk);
+        fork
+          core_reset(ring_reset_ns() + 10.0);
+          ring_reset(ring_reset_ns());
+        join
+      end
+    join
+    wait_quiet(4000);
+    reset_sweep(1'b1, 1'b1, 24, 6.25);
+    setting_small();
+    background_traffic(200, 8'h07);
+  endtask
+
+  // isolated transfers to every slice
+  task automatic test_latency();
+    decoder_t decoder;
+    settle_media(6, 6, 100, 1'b0, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    for (int s = 4; s < SLICES; s++) register_write(s + 1, REG_TIER, 16'h0);
+    configure_decoder(0, make_decoder(1'b1, 8, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0123_4567));
+    configure_decoder(1, make_decoder(1'b1, 3, 2, 1'b0, 24'h000001, 24'h000001, 24'h000001, 32'h0000_0765));
+    configure_decoder(2, make_decoder(1'b1, 6, 1, 1'b0, 24'h000002, 24'h000001, 24'h000002, 32'h0054_3210));
+    for (int d = 0; d < 3; d++) begin
+      decoder = model.decoders[d];
+      for (int x = 0; x < ways_of(decoder.ways_code); x++) begin
+        void'(send_read(hpa_line(decoder, 52'(x), 0)));
+        wait_quiet(200);
+        void'(send_write(hpa_line(decoder, 52'(x), 0), draw64(), 1'b0));
+        wait_quiet(200);
+      end
+    end
+    restore_tiers();
+    $display("latency checks: %0d requests, %0d completions", request_latency_checks, completion_latency_checks);
+    if (request_latency_checks < 30 || completion_latency_checks < 30) fail("too few uncontended transfers were checked");
+    $display("FIGURE request_latency_cycles %0d", request_latency_max);
+    $display("FIGURE completion_latency_cycles %0d", completion_latency_max);
+  endtask
+
+  // back-pressure everywhere, zero weights and zero credit limits
+  task automatic credit_limits(logic [15:0] value);
+    credit_check = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      register_write(s + 1, (s < 4) ? REG_CREDIT_DRAM : REG_CREDIT_NV, value);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    setting_small();
+    settle_media(2, 50, 30, 1'b1, 0, 0);
+    host_send_percent = 70;
+    host_ready_percent = 40;
+    random_traffic(500, 50, 0, 5, 8'h07, 50, 24'h000010);
+    fork
+      random_traffic(900, 50, 0, 5, 8'h07, 50, 24'h000010);
+      begin
+        register_write(0, REG_WEIGHT, 16'h0000);
+        credit_limits(16'h0000);
+        register_write(0, REG_WEIGHT, 16'h00f0);
+        credit_limits(16'h0003);
+        register_write(0, REG_WEIGHT, 16'h000f);
+        credit_limits(16'h007f);
+      end
+    join
+    wait_quiet(20000);
+    credit_check = 1'b1;
+    register_write(0, REG_WEIGHT, 16'h0000);
+    credit_limits(16'h0000);
+    credit_check = 1'b1;
+    host_ready_percent = 100;
+    settle_media(2, 50, 100, 1'b1, 0, 0);
+    random_traffic(600, 50, 0, 5, 8'h07, 50, 24'h000010);
+    wait_quiet(20000);
+    register_write(0, REG_WEIGHT, 16'h0014);
+    credit_limits(16'(ENTRIES));
+    credit_check = 1'b1;
+  endtask
+
+  task automatic test_random();
+    setting_a();
+    settle_media(1, 80, 80, 1'b1, 0, 2);
+    for (int c = 0; c < SLICES; c++) media_burst[c] = (c % 3 == 0) ? 6 : 0;
+    set_faults(1'b1);
+    host_send_percent = 85;
+    host_ready_percent = 75;
+    random_traffic(1500, 45, 5, 5, 8'hff, 60, 24'h000008);
+    wait_quiet(20000);
+    set_faults(1'b0);
+    status_check(9'h1ff);
+  endtask
+
+  task automatic run_test();
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "interleave": test_interleave();
+      "ordering": test_ordering();
+      "errors": test_errors();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet(20000);
+  endtask
+
+  // model against the worked examples of the specification
+  function void model_examples();
+    isu_model example;
+    route_t route;
+    example = new();
+    example.decoders[0] = make_decoder(1'b1, 3, 2, 1'b0, 24'h010, 24'h030, 24'h002, 32'h0000_0210);
+    route = example.route(46'h400_0169);
+    if (!route.mapped || route.slice != 3'd1 || route.line != 46'h80_0079) begin
+      fail($sformatf("model: 3-way example maps to slice %0d line %h", route.slice, route.line));
+    end
+    example.slice_tier[4] = 1'b0;
+    example.slice_tier[5] = 1'b0;
+    example.decoders[1] = make_decoder(1'b1, 6, 0, 1'b0, 24'h100, 24'h060, 24'h020, 32'h0054_3210);
+    route = example.route(46'h40_8D15_9E);
+    if (!route.mapped || route.slice != 3'd3 || route.line != 46'h817_839A) begin
+      fail($sformatf("model: 6-way example maps to slice %0d line %h", route.slice, route.line));
+    end
+    example.slice_tier[4] = 1'b1;
+    route = example.route(46'h40_0000_10);
+    if (route.mapped || !route.hit || route.slice != 3'd4) begin
+      fail("model: 6-way example with slice 4 nonvolatile is not unmapped");
+    end
+  endfunction
+
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("seed=%d", test_seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
+    random_state = mix64(test_seed ^ 64'h7465_7374);
+    ring_offset = 0.5 + 0.001 * real'(draw(9000));
+    host_seed = draw64();
+    for (int c = 0; c < SLICES; c++) begin
+      media_seed[c] = draw64();
+      media_fault[c] = 1'b0;
+      media_hold[c] = 1'b0;
+      media_outstanding[c] = 0;
+      for (int i = 0; i < 64; i++) begin
+        slot_waiting[c][i] = 1'b0;
+        slot_write[c][i] = 1'b0;
+        slot_tag[c][i] = '0;
+      end
+    end
+    settle_media(4, 24, 100, 1'b1, 0, 0);
+    model = new();
+    model_examples();
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_offset);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+    $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns", test_name, test_seed, core_period, ring_period);
+    run_test();
+    if (errors == 0) begin
+      $display("accepted %0d completed %0d lost to reset %0d, ring accesses %0d, busy %0d",
+               accepted_count, completed_count, lost_count, u_ring.accesses, u_ring.busy_answers);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
