@@ -4,7 +4,7 @@ BUILD ?= $(PROJECT_ROOT)/build
 TECH_DIR := $(BUILD)/tech
 PYTHON ?= python3
 
-.PHONY: tech synth-slice synth-top
+.PHONY: tech tech-fit synth-slice synth-top
 
 # technology set-up
 tech: $(TECH_DIR)/cells.tcl
@@ -14,6 +14,14 @@ $(TECH_DIR)/cells.tcl: $(PROJECT_ROOT)/flow/tech/generate.tcl $(wildcard $(PROJE
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_DIR=$(TECH_DIR) \
 	  openroad -no_init -no_splash -threads 1 -exit $< > $(TECH_DIR)/generate.log 2>&1 \
 	  || { tail -5 $(TECH_DIR)/generate.log; exit 1; }
+
+# The fit reads a routed database, extracts it with OpenRCX and writes the
+# per-layer values with their agreement to build/tech. Copied to
+# flow/tech/rc_fitted.tcl, they replace the kit's values in the next set-up.
+tech-fit: $(TECH_DIR)/cells.tcl
+	test -n "$(ROUTED_ODB)"
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_DIR=$(TECH_DIR) ROUTED_ODB=$(abspath $(ROUTED_ODB)) \
+	  openroad -no_init -no_splash -threads 4 -exit $(PROJECT_ROOT)/flow/tech/fit_rc.tcl
 
 # rtl by level
 # the design description names the files once it exists; until then every

@@ -309,7 +309,21 @@ dict for {layer values} $rc {
 }
 puts $stream "set_wire_rc -signal -layers {M2 M3 M4 M5 M6}"
 puts $stream "set_wire_rc -clock -layers {M5 M6}"
+set layer_resistance {}
+set layer_capacitance {}
+set via_resistance {}
+dict for {layer values} $rc {
+  if {[dict get $values kind] eq "via"} {
+    dict set via_resistance $layer [dict get $values resistance]
+  } else {
+    dict set layer_resistance $layer [dict get $values resistance]
+    dict set layer_capacitance $layer [expr {[dict exists $values capacitance] ? [dict get $values capacitance] : 0.0}]
+  }
+}
 puts $stream "namespace eval tech {"
+puts $stream "  variable layer_resistance [list $layer_resistance]"
+puts $stream "  variable layer_capacitance [list $layer_capacitance]"
+puts $stream "  variable via_resistance [list $via_resistance]"
 puts $stream "  variable rc_source [list [dict map {layer values} $rc {dict get $values source}]]"
 puts $stream "  variable platform_wire_rc [list $wire_rc]"
 puts $stream "}"
