@@ -7,7 +7,7 @@ PYTHON ?= python3
 .PHONY: tech tech-fit synth-slice synth-top
 
 # technology set-up
-tech: $(TECH_DIR)/cells.tcl
+tech: $(TECH_DIR)/cells.tcl $(TECH_DIR)/macros/fakeram7_64x256.lib
 
 $(TECH_DIR)/cells.tcl: $(PROJECT_ROOT)/flow/tech/generate.tcl $(wildcard $(PROJECT_ROOT)/flow/tech/rc_fitted.tcl)
 	mkdir -p $(TECH_DIR)
@@ -15,7 +15,13 @@ $(TECH_DIR)/cells.tcl: $(PROJECT_ROOT)/flow/tech/generate.tcl $(wildcard $(PROJE
 	  openroad -no_init -no_splash -threads 1 -exit $< > $(TECH_DIR)/generate.log 2>&1 \
 	  || { tail -5 $(TECH_DIR)/generate.log; exit 1; }
 
-# The fit reads a routed database, extracts it with OpenRCX and writes the
+$(TECH_DIR)/macros/fakeram7_64x256.lib: $(PROJECT_ROOT)/flow/tech/macro_views.tcl
+	mkdir -p $(TECH_DIR)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TECH_DIR=$(TECH_DIR) \
+	  openroad -no_init -no_splash -threads 1 -exit $< > $(TECH_DIR)/macro_views.log 2>&1 \
+	  || { tail -5 $(TECH_DIR)/macro_views.log; exit 1; }
+
+# the fit reads a routed database, extracts it with OpenRCX and writes the
 # per-layer values with their agreement to build/tech. Copied to
 # flow/tech/rc_fitted.tcl, they replace the kit's values in the next set-up.
 tech-fit: $(TECH_DIR)/cells.tcl
