@@ -14,6 +14,27 @@ sdc = ["constraints/isu_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/isu_slice_shift.sdc"]
 
+# port budgets
+# derived from the top's budgets, wires and port buffers in the
+# constraints document
+[[timing.port]]
+name = ["media_*"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.615]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["core_clk", "ring_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # macros
 # the power run reads copies of the typical views without internal and
 # leakage power, because power.macro_mw is the whole macro power
