@@ -161,8 +161,8 @@ package isu_model_pkg;
     return route;
   endfunction
 
-  // inverse of the decode, for building traffic: the HPA line of
-  // position and quotient x, line index within the granule
+  // inverse of the decode, for building traffic: the HPA line at
+  // interleave index x and a line index within the granule
   function automatic logic [45:0] hpa_line(decoder_t decoder, logic [51:0] x, logic [51:0] line_index);
     logic [51:0] hpa;
     hpa = {decoder.base, 28'b0} + (x << granularity_shift(decoder.granularity_code)) + (line_index << 6);

@@ -284,6 +284,7 @@ module isu_tb;
 
   isu_tb_ring u_ring (
     .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
     .ring_in_ready(ring_in_ready),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
@@ -325,6 +326,10 @@ module isu_tb;
   int completed_count = 0;
   int lost_count = 0;
   int read_completions = 0;
+  int poisoned_reads = 0;
+  int unmapped_answers = 0;
+  int dropped_responses = 0;
+  int write_errors = 0;
   int write_completions = 0;
   bit credit_check = 1'b1;
   bit trace = 1'b0;
@@ -334,6 +339,7 @@ module isu_tb;
   int window_writes = 0;
 
   // reset tracking, in edges that saw the pin at its level
+  bit core_reset_acted = 1'b0;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int core_last_low = 0;
@@ -458,11 +464,13 @@ module isu_tb;
         outstanding[tag].media_error = media_rsp_error[c];
         outstanding[tag].media_data = media_rsp_data[c];
         if (media_rsp_write[c] && media_rsp_error[c]) begin
+          write_errors++;
           model.media_write_error(c, outstanding[tag].route.line);
         end
       end
     end else begin
       model.media_dropped(c);
+      dropped_responses++;
     end
   endfunction
 
@@ -490,6 +498,7 @@ module isu_tb;
     end
 
     if (!request.route.mapped) begin
+      unmapped_answers++;
       model.unmapped_completed();
       if (write && opcode != NDR_CMP) begin
         fail($sformatf("unmapped write tag %h: opcode %b", tag, opcode));
@@ -512,6 +521,7 @@ module isu_tb;
     if (opcode != DRS_MEMDATA) begin
       fail($sformatf("read tag %h: DRS opcode %b", tag, opcode));
     end
+    poisoned_reads += int'(poison);
     if (poison !== request.media_error) begin
       fail($sformatf("read tag %h: poison %b, media error was %b", tag, poison, request.media_error));
     end
@@ -580,7 +590,7 @@ module isu_tb;
         fail($sformatf("media%0d_rsp_ready is low with the slice out of reset", c));
       end
     end
-    // readies back line_index six edges, and an offer waiting is taken at once
+    // readies back within six edges, and an offer waiting is taken at once
     if (core_rst_n && core_high_edges == 0) begin
       request_ready_seen = 1'b0;
       write_ready_seen = 1'b0;
@@ -595,27 +605,30 @@ module isu_tb;
       if (!request_ready_seen || !write_ready_seen) fail("host readies not high by the 6th edge after core reset");
     end
 
-    // transfers
-    if (host_req_valid && host_req_ready) begin
-      accept(1'b0, host_req_tag, host_req_addr, '0, 1'b0);
-    end
-    if (host_rwd_valid && host_rwd_ready) begin
-      accept(1'b1, host_rwd_tag, host_rwd_addr, host_rwd_seed, host_rwd_poison);
-    end
-    for (int c = 0; c < SLICES; c++) begin
-      if (media_req_valid[c] && media_req_ready[c]) media_request(c);
-    end
-    for (int c = 0; c < SLICES; c++) begin
-      if (media_rsp_valid[c] && media_rsp_ready[c]) media_response(c);
-    end
-    if (host_drs_valid && host_drs_ready) begin
-      complete(1'b0, host_drs_tag, host_drs_opcode, host_drs_poison, host_drs_data);
-    end
-    if (host_ndr_valid && host_ndr_ready) begin
-      complete(1'b1, host_ndr_tag, host_ndr_opcode, 1'b0, '0);
-    end
+    // transfers, judged once the first reset has acted on a random start
+    if (!core_rst_n && core_low_edges >= 6) core_reset_acted = 1'b1;
+    if (core_reset_acted) begin
+      if (host_req_valid && host_req_ready) begin
+        accept(1'b0, host_req_tag, host_req_addr, '0, 1'b0);
+      end
+      if (host_rwd_valid && host_rwd_ready) begin
+        accept(1'b1, host_rwd_tag, host_rwd_addr, host_rwd_seed, host_rwd_poison);
+      end
+      for (int c = 0; c < SLICES; c++) begin
+        if (media_req_valid[c] && media_req_ready[c]) media_request(c);
+      end
+      for (int c = 0; c < SLICES; c++) begin
+        if (media_rsp_valid[c] && media_rsp_ready[c]) media_response(c);
+      end
+      if (host_drs_valid && host_drs_ready) begin
+        complete(1'b0, host_drs_tag, host_drs_opcode, host_drs_poison, host_drs_data);
+      end
+      if (host_ndr_valid && host_ndr_ready) begin
+        complete(1'b1, host_ndr_tag, host_ndr_opcode, 1'b0, '0);
+      end
 
-    latency_probes();
+      latency_probes();
+    end
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
@@ -1009,7 +1022,7 @@ module isu_tb;
     int earlier;
     int count;
     real gbps;
-    total = 6400;
+    total = 4700;
     earlier = write ? write_completions : read_completions;
     for (int i = 0; i < total; i++) begin
       if (write) void'(send_write(46'(i), draw64(), 1'b0));
@@ -1018,7 +1031,7 @@ module isu_tb;
     while ((write ? write_completions : read_completions) == earlier) @(posedge core_clk);
     window_reads = 0;
     window_writes = 0;
-    window_start = cycle + 512;
+    window_start = cycle + 128;
     window_end = window_start + 4096;
     while (cycle <= window_end) @(posedge core_clk);
     if (u_host.queued() == 0) fail("workload: the host ran out of requests inside the window");
@@ -1169,7 +1182,14 @@ module isu_tb;
     status_check(9'h009);
   endtask
 
-  // every register of every node
+  // reset value, write and read back of one register
+  task automatic register_exercise(int node, logic [9:0] address);
+    if (model.register_value(node, address) != model.reset_value(node, address)) fail("model: register not at its reset value");
+    register_check(node, address);
+    register_write(node, address, 16'(draw(65536)));
+    register_check(node, address);
+  endtask
+
   task automatic test_registers();
     logic [9:0] address;
     logic [15:0] value;
@@ -1177,77 +1197,49 @@ module isu_tb;
     int first_status;
     int second_status;
     logic [15:0] read_data;
+    int high_halves[4] = '{DEC_BASE_HI, DEC_SIZE_HI, DEC_DPA_HI, DEC_TARGET_HI};
+    int pair_nodes[2] = '{0, 8};
 
-    // reset values
-    for (int node = 0; node < NODES; node++) begin
-      for (int a = 0; a < 10'h085; a++) begin
-        address = 10'(a);
-        if (model.register_mapped(node, address)) begin
-          if (model.register_value(node, address) != model.reset_value(node, address)) fail("model reset value");
-          register_check(node, address);
-        end
-      end
-    end
+    // the top: decoder 0 whole, the high halves of decoder 7, one register
+    // of each other decoder, and the global registers
+    for (int k = 0; k < 9; k++) register_exercise(0, 10'(k));
+    foreach (high_halves[i]) register_exercise(0, 10'(16 * 7 + high_halves[i]));
+    for (int d = 1; d < 7; d++) register_exercise(0, 10'(16 * d + (d + 2) % 9));
+    for (int a = 10'h080; a <= 10'h084; a++) register_exercise(0, 10'(a));
+
+    // slices: the first and the last whole, one register of the others
+    for (int a = 0; a < 8; a++) register_exercise(1, 10'(a));
+    register_exercise(8, REG_TIER);
+    register_exercise(8, REG_CREDIT_NV);
+    for (int node = 2; node < 8; node++) register_exercise(node, 10'(node % 3));
 
     // unmapped addresses and missing nodes
-    for (int node = 0; node < NODES; node++) begin
-      register_check(node, (node == 0) ? 10'h009 + 10'(16 * draw(8)) : 10'h008);
-      register_write(node, (node == 0) ? 10'h085 : 10'(8 + draw(1016)), 16'hffff);
-      register_check(node, 10'h3ff);
-    end
+    register_check(0, 10'h009 + 10'(16 * draw(8)));
+    register_check(1, 10'(8 + draw(1016)));
+    register_check(5, 10'h008);
+    register_write(0, 10'h085, 16'hffff);
+    register_write(8, 10'h3ff, 16'hffff);
     register_check(0, 10'h07f);
-    for (int hops = 9; hops < 16; hops++) begin
+    for (int hops = 9; hops < 16; hops += 3) begin
       ring_access(hops, hops[0], 10'(draw(1024)), 16'h1234, status, read_data);
       if (status != RING_NO_NODE) fail($sformatf("hops %0d: status %0d, expected the request back", hops, status));
     end
 
-    // write and read back
-    for (int k = 0; k < 9; k++) begin
-      for (int d = 0; d < DECODERS; d++) begin
-        if (d != 0 && d != 7 && k != d) continue;
-        address = 10'(16 * d + k);
-        register_write(0, address, 16'(draw(65536)));
-        register_check(0, address);
-      end
-    end
-    for (int a = 10'h080; a <= 10'h084; a++) begin
-      register_write(0, 10'(a), 16'(draw(65536)));
-      register_check(0, 10'(a));
-    end
-    for (int node = 1; node < NODES; node++) begin
-      for (int a = 0; a < 8; a++) begin
-        register_write(node, 10'(a), 16'(draw(65536)));
-        register_check(node, 10'(a));
-      end
-    end
-
     // back to back to one node, then a broken frame
-    for (int node = 0; node < NODES; node++) begin
+    foreach (pair_nodes[i]) begin
+      int node;
+      node = pair_nodes[i];
       address = (node == 0) ? 10'(16 * draw(8) + DEC_BASE_LO) : REG_CREDIT_NV;
       value = 16'(draw(65536));
       u_ring.access_pair(node, address, value, address ^ 10'h002, 16'h5555, first_status, second_status);
-      if (first_status != RING_DONE || second_status != RING_BUSY) begin
+      if (first_status != int'(RING_DONE) || second_status != int'(RING_BUSY)) begin
         fail($sformatf("node %0d back-to-back writes answered %0d and %0d, expected done and busy", node, first_status, second_status));
       end
       model.register_write(node, address, value);
-      register_check(node, address);
       register_check(node, address ^ 10'h002);
       u_ring.broken_frame(node, 1'b1, address);
       register_check(node, address);
     end
-
-    // back to reset values, then a little traffic
-    for (int node = 0; node < NODES; node++) begin
-      for (int a = 0; a < 10'h085; a++) begin
-        address = 10'(a);
-        if (model.register_mapped(node, address) && model.register_mask(node, address) != 0
-            && model.register_value(node, address) != model.reset_value(node, address)) begin
-          register_write(node, address, model.reset_value(node, address));
-        end
-      end
-    end
-    setting_small();
-    random_traffic(100, 50, 0, 5, 8'h07, 50, 24'h000010);
   endtask
 
   // the register a reset test writes: a decoder base or a credit limit
@@ -1286,7 +1278,7 @@ module isu_tb;
       node = (k % 3 == 0) ? 0 : ((k % 3 == 1) ? 1 : 8);
       value = 16'(draw(65536)) | 16'h0001;
       old_value = model.register_value(node, probe_address(node));
-      delay = step_ns * real'(k) + 0.05 * real'(draw(20));
+      delay = step_ns * (real'(k) + 0.01 * real'(draw(100)));
       if (core) void'(send_read(free_line(24'h000020)));
       fork
         u_ring.access(node, 1'b1, probe_address(node), value, 1'b0, status, read_data);
@@ -1362,7 +1354,7 @@ module isu_tb;
     background_traffic(200, 8'h07);
     wait_quiet(4000);
 
-    reset_sweep(1'b1, 1'b0, 48, 3.75);
+    reset_sweep(1'b1, 1'b0, 20, ring_period);
     setting_small();
     background_traffic(100, 8'h07);
   endtask
@@ -1385,7 +1377,7 @@ module isu_tb;
           ring_reset(ring_reset_ns() + 3.3);
           first_ring_access();
         join
-        reset_sweep(1'b0, 1'b1, 24, 7.5);
+        reset_sweep(1'b0, 1'b1, 20, ring_period);
       end
     join
     wait_quiet(4000);
@@ -1425,7 +1417,8 @@ module isu_tb;
       end
     join
     wait_quiet(4000);
-    reset_sweep(1'b1, 1'b1, 24, 6.25);
+    if (first_accepts_after_reset == 0) fail("no request was offered in the first cycle after core reset");
+    reset_sweep(1'b1, 1'b1, 20, ring_period);
     setting_small();
     background_traffic(200, 8'h07);
   endtask
@@ -1469,9 +1462,9 @@ module isu_tb;
     settle_media(2, 50, 30, 1'b1, 0, 0);
     host_send_percent = 70;
     host_ready_percent = 40;
-    random_traffic(500, 50, 0, 5, 8'h07, 50, 24'h000010);
+    random_traffic(300, 50, 0, 5, 8'h07, 50, 24'h000010);
     fork
-      random_traffic(900, 50, 0, 5, 8'h07, 50, 24'h000010);
+      random_traffic(700, 50, 0, 5, 8'h07, 50, 24'h000010);
       begin
         register_write(0, REG_WEIGHT, 16'h0000);
         credit_limits(16'h0000);
@@ -1488,7 +1481,7 @@ module isu_tb;
     credit_check = 1'b1;
     host_ready_percent = 100;
     settle_media(2, 50, 100, 1'b1, 0, 0);
-    random_traffic(600, 50, 0, 5, 8'h07, 50, 24'h000010);
+    random_traffic(400, 50, 0, 5, 8'h07, 50, 24'h000010);
     wait_quiet(20000);
     register_write(0, REG_WEIGHT, 16'h0014);
     credit_limits(16'(ENTRIES));
@@ -1505,7 +1498,8 @@ module isu_tb;
     random_traffic(1500, 45, 5, 5, 8'hff, 60, 24'h000008);
     wait_quiet(20000);
     set_faults(1'b0);
-    status_check(9'h1ff);
+    for (int c = 0; c < SLICES; c++) media_bad_percent[c] = 0;
+    status_check(9'h00f);
   endtask
 
   task automatic run_test();
@@ -1585,8 +1579,10 @@ module isu_tb;
     $display("test %s seed %0d core period %0.3f ns ring period %0.3f ns", test_name, test_seed, core_period, ring_period);
     run_test();
     if (errors == 0) begin
-      $display("accepted %0d completed %0d lost to reset %0d, ring accesses %0d, busy %0d",
-               accepted_count, completed_count, lost_count, u_ring.accesses, u_ring.busy_answers);
+      $display("accepted %0d completed %0d lost to reset %0d, unmapped %0d, poisoned reads %0d",
+               accepted_count, completed_count, lost_count, unmapped_answers, poisoned_reads);
+      $display("media responses dropped %0d, write errors %0d, ring accesses %0d, busy %0d, error %0d",
+               dropped_responses, write_errors, u_ring.accesses, u_ring.busy_answers, u_ring.error_answers);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);

@@ -1,5 +1,6 @@
 module isu_tb_ring (
   input  logic        ring_clk,
+  input  logic        ring_rst_n,
   input  logic        ring_in_ready,
   output logic        ring_in_valid,
   output logic [15:0] ring_in_data,
@@ -30,9 +31,10 @@ module isu_tb_ring (
     ring_in_data = '0;
   end
 
-  // ring_out has no ready, so every word is taken here
+  // ring_out has no ready, so every word is taken here; a ring reset may
+  // cut a frame that is on its way out
   always @(posedge ring_clk) begin
-    if (!ring_in_ready) begin
+    if (!ring_in_ready || !ring_rst_n) begin
       frames.delete();
       header_seen <= 1'b0;
     end else if (ring_out_valid) begin
