@@ -49,8 +49,8 @@
       "rtl/top/isu_decode.sv",
       "rtl/top/isu_dispatch.sv",
       "rtl/top/isu_host_skid.sv",
+      "rtl/top/isu_merge_fifo.sv",
       "rtl/top/isu_merge_hub.sv",
-      "rtl/top/isu_merge_input.sv",
       "rtl/top/isu_merge_stage.sv",
       "rtl/top/isu_top.sv",
       "rtl/top/isu_top_registers.sv",

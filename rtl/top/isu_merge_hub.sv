@@ -1,11 +1,14 @@
 module isu_merge_hub #(
-  parameter int WIDTH = 530
+  parameter int WIDTH = 530,
+  parameter logic [3:0] STANDBY = 4'b1100
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
   input  logic                  scan_en,
   input  logic [3:0][5:0]       weight,
   input  logic [3:0]            in_valid,
+  input  logic [3:0]            in_more,
+  input  logic [3:0]            in_arriving,
   output logic [3:0]            in_ready,
   input  logic [3:0][WIDTH-1:0] in_item,
 
@@ -26,110 +29,99 @@ module isu_merge_hub #(
   output logic                  host_drs_poison
 );
 
-  logic [3:0]            have;
-  logic [3:0][WIDTH-1:0] item;
-  logic [4:0]            eligible;
-  logic [4:0]            grant;
-  logic                  drs_free;
-  logic                  ndr_free;
-  logic                  fire;
-  logic                  select_write;
-  logic                  select_poison;
-  logic [15:0]           select_tag;
-  logic [511:0]          select_data;
-  logic                  drs_load;
-  logic                  ndr_load;
-  logic                  drs_unmapped;
+  logic [4:0]   grant;
+  logic [4:0]   transfer;
+  logic [4:0]   request;
+  logic         accept;
+  logic         arriving_write;
+  logic         arriving_poison;
+  logic [15:0]  arriving_tag;
+  logic [511:0] arriving_data;
+  logic         drs_push;
+  logic         drs_pop;
+  logic         drs_more;
+  logic         drs_room;
+  logic         drs_unmapped;
+  logic         ndr_push;
+  logic         ndr_pop;
+  logic         ndr_more;
+  logic         ndr_room;
+  logic         room;
 
-  for (genvar i = 0; i < 4; i++) begin : g_input
-    isu_merge_input #(.WIDTH(WIDTH), .LOAD_ON_ARRIVAL(1'b1)) u_input (
-      .core_clk(core_clk),
-      .core_rst_n(core_rst_n),
-      .scan_en(scan_en),
-      .in_valid(in_valid[i]),
-      .in_ready(in_ready[i]),
-      .in_item(in_item[i]),
-      .have(have[i]),
-      .item(item[i]),
-      .take(grant[i])
-    );
-  end
+  // transfers at this edge
+  assign in_ready = grant[3:0];
+  assign transfer = {unmapped_valid, in_valid} & grant;
+  assign unmapped_pop = transfer[4];
+  assign accept = |transfer;
 
-  // eligibility by completion channel
-  assign drs_free = !host_drs_valid | host_drs_ready;
-  assign ndr_free = !host_ndr_valid | host_ndr_ready;
+  // inputs with an item in the next cycle
+  // the unmapped FIFO shows no item ahead, so it counts as holding one, like a slice
+  assign request = {unmapped_valid, in_arriving | in_more | (in_valid & ~in_ready)};
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      eligible[i] = have[i] & (item[i][WIDTH-1] ? ndr_free : drs_free);
-    end
-    eligible[4] = unmapped_valid & (unmapped_write ? ndr_free : drs_free);
-  end
-
-  assign fire = |eligible;
-  assign unmapped_pop = grant[4];
+  // room in both channels after the next edge
+  // an input's next item may go to either channel, so a grant waits for room
+  // in both. The port readies reach only these terms and the FIFO pointers.
+  assign drs_room = !((drs_more | (host_drs_valid & drs_push)) & !drs_pop);
+  assign ndr_room = !((ndr_more | (host_ndr_valid & ndr_push)) & !ndr_pop);
+  assign room = drs_room & ndr_room;
 
   // the unmapped answers take their turn with weight 1
-  isu_wrr_arbiter #(.INPUTS(5), .WEIGHT_W(6)) u_arbiter (
+  isu_wrr_arbiter #(.INPUTS(5), .WEIGHT_W(6), .STANDBY({1'b1, STANDBY})) u_arbiter (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
-    .eligible(eligible),
     .weight({6'd1, weight}),
+    .transfer(transfer),
+    .request(request),
+    .room(room),
     .grant(grant)
   );
 
-  // selection
+  // arriving item
   always_comb begin
-    select_write = grant[4] & unmapped_write;
-    select_poison = grant[4];
-    select_tag = grant[4] ? unmapped_tag : 16'd0;
-    select_data = 512'd0;
+    arriving_write = grant[4] & unmapped_write;
+    arriving_poison = grant[4];
+    arriving_tag = {16{grant[4]}} & unmapped_tag;
+    arriving_data = '0;
     for (int i = 0; i < 4; i++) begin
-      if (grant[i]) begin
-        select_write = select_write | item[i][WIDTH-1];
-        select_poison = select_poison | item[i][WIDTH-2];
-        select_tag = select_tag | item[i][WIDTH-3 -: 16];
-        select_data = select_data | item[i][511:0];
-      end
+      arriving_write = arriving_write | (grant[i] & in_item[i][WIDTH-1]);
+      arriving_poison = arriving_poison | (grant[i] & in_item[i][WIDTH-2]);
+      arriving_tag = arriving_tag | ({16{grant[i]}} & in_item[i][WIDTH-3 -: 16]);
+      arriving_data = arriving_data | ({512{grant[i]}} & in_item[i][511:0]);
     end
   end
 
-  assign drs_load = fire & !select_write;
-  assign ndr_load = fire & select_write;
+  assign drs_push = accept & !arriving_write;
+  assign ndr_push = accept & arriving_write;
 
-  // host output registers
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      host_drs_valid <= 1'b0;
-      host_ndr_valid <= 1'b0;
-    end else begin
-      if (drs_free) begin
-        host_drs_valid <= drs_load;
-      end
-      if (ndr_free) begin
-        host_ndr_valid <= ndr_load;
-      end
-    end
-  end
+  // host channels
+  assign drs_pop = host_drs_valid & host_drs_ready;
+  assign ndr_pop = host_ndr_valid & host_ndr_ready;
 
-  always_ff @(posedge core_clk) begin
-    if (ndr_load) begin
-      host_ndr_tag <= select_tag;
-    end
-  end
+  isu_merge_fifo #(.WIDTH(530), .CONTROL_W(2)) u_drs_fifo (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .push(drs_push),
+    .push_item({grant[4], arriving_poison, arriving_tag, arriving_data}),
+    .pop(drs_pop),
+    .out_valid(host_drs_valid),
+    .out_more(drs_more),
+    .out_item({drs_unmapped, host_drs_poison, host_drs_tag, host_drs_data})
+  );
+
+  isu_merge_fifo #(.WIDTH(16)) u_ndr_fifo (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .push(ndr_push),
+    .push_item(arriving_tag),
+    .pop(ndr_pop),
+    .out_valid(host_ndr_valid),
+    .out_more(ndr_more),
+    .out_item(host_ndr_tag)
+  );
 
   assign host_ndr_opcode = isu_pkg::NDR_CMP;
   assign host_drs_opcode = drs_unmapped ? isu_pkg::DRS_MEMDATA_NXM : isu_pkg::DRS_MEMDATA;
-
-  // the output bank holds its word through an enable rather than a clock
-  // gate, because its load depends on host_drs_ready straight from the port
-  always_ff @(posedge core_clk) begin
-    if (drs_load) begin
-      drs_unmapped <= grant[4];
-      host_drs_tag <= select_tag;
-      host_drs_data <= select_data;
-      host_drs_poison <= select_poison;
-    end
-  end
 
 endmodule

@@ -737,15 +737,23 @@ module isu_top (
 
   // completion merge
   logic              upper_first_valid;
+  logic              upper_first_more;
+  logic              upper_first_arriving;
   logic              upper_first_ready;
   logic [ITEM_W-1:0] upper_first_item;
   logic              upper_valid;
+  logic              upper_more;
+  logic              upper_arriving;
   logic              upper_ready;
   logic [ITEM_W-1:0] upper_item;
   logic              lower_first_valid;
+  logic              lower_first_more;
+  logic              lower_first_arriving;
   logic              lower_first_ready;
   logic [ITEM_W-1:0] lower_first_item;
   logic              lower_valid;
+  logic              lower_more;
+  logic              lower_arriving;
   logic              lower_ready;
   logic [ITEM_W-1:0] lower_item;
 
@@ -757,64 +765,84 @@ module isu_top (
 
   assign credit_return = slice_cpl_valid & slice_cpl_ready;
 
-  isu_merge_stage #(.WIDTH(ITEM_W)) u_merge_upper_first (
+  // a slice shows no item ahead, so each counts as holding another behind the
+  // one it offers, which keeps a backlogged slice's grant without a gap
+  isu_merge_stage #(.WIDTH(ITEM_W), .STANDBY(2'b11)) u_merge_upper_first (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .weight(weight_upper_first),
     .in_valid({slice_cpl_valid[1], slice_cpl_valid[0]}),
+    .in_more({slice_cpl_valid[1], slice_cpl_valid[0]}),
+    .in_arriving(2'b00),
     .in_ready({slice_cpl_ready[1], slice_cpl_ready[0]}),
     .in_item({slice_cpl_item[1], slice_cpl_item[0]}),
     .out_valid(upper_first_valid),
+    .out_more(upper_first_more),
+    .out_arriving(upper_first_arriving),
     .out_ready(upper_first_ready),
     .out_item(upper_first_item)
   );
 
-  isu_merge_stage #(.WIDTH(ITEM_W)) u_merge_upper_second (
+  isu_merge_stage #(.WIDTH(ITEM_W), .STANDBY(2'b10)) u_merge_upper_second (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .weight(weight_upper_second),
     .in_valid({slice_cpl_valid[2], upper_first_valid}),
+    .in_more({slice_cpl_valid[2], upper_first_more}),
+    .in_arriving({1'b0, upper_first_arriving}),
     .in_ready({slice_cpl_ready[2], upper_first_ready}),
     .in_item({slice_cpl_item[2], upper_first_item}),
     .out_valid(upper_valid),
+    .out_more(upper_more),
+    .out_arriving(upper_arriving),
     .out_ready(upper_ready),
     .out_item(upper_item)
   );
 
-  isu_merge_stage #(.WIDTH(ITEM_W)) u_merge_lower_first (
+  isu_merge_stage #(.WIDTH(ITEM_W), .STANDBY(2'b11)) u_merge_lower_first (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .weight(weight_lower_first),
     .in_valid({slice_cpl_valid[4], slice_cpl_valid[5]}),
+    .in_more({slice_cpl_valid[4], slice_cpl_valid[5]}),
+    .in_arriving(2'b00),
     .in_ready({slice_cpl_ready[4], slice_cpl_ready[5]}),
     .in_item({slice_cpl_item[4], slice_cpl_item[5]}),
     .out_valid(lower_first_valid),
+    .out_more(lower_first_more),
+    .out_arriving(lower_first_arriving),
     .out_ready(lower_first_ready),
     .out_item(lower_first_item)
   );
 
-  isu_merge_stage #(.WIDTH(ITEM_W)) u_merge_lower_second (
+  isu_merge_stage #(.WIDTH(ITEM_W), .STANDBY(2'b10)) u_merge_lower_second (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .weight(weight_lower_second),
     .in_valid({slice_cpl_valid[3], lower_first_valid}),
+    .in_more({slice_cpl_valid[3], lower_first_more}),
+    .in_arriving({1'b0, lower_first_arriving}),
     .in_ready({slice_cpl_ready[3], lower_first_ready}),
     .in_item({slice_cpl_item[3], lower_first_item}),
     .out_valid(lower_valid),
+    .out_more(lower_more),
+    .out_arriving(lower_arriving),
     .out_ready(lower_ready),
     .out_item(lower_item)
   );
 
-  isu_merge_hub #(.WIDTH(ITEM_W)) u_merge_hub (
+  isu_merge_hub #(.WIDTH(ITEM_W), .STANDBY(4'b1100)) u_merge_hub (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),
     .weight(weight_hub),
     .in_valid({slice_cpl_valid[7], slice_cpl_valid[6], lower_valid, upper_valid}),
+    .in_more({slice_cpl_valid[7], slice_cpl_valid[6], lower_more, upper_more}),
+    .in_arriving({2'b00, lower_arriving, upper_arriving}),
     .in_ready({slice_cpl_ready[7], slice_cpl_ready[6], lower_ready, upper_ready}),
     .in_item({slice_cpl_item[7], slice_cpl_item[6], lower_item, upper_item}),
     .unmapped_valid(unmapped_valid),
