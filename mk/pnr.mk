@@ -17,8 +17,8 @@ endef
 
 define pnr_image
 cd $(PROJECT_ROOT) && DATABASE=$(1) IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
-  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(2:.png=.log) 2>&1 \
-  || { tail -20 $(2:.png=.log); exit 1; }
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(2:.png=_image.log) 2>&1 \
+  || { tail -20 $(2:.png=_image.log); exit 1; }
 endef
 
 # slice

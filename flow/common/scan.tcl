@@ -45,18 +45,43 @@ proc clock_port {iterm} {
   return ""
 }
 
-# first stages of every isu_sync2, each with its second stage
+# Registers that a register's output reaches through buffers and inverters.
+proc driven_registers {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master_name [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+# First stages of every isu_sync2, found by the register name inside the
+# wrapper, each with the register that its output drives.
 proc synchronizer_stages {block} {
   set stages {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match *stage_first* $name]} continue
-    set last_name [string map {stage_first stage_last} $name]
-    set last [$block findInst $last_name]
-    if {$last eq "NULL"} {
-      scan_fail "synchronizer stage $name has no second stage $last_name"
+    if {![string match *stage_first* $name] || [[$inst getMaster] isBlock]} continue
+    set second [driven_registers $inst]
+    if {[llength $second] != 1} {
+      scan_fail "synchronizer stage $name drives [llength $second] registers, expected its second stage"
     }
-    dict set stages $name $last_name
+    dict set stages $name [[lindex $second 0] getName]
   }
   return $stages
 }

@@ -105,11 +105,11 @@ foreach {inst orientation width gap} [list \
   set x [expr {$x + $width + $gap}]
 }
 
-# pins
-source flow/slice/pins.tcl
-
 # scan flops
 scan_swap scan_en
+
+# pins
+source flow/slice/pins.tcl
 
 # taps
 tapcell -distance 25 \

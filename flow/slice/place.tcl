@@ -3,7 +3,6 @@ source flow/common/scan.tcl
 
 read_db $::env(BUILD_DIR)/pdn.odb
 source $tech_dir/rc.tcl
-set ::scan_enable_free 1
 read_sdc $::env(SDC)
 set_dont_use $tech::dont_use
 set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
@@ -21,7 +20,7 @@ foreach {tie port} {TIEHIx1 H TIELOx1 L} {
 # pins by connectivity
 # A quick placement without the pins gives the pin order, then the timed
 # placement starts again from it.
-set density 0.60
+set density 0.50
 global_placement -skip_io -density $density
 source flow/slice/pins.tcl
 
@@ -41,10 +40,17 @@ scan_stitch {
 buffer_ports -inputs -outputs
 
 # repair
+# Placement timed the functional paths alone. The scan enable is freed for
+# repair_design, so that its net, which reaches every register, is built as a
+# fanout tree, then held at 0 again for setup repair as in functional mode.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+set_max_fanout 24 [current_design]
 repair_design
+report_checks -through [get_ports scan_en] -format end
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps placement] \
-  -repair_tns 100 -max_passes 10000 -verbose
+  -repair_tns 100 -max_passes 10000
 
 # legalize
 detailed_placement
