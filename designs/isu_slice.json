@@ -66,17 +66,18 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=interleave +seed=1",
-      "+test=ordering +seed=2",
-      "+test=errors +seed=3",
-      "+test=registers",
-      "+test=core_reset +seed=4",
-      "+test=ring_reset +seed=5",
-      "+test=both_resets +seed=6",
-      "+test=latency",
-      "+test=backpressure +seed=7",
-      "+test=random +seed=8"
-    ]
+      "+test=interleave +seed=2",
+      "+test=ordering +seed=3",
+      "+test=errors +seed=4",
+      "+test=registers +seed=5",
+      "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=ring_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=latency +seed=9",
+      "+test=backpressure +seed=10",
+      "+test=random +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/isu_model_pkg.sv",
