@@ -3,7 +3,7 @@ BUILD ?= $(PROJECT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
-.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan check-floorplan-slice check-floorplan-top
 
 pnr_common := $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(BUILD)/tech/cells.tcl
 
@@ -64,10 +64,12 @@ floorplan-top: $(top)/pdn.odb
 place-top: $(top)/place.odb $(top)/place.png
 
 # floorplan and scan targets
-check-floorplan: $(slice)/place.odb
-	cd $(PROJECT_ROOT) && LEVEL=isu_slice DATABASE=$(slice)/place.odb \
+check-floorplan-slice: $(slice)/place.odb
+	cd $(PROJECT_ROOT) && LEVEL=isu_slice DATABASE=$< \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
-	if [ -f $(top)/place.odb ]; then \
-	  cd $(PROJECT_ROOT) && LEVEL=isu_top DATABASE=$(top)/place.odb \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl; \
-	fi
+
+check-floorplan-top: $(top)/place.odb
+	cd $(PROJECT_ROOT) && LEVEL=isu_top DATABASE=$< \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-slice check-floorplan-top

@@ -44,6 +44,18 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join [dict get $tech::signal_layers isu_top] -] \
   -clock [join [dict get $tech::clock_layers isu_top] -]
 
+# notch
+# Routing grids cover the outline's bounding box, so the notch is closed on
+# every routing layer and to placement.
+set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
+  [expr {round($width * $units)}] [expr {round($height * $units)}]]
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+odb::dbBlockage_create $block {*}$notch
+
 # slices
 # Slices 0 to 5 face their media ports to the left edge, 0 at the top. Slices
 # 6 and 7 are mirrored to face the right edge, 6 at the bottom.

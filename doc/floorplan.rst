@@ -1,0 +1,267 @@
+Floorplan
+=========
+
+Lewisia-ISU is laid out as two levels. The slice ``isu_slice`` is hardened once
+and placed eight times in the L-shaped top ``isu_top``. Both floorplans are
+built by the scripts in ``flow/slice`` and ``flow/top``, which find every macro,
+slice and port by query, and ``scripts/check_floorplan.tcl`` holds the placed
+databases to the rules below. All figures are from the first placement of the
+first synthesis, at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics and ideal clocks. The macros have a typical view only, so figures
+on paths through them are estimates.
+
+Slice
+-----
+
+Size
+~~~~
+
+The slice height is fixed at 80 um by the top: six slices and five 12 um
+channels make the 540 um column. The width follows from the area at 54%
+utilization, where utilization counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - source
+   * - standard cells after synthesis
+     - 2,745
+     - 18,580 cells, 5,428 registers
+   * - scan flops (SDFH for DFFHQN, 0.073 um2 each)
+     - 396
+     - 5,428 registers
+   * - placement growth (taps, port buffers, repair)
+     - 314
+     - 10% of the two rows above
+   * - macros (four fakeram7_64x256, two fakeregfile_64x64)
+     - 6,693
+     - 4 x 33.25 x 46.8 + 2 x 8.36 x 28
+   * - total at placement
+     - 10,148
+     -
+
+At 54% this needs a core of 18,793 um2. The core is 292 rows (78.84 um) high,
+so it is 238.36 um wide. A pin band of 2.16 um on each short side and 0.54 um
+on each long side give a die of 242.68 x 80.00 um. The placed slice has
+3,627 um2 of cells and taps against the 3,455 um2 allowed for, and its
+utilization is 54.9%.
+
+Macro row
+~~~~~~~~~
+
+Every macro has its signal pins on its left edge on M4, 521 pins of a
+fakeram7_64x256 at 48 nm and 208 of a fakeregfile_64x64 at 96 nm. The macros
+stand in one row along the lower long side, flush with the core, in facing
+pairs. The left macro of each pair is mirrored (MY), so both face their pins
+into a 16 um channel between them, and the backs of neighbouring pairs stand
+4 um apart. The row is centred, which leaves about 18.3 um at each end for the
+port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x (um)
+     - use
+   * - ``u_issue.u_write_buffer_low``
+     - MY
+     - 20.48 to 53.73
+     - write buffer, bits 255:0
+   * - ``u_issue.u_write_buffer_high``
+     - R0
+     - 69.73 to 102.98
+     - write buffer, bits 511:256
+   * - ``u_issue.u_queue``
+     - MY
+     - 106.98 to 115.34
+     - request queue
+   * - ``u_completion.u_tag_table``
+     - R0
+     - 127.34 to 135.70
+     - tag table
+   * - ``u_completion.u_buffer_low``
+     - MY
+     - 139.70 to 172.95
+     - completion buffer, bits 255:0
+   * - ``u_completion.u_buffer_high``
+     - R0
+     - 188.95 to 222.20
+     - completion buffer, bits 511:256
+
+The write buffer sits on the media side, since its read data leaves at the
+media port, and the completion buffer on the top side, since its read data
+leaves as the completion. The queue and the tag table face each other across a
+12 um channel between the pairs, where the allocation logic that writes both
+is placed. Every register-to-macro write path then crosses the slice, and
+every macro read path is short. The placer puts the age matrix and pick
+(2,016 flops) above the register files, between the two pairs, next to the
+slot state that feeds it. An inclusive region that held the matrix over the
+completion pair made the timed placement diverge (GPL-0305), so it was left
+out. Rows are cut 2 um around each macro.
+
+Pins
+~~~~
+
+The media port (1,090 pins) is on the left short side and the top-facing port
+(broadcast in, completion out, ring, clocks, resets and scan, 1,161 pins) on
+the right. An 80 um side has 1,666 M4 tracks and 1,250 M6 tracks. Pins use
+both layers at a pitch of two tracks, which gives 833 M4 and 625 M6 sites, or
+1,458 a side. The placed order on each edge is taken from a placement without
+pins, so each pin lies level with the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - on M4
+     - on M6
+     - sites
+   * - left (media)
+     - 1,090
+     - 607
+     - 483
+     - 1,458
+   * - right (top-facing)
+     - 1,161
+     - 611
+     - 550
+     - 1,458
+
+The core stops 2.16 um short of both short sides, so no supply strap enters the
+pin band.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, VDD and VSS, the slice's supply pins
+     - 0.288
+     - 5.4
+
+M5 crosses the macros and drops onto their M4 supply stripes. Nothing above M6
+is used, and signals route on M2 to M6. Taps stand every 25 um in each row.
+
+Scan
+~~~~
+
+After the floorplan every DFFHQN is replaced by the SDFH of the same drive,
+with SE on ``scan_en``. SDFH has only QN, so each chain inverts at every stage.
+After global placement the chains are stitched in a serpentine through 10 um
+bands of the core. A synchronizer's first stage (a register named
+``stage_first`` inside an ``isu_sync2``) is always stitched directly ahead of
+the register that it drives, so no chain ends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+   * - 0 to 3
+     - ``core_clk``
+     - 1,330, 1,331, 1,331, 1,331
+   * - 4
+     - ``ring_clk``
+     - 105
+
+Placement
+~~~~~~~~~
+
+Global placement is timed and routability driven at a target density of 0.5,
+with the scan enable held at 0. Repair then frees the scan enable, so that its
+net is built as a fanout tree (at most 24 loads a driver), and holds it at 0
+again for setup repair with the placement margin of 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 242.68 x 80.00 um
+   * - core
+     - 238.36 x 78.84 um
+   * - placed cells (without taps)
+     - 22,784
+   * - taps and end caps
+     - 2,576
+   * - utilization
+     - 54.9%
+   * - worst setup slack, SS
+     - +67 ps
+   * - total negative slack, SS
+     - 0
+   * - placer's routing congestion estimate
+     - 1.53 (weighted), 19.7% of tiles over
+
+The congestion estimate is the open problem of the slice. Every bit of the
+four 512-bit data buses crosses the slice once, and 1,024 wires pass the
+middle of an 80 um side, where the macros close M1 to M4 over 47 um.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value (um)
+   * - box width
+     - 2 x (8 media strip + 242.68 slice + 50 spine)
+     - 601.35
+   * - box height
+     - 6 x 80 slice + 5 x 12 channel
+     - 540.00
+   * - notch
+     - upper right quarter, from (300.68, 270)
+     - 300.68 x 270
+
+Slices 0 to 5 stand in the left column, 8 um from the left edge, from the top
+edge down, with their media ports facing left. Slices 6 and 7 are mirrored
+(MY), 8 um from the right edge, with slice 6 at the bottom edge. Channels
+between stacked slices are 12 um. The spine is the 50 um column between the
+slices and the notch's left edge. The hub is the area under the notch's bottom
+edge and above slice 7, joined to the spine by the 100 um gap between slices 5
+and 6.
+
+Pins
+~~~~
+
+Each media pin stands level with the slice pin that it connects to, on the
+same layer, so its wire crosses the 8 um strip straight, and its port buffer
+sits in the strip. The M2S pins fill the notch's left edge upward from its
+corner on M4 and M6 at two tracks. The ring pins, the S2M pins, then clocks,
+resets and scan fill the notch's bottom edge rightward from the corner on M5 at
+two tracks.
+
+Power grid
+~~~~~~~~~~
+
+The top repeats the slice's M1, M2, M5 and M6 grid in its own rows. M7 straps
+(0.544 um, 10.8 um pitch) cross the slices and connect to their M6 straps, and
+an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries the supply from the bumps.
+The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
+M8 and M9 have the extraction rules' resistance.
