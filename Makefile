@@ -3,7 +3,7 @@ SHELL := bash
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-slice bench-top early-slice early-top ci signoff clean
+.PHONY: all bench bench-slice bench-top ci ci-bench-slice ci-bench-top ci-place-slice ci-early-slice ci-early-top ci-check-slice clean
 
 all: place-top
 
@@ -23,6 +23,24 @@ bench-top:
 
 bench-slice:
 	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/isu_slice.bench
+
+# landing checks
+# mutants join once the bench passes; each run has its own report folder
+ci-bench-slice:
+	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci.isu_slice
+
+ci-bench-top:
+	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci.isu_top
+
+ci-place-slice: place-slice
+
+ci-early-slice: build/isu_slice/place.odb
+	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci.isu_slice.early
+
+ci-early-top: build/isu_top/synth.v
+	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci.isu_top.early
+
+ci-check-slice: check-floorplan-slice
 
 ci:
 	bash .ci/run

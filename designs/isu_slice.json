@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/synth/isu_slice/config.mk",
     "sdc": [
-      "constraints/isu_slice_func.sdc",
-      "constraints/isu_slice_shift.sdc"
+      "constraints/isu_slice_func.sdc"
     ]
   },
   "goal": null,

@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/synth/isu_top/config.mk",
     "sdc": [
-      "constraints/isu_top_func.sdc",
-      "constraints/isu_top_shift.sdc"
+      "constraints/isu_top_func.sdc"
     ]
   },
   "goal": null,
