@@ -294,6 +294,15 @@ foreach {bit clock} $chain_clocks {
     fail "chain $bit: $result"
     continue
   }
+  if {$level eq "isu_top" && $bit < 5} {
+    set passed {}
+    foreach inst $result {
+      lappend passed [$inst getName]
+    }
+    if {$passed ne {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}} {
+      fail "chain $bit passes [join $passed {, }], expected u_slice0 to u_slice7 in order"
+    }
+  }
   set own 0
   set clocks {}
   set previous ""
