@@ -1,0 +1,121 @@
+set corners {slow fast}
+source flow/slice/corners.tcl
+
+read_db $::env(BUILD_DIR)/place.odb
+source $tech_dir/rc.tcl
+set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
+  -clock [join [dict get $tech::clock_layers isu_slice] -]
+set_dont_use $tech::dont_use
+
+# The scan enable stays free, so that hold repair also covers the shift paths
+# of the chains.
+set ::scan_enable_free 1
+read_sdc $::env(SDC)
+
+# clock wires
+# The platform estimates clock wires at 51 ohm/um, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# macro clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# apart from their registers. Their clock pins are taken off now and hung on
+# the nearest register leaf once the tree is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+    lappend macro_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# clock tree
+# The tree takes no non-default rule, because the global router drops a
+# congested rule one net at a time, with a full reroute after each.
+set tree_buffers [lsearch -all -inline $tech::clock_buffers BUFx12*]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech::clock_root_buffer \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# macros on the register tree
+foreach {iterm root} $macro_clocks {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set master [[$load getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$load getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+estimate_parasitics -placement
+report_clock_skew
+
+# timing after the tree
+# Port delays count from the mean clock arrival at the registers, which the
+# SDC measures once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+unset_dont_use $tech::hold_buffers
+repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps cts] \
+  -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps cts] \
+  -max_buffer_percent 30
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(BUILD_DIR)/cts.odb

@@ -1,0 +1,53 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD ?= $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+BACKEND_THREADS ?= 8
+
+.PHONY: cts-slice route-slice gds-slice views-slice signoff-slice
+
+# One openroad session a stage, each saving its database and log under the
+# slice's build folder, so a changed script restarts the flow at its stage.
+define backend_stage
+cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(BACKEND_THREADS) $(1) \
+  openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit $(2) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+endef
+
+# slice from placement on
+backend := $(BUILD)/isu_slice
+backend_vars = SDC=constraints/isu_slice_func.sdc BUILD_DIR=$(backend)
+backend_common := $(PROJECT_ROOT)/flow/slice/corners.tcl $(PROJECT_ROOT)/constraints/isu_slice_func.sdc
+
+$(backend)/cts.odb: $(backend)/place.odb $(PROJECT_ROOT)/flow/slice/cts.tcl $(backend_common)
+	$(call backend_stage,$(backend_vars),flow/slice/cts.tcl,$(backend)/cts.log)
+
+$(backend)/route.odb: $(backend)/cts.odb $(PROJECT_ROOT)/flow/slice/route.tcl $(backend_common)
+	$(call backend_stage,$(backend_vars),flow/slice/route.tcl,$(backend)/route.log)
+
+$(backend)/final.odb: $(backend)/route.odb $(PROJECT_ROOT)/flow/slice/finish.tcl $(backend_common)
+	$(call backend_stage,$(backend_vars),flow/slice/finish.tcl,$(backend)/finish.log)
+
+$(backend)/final.gds: $(backend)/final.odb
+
+# views, one session a corner
+# The slow session also writes the abstract and the extracted parasitics.
+views := $(backend)/views
+$(views)/isu_slice_slow.lib: $(backend)/final.odb $(PROJECT_ROOT)/flow/slice/views.tcl $(backend_common)
+	mkdir -p $(views)
+	$(call backend_stage,$(backend_vars) CORNER=slow,flow/slice/views.tcl,$(views)/slow.log)
+
+$(views)/isu_slice_%.lib: $(views)/isu_slice_slow.lib
+	$(call backend_stage,$(backend_vars) CORNER=$*,flow/slice/views.tcl,$(views)/$*.log)
+
+$(backend)/%.png: $(backend)/%.odb
+	cd $(PROJECT_ROOT) && DATABASE=$< IMAGE=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+
+cts-slice: $(backend)/cts.odb $(backend)/cts.png
+route-slice: $(backend)/route.odb $(backend)/route.png
+gds-slice: $(backend)/final.gds $(backend)/final.png
+views-slice: $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
+
+signoff-slice: $(backend)/final.gds $(backend)/final.odb
+	signoff run signoff/isu_slice.toml -j $(BACKEND_THREADS) --out build/signoff/isu_slice
