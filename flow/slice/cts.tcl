@@ -37,6 +37,11 @@ foreach inst [$block getInsts] {
 set tree_buffers [lsearch -all -inline $tech::clock_buffers BUFx12*]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech::clock_root_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# Branch points that fall on a macro are moved to its edge, up to 85 um from
+# their registers, which gave clock pins 98 ps of slew at the typical corner.
+# Clock wires over 50 um get repeaters instead.
+repair_clock_nets -max_wire_length 50
 set_propagated_clock [all_clocks]
 
 # macros on the register tree
