@@ -1,0 +1,85 @@
+set corners {slow fast}
+source flow/slice/corners.tcl
+
+read_db $::env(BUILD_DIR)/cts.odb
+source $tech_dir/rc.tcl
+set_dont_use $tech::dont_use
+unset_dont_use $tech::hold_buffers
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# layers
+set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
+  -clock [join [dict get $tech::clock_layers isu_slice] -]
+
+# ASAP7 cells have their pins on M1 and reach them from M2, so M2 keeps half
+# its tracks for pin access. The data buses cross the macros on M5 and M6,
+# which are kept nearly whole.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.1
+
+# global route
+# An overflow stops the flow here, with the congestion report beside the
+# database, because detailed routing does not recover it. A few rip-up rounds
+# settle a routable placement, and more only delay the verdict on one that is
+# not.
+pin_access
+if {[catch {global_route -verbose -congestion_iterations 10 \
+    -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt} message]} {
+  write_db $::env(BUILD_DIR)/route_failed.odb
+  puts stderr "route: global route failed: $message"
+  exit 1
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+
+# Repair at global route recovers a few tens of ps at most, so a larger miss
+# stops the flow for a look at the paths.
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < -60.0} {
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+  puts stderr [format "route: worst setup slack %.1f ps at global route" $worst]
+  exit 1
+}
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
+  -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
+  -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+write_db $::env(BUILD_DIR)/global_route.odb
+
+# detailed route
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt \
+  -output_maze $::env(BUILD_DIR)/route_maze.log \
+  -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+
+# antennas
+# The ASAP7 technology LEF has no antenna rules, so this check cannot find a
+# violation. It runs to show that.
+check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
+
+report_design_area
+write_db $::env(BUILD_DIR)/route.odb

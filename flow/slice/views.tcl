@@ -1,0 +1,28 @@
+set corner $::env(CORNER)
+set corners [list $corner]
+source flow/slice/corners.tcl
+
+read_db $::env(BUILD_DIR)/final.odb
+source $tech_dir/rc.tcl
+
+# abstract and parasitics
+# The slow session writes both, and the other corners read its extraction.
+set views $::env(BUILD_DIR)/views
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/isu_slice.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/isu_slice.spef
+}
+read_spef $views/isu_slice.spef
+
+# The views take the clock pins' 60 ps transition in place of their driving
+# cell, which write_timing_model would count into every arc.
+set ::clock_tree_built 1
+set ::timing_view 1
+read_sdc $::env(SDC)
+
+# timing model
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name isu_slice_$corner $views/isu_slice_$corner.lib
