@@ -62,6 +62,9 @@ package isu_model_pkg;
     longint      completed;
   } write_t;
 
+  // scripted media answers
+  typedef enum {ANSWER_SLOT, ANSWER_OLDEST, ANSWER_IDLE, ANSWER_FORGED} answer_kind_t;
+
   // data patterns
   function automatic logic [63:0] mix64(logic [63:0] value);
     logic [63:0] z;

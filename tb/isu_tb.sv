@@ -86,6 +86,8 @@ module isu_tb;
   logic media_fault [SLICES];
   int media_bad_percent [SLICES];
   logic media_hold [SLICES];
+  logic media_scripted [SLICES];
+  logic media_block [SLICES];
 
   isu_top dut (
     .core_clk(core_clk),
@@ -278,7 +280,9 @@ module isu_tb;
       .burst(media_burst[c]),
       .fault_enable(media_fault[c]),
       .bad_percent(media_bad_percent[c]),
-      .hold_across_reset(media_hold[c])
+      .hold_across_reset(media_hold[c]),
+      .scripted(media_scripted[c]),
+      .request_block(media_block[c])
     );
   end
 
@@ -303,6 +307,7 @@ module isu_tb;
     int          write_index;
     bit          at_media;
     bit          answered;
+    longint      answered_at;
     logic        media_error;
     logic [511:0] media_data;
     bit          loose;
@@ -313,6 +318,13 @@ module isu_tb;
   isu_model model;
   request_t outstanding[logic [15:0]];
   logic [15:0] media_order[logic [49:0]][$];
+  logic [15:0] slice_order[SLICES][2][$];
+  longint slot_age [SLICES][64];
+  longint media_sequence [SLICES];
+  int media_answered [SLICES];
+  int share_count [SLICES];
+  int share_left = 0;
+  int slice_pending [SLICES];
   bit slot_waiting [SLICES][64];
   logic slot_write [SLICES][64];
   logic [15:0] slot_tag [SLICES][64];
@@ -394,6 +406,7 @@ module isu_tb;
     request.write_index = -1;
     request.at_media = 1'b0;
     request.answered = 1'b0;
+    request.answered_at = 0;
     request.media_error = 1'b0;
     request.media_data = '0;
     request.loose = !core_rst_n;
@@ -410,6 +423,8 @@ module isu_tb;
     if (!request.loose) begin
       if (request.route.mapped) begin
         media_order[{write, model.line_key(request.route)}].push_back(tag);
+        slice_order[request.route.slice][write].push_back(tag);
+        slice_pending[request.route.slice]++;
         if (write) begin
           request.write_index = model.write_accepted(request.route, data_seed, poison, cycle);
         end
@@ -433,6 +448,19 @@ module isu_tb;
       return;
     end
     tag = media_order[key].pop_front();
+
+    // one slice sends the requests of one host channel in the order taken;
+    // the buffers of the two channels make the order between them free
+    if (slice_order[c][media_req_write[c]].size() > 0 && slice_order[c][media_req_write[c]][0] != tag) begin
+      fail($sformatf("media%0d sent tag %h ahead of tag %h, which came earlier on the same host channel",
+                     c, tag, slice_order[c][media_req_write[c]][0]));
+    end
+    foreach (slice_order[c][media_req_write[c]][i]) begin
+      if (slice_order[c][media_req_write[c]][i] == tag) begin
+        slice_order[c][media_req_write[c]].delete(i);
+        break;
+      end
+    end
     if (media_req_write[c]) begin
       if (media_req_data[c] != line_data(outstanding[tag].seed) || media_req_poison[c] != outstanding[tag].poison) begin
         fail($sformatf("media%0d write for tag %h carries wrong data or poison %0d", c, tag, media_req_poison[c]));
@@ -447,6 +475,7 @@ module isu_tb;
     slot_waiting[c][media_req_id[c]] = 1'b1;
     slot_write[c][media_req_id[c]] = media_req_write[c];
     slot_tag[c][media_req_id[c]] = tag;
+    slot_age[c][media_req_id[c]] = media_sequence[c]++;
     media_outstanding[c]++;
     outstanding[tag].at_media = 1'b1;
   endfunction
@@ -461,6 +490,8 @@ module isu_tb;
       tag = slot_tag[c][id];
       if (outstanding.exists(tag)) begin
         outstanding[tag].answered = 1'b1;
+        outstanding[tag].answered_at = cycle;
+        media_answered[c]++;
         outstanding[tag].media_error = media_rsp_error[c];
         outstanding[tag].media_data = media_rsp_data[c];
         if (media_rsp_write[c] && media_rsp_error[c]) begin
@@ -485,6 +516,12 @@ module isu_tb;
     end
     request = outstanding[tag];
     outstanding.delete(tag);
+    if (share_left > 0 && request.route.mapped && !request.loose) begin
+      share_count[request.route.slice]++;
+      share_left--;
+    end
+    if (request.route.mapped && request.answered && !request.loose) pick_order_check(tag, request);
+    if (request.route.mapped && !request.loose) slice_pending[request.route.slice]--;
     completed_count++;
     if (write) write_completions++;
     else read_completions++;
@@ -536,11 +573,30 @@ module isu_tb;
     end
   endfunction
 
+  // oldest ready first: a slot whose response came in earlier than this
+  // one's, and which was allocated earlier, must already have left on the
+  // same host channel
+  function void pick_order_check(logic [15:0] tag, request_t request);
+    foreach (outstanding[other]) begin
+      if (outstanding[other].route.mapped && !outstanding[other].loose && outstanding[other].answered
+          && outstanding[other].route.slice == request.route.slice && outstanding[other].write == request.write
+          && outstanding[other].accepted < request.accepted && outstanding[other].answered_at < request.answered_at) begin
+        fail($sformatf("slice %0d returned tag %h (answered at %0d) before the older tag %h, ready since %0d",
+                       request.route.slice, tag, request.answered_at, other, outstanding[other].answered_at));
+      end
+    end
+  endfunction
+
   // everything still in flight is lost to a core reset
   function void core_reset_lost();
     lost_count += outstanding.size();
     outstanding.delete();
     media_order.delete();
+    for (int c = 0; c < SLICES; c++) begin
+      slice_order[c][0].delete();
+      slice_order[c][1].delete();
+      slice_pending[c] = 0;
+    end
     for (int c = 0; c < SLICES; c++) begin
       media_outstanding[c] = 0;
       for (int i = 0; i < 64; i++) slot_waiting[c][i] = 1'b0;
@@ -1069,6 +1125,511 @@ module isu_tb;
     restore_tiers();
   endtask
 
+  // directed sequences, with decoder 0 at 4 ways over slices 0 to 3 and
+  // decoder 3 at 4 ways over slices 4 to 7
+  task automatic setting_directed();
+    configure_decoder(3, make_decoder(1'b1, 4, 0, 1'b1, 24'h000003, 24'h000001, 24'h000100, 32'h0000_7654));
+  endtask
+
+  function logic [45:0] slice_line(int slice, int index);
+    return hpa_line(model.decoders[(slice < 4) ? 0 : 3], 52'(4 * index + slice % 4), 0);
+  endfunction
+
+  function void media_answer(int c, answer_kind_t kind, int id, bit flag);
+    case (c)
+      0: channel[0].u_media.answer(kind, id, flag);
+      1: channel[1].u_media.answer(kind, id, flag);
+      2: channel[2].u_media.answer(kind, id, flag);
+      3: channel[3].u_media.answer(kind, id, flag);
+      4: channel[4].u_media.answer(kind, id, flag);
+      5: channel[5].u_media.answer(kind, id, flag);
+      6: channel[6].u_media.answer(kind, id, flag);
+      default: channel[7].u_media.answer(kind, id, flag);
+    endcase
+  endfunction
+
+  function int slot_of(int c, logic [15:0] tag);
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (slot_waiting[c][i] && slot_tag[c][i] == tag) return i;
+    end
+    fail($sformatf("tag %h holds no slot at media%0d", tag, c));
+    return 0;
+  endfunction
+
+  task automatic wait_taken(logic [15:0] tag);
+    while (!outstanding.exists(tag)) @(posedge core_clk);
+  endtask
+
+  task automatic wait_at_media(logic [15:0] tag);
+    while (outstanding.exists(tag) && !outstanding[tag].at_media) @(posedge core_clk);
+  endtask
+
+  task automatic wait_completed(logic [15:0] tag);
+    while (outstanding.exists(tag)) @(posedge core_clk);
+  endtask
+
+  task automatic wait_media_outstanding(int c, int count);
+    int waited;
+    waited = 0;
+    while (media_outstanding[c] != count && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (media_outstanding[c] != count) begin
+      fail($sformatf("media%0d has %0d requests outstanding, %0d expected", c, media_outstanding[c], count));
+    end
+  endtask
+
+  task automatic hold_media_request(int c);
+    media_block[c] = 1'b1;
+    while (!media_req_valid[c]) @(posedge core_clk);
+  endtask
+
+  task automatic read_back(logic [45:0] line, logic [63:0] data_seed);
+    logic [15:0] tag;
+    tag = send_read(line);
+    exact_seed[tag] = data_seed;
+  endtask
+
+  task automatic model_bypass_write_pair();
+    logic [45:0] line;
+    logic [63:0] first_seed;
+    logic [63:0] second_seed;
+    $display("model_bypass_write_pair");
+    for (int k = 0; k < 4; k++) begin
+      line = slice_line(0, 300 + k);
+      first_seed = draw64();
+      second_seed = draw64();
+      void'(send_write(line, first_seed, 1'b0));
+      void'(send_write(line, second_seed, 1'b0));
+      wait_quiet(2000);
+      read_back(line, second_seed);
+      wait_quiet(2000);
+    end
+  endtask
+
+  // the second variant puts a read where the write was
+  task automatic model_bypass_behind_pop();
+    logic [15:0] middle;
+    logic [15:0] last;
+    logic [63:0] data_seed;
+    logic [45:0] line;
+    $display("model_bypass_behind_pop");
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int spacing = 0; spacing < 4; spacing++) begin
+        line = slice_line(0, 400 + 8 * variant + spacing);
+        void'(send_read(slice_line(0, 420 + 8 * variant + spacing)));
+        hold_media_request(0);
+        data_seed = draw64();
+        middle = (variant == 0) ? send_write(line, data_seed, 1'b0) : send_read(line);
+        wait_taken(middle);
+        repeat (spacing) @(posedge core_clk);
+        last = send_read(line);
+        if (variant == 0) exact_seed[last] = data_seed;
+        repeat (16) @(posedge core_clk);
+        media_block[0] = 1'b0;
+        wait_quiet(2000);
+      end
+    end
+  endtask
+
+  task automatic model_pop_port();
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    logic [63:0] first_seed;
+    logic [63:0] second_seed;
+    logic [15:0] first;
+    $display("model_pop_port");
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      first_line = slice_line(0, 500 + 2 * spacing);
+      second_line = slice_line(0, 501 + 2 * spacing);
+      first_seed = draw64();
+      second_seed = draw64();
+      void'(send_read(slice_line(0, 520 + spacing)));
+      hold_media_request(0);
+      first = send_write(first_line, first_seed, 1'b0);
+      wait_taken(first);
+      repeat (spacing) @(posedge core_clk);
+      void'(send_write(second_line, second_seed, 1'b0));
+      repeat (16) @(posedge core_clk);
+      media_block[0] = 1'b0;
+      wait_quiet(2000);
+      read_back(first_line, first_seed);
+      read_back(second_line, second_seed);
+      wait_quiet(2000);
+    end
+  endtask
+
+  task automatic model_pick_port();
+    logic [15:0] second;
+    $display("model_pick_port");
+    media_scripted[0] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      void'(send_read(slice_line(0, 600 + 2 * k)));
+      second = send_read(slice_line(0, 601 + 2 * k));
+      wait_taken(second);
+      wait_at_media(second);
+      media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+      media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+      wait_quiet(2000);
+    end
+    media_scripted[0] = 1'b0;
+  endtask
+
+  // media_req_ready rises in each cycle around the second write's allocation
+  task automatic model_pop_stall_port();
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    logic [63:0] first_seed;
+    logic [63:0] second_seed;
+    logic [15:0] read;
+    logic [15:0] second;
+    $display("model_pop_stall_port");
+    for (int delay = 2; delay < 10; delay++) begin
+      first_line = slice_line(0, 700 + 2 * delay);
+      second_line = slice_line(0, 701 + 2 * delay);
+      first_seed = draw64();
+      second_seed = draw64();
+      void'(send_read(slice_line(0, 740 + 2 * delay)));
+      hold_media_request(0);
+      read = send_read(slice_line(0, 741 + 2 * delay));
+      wait_taken(read);
+      void'(send_write(first_line, first_seed, 1'b0));
+      second = send_write(second_line, second_seed, 1'b0);
+      wait_taken(second);
+      repeat (delay) @(posedge core_clk);
+      media_block[0] = 1'b0;
+      wait_quiet(2000);
+      read_back(first_line, first_seed);
+      read_back(second_line, second_seed);
+      wait_quiet(2000);
+    end
+  endtask
+
+  // with a credit limit of 1, the read behind a dropped response still waits
+  task automatic model_stale_response();
+    logic [15:0] first;
+    logic [15:0] second;
+    int dropped;
+    $display("model_stale_response");
+    register_write(1, REG_CREDIT_DRAM, 16'h1);
+    media_scripted[0] = 1'b1;
+    dropped = dropped_responses;
+
+    // a free slot
+    media_answer(0, ANSWER_FORGED, 5, 1'b0);
+    repeat (8) @(posedge core_clk);
+
+    // a slot held in the media request register, not yet sent
+    first = send_read(slice_line(0, 800));
+    hold_media_request(0);
+    second = send_read(slice_line(0, 801));
+    repeat (12) @(posedge core_clk);
+    media_answer(0, ANSWER_FORGED, int'(media_req_id[0]), 1'b0);
+    repeat (8) @(posedge core_clk);
+
+    // the waiting slot, with the wrong write flag
+    media_block[0] = 1'b0;
+    wait_at_media(first);
+    media_answer(0, ANSWER_FORGED, slot_of(0, first), 1'b1);
+    repeat (20) @(posedge core_clk);
+    if (!outstanding.exists(first)) fail("model_stale_response: a read completed on a response with the wrong write flag");
+    if (outstanding.exists(second) && outstanding[second].at_media) fail("model_stale_response: a dropped response returned a media credit");
+
+    // an id of ENTRIES or more, where the id field can carry one
+    if (ENTRIES < 64) begin
+      media_answer(0, ANSWER_FORGED, ENTRIES, 1'b0);
+      repeat (8) @(posedge core_clk);
+    end
+
+    media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_at_media(second);
+    media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_quiet(2000);
+    if (dropped_responses - dropped != ((ENTRIES < 64) ? 4 : 3)) begin
+      fail($sformatf("model_stale_response: %0d responses dropped", dropped_responses - dropped));
+    end
+    register_check(1, REG_DROPPED_COUNT);
+    register_write(1, REG_CREDIT_DRAM, 16'(ENTRIES));
+    media_scripted[0] = 1'b0;
+  endtask
+
+  // ENTRIES + 1 requests to slice 0 hold the decode, and slice 1 waits behind them
+  task automatic model_slot_credits();
+    logic [15:0] tags[$];
+    logic [15:0] other;
+    $display("model_slot_credits");
+    media_scripted[0] = 1'b1;
+    for (int k = 0; k <= ENTRIES; k++) tags.push_back(send_read(slice_line(0, 900 + k)));
+    other = send_read(slice_line(1, 900));
+    wait_media_outstanding(0, ENTRIES);
+    repeat (200) @(posedge core_clk);
+    if (media_outstanding[0] != ENTRIES || media_outstanding[1] != 0) begin
+      fail($sformatf("model_slot_credits: %0d requests at media0 and %0d at media1", media_outstanding[0], media_outstanding[1]));
+    end
+    media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_taken(other);
+    wait_at_media(other);
+    if (outstanding.exists(tags[0])) fail("model_slot_credits: slice 1 received its request before slice 0 returned a slot");
+    for (int k = 0; k < ENTRIES; k++) media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_quiet(4000);
+    media_scripted[0] = 1'b0;
+  endtask
+
+  task automatic model_media_credits();
+    logic [15:0] first;
+    logic [15:0] second;
+    $display("model_media_credits");
+    register_write(1, REG_CREDIT_DRAM, 16'h1);
+    media_scripted[0] = 1'b1;
+    first = send_read(slice_line(0, 1000));
+    second = send_read(slice_line(0, 1001));
+    wait_taken(first);
+    wait_at_media(first);
+    repeat (100) @(posedge core_clk);
+    if (outstanding[second].at_media) fail("model_media_credits: the second read left before the first response");
+    media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_at_media(second);
+    media_answer(0, ANSWER_OLDEST, 0, 1'b0);
+    wait_quiet(2000);
+    register_write(1, REG_CREDIT_DRAM, 16'(ENTRIES));
+    media_scripted[0] = 1'b0;
+  endtask
+
+  // oldest ready first, measured with every slot of every slice in use; the
+  // slices run in step because concurrent calls of one task share its
+  // arguments in Verilator
+  task automatic wait_settled();
+    for (int c = 0; c < SLICES; c++) begin
+      while (u_host.queued() > 0 || slice_pending[c] != media_outstanding[c]) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic fill_slices(ref int next_line);
+    wait_settled();
+    for (int c = 0; c < SLICES; c++) begin
+      for (int k = media_outstanding[c]; k < ENTRIES; k++) begin
+        void'(send_read(slice_line(c, next_line)));
+        next_line++;
+      end
+    end
+    for (int c = 0; c < SLICES; c++) wait_media_outstanding(c, ENTRIES);
+  endtask
+
+  task automatic wait_answered(int counts[SLICES]);
+    for (int c = 0; c < SLICES; c++) begin
+      while (media_answered[c] < counts[c]) @(posedge core_clk);
+    end
+  endtask
+
+  // make one slot of every slice the youngest by answering it alone and refilling it
+  task automatic make_youngest(int slot, ref int next_line);
+    int counts[SLICES];
+    for (int c = 0; c < SLICES; c++) begin
+      counts[c] = media_answered[c] + 1;
+      media_answer(c, ANSWER_SLOT, slot, 1'b0);
+    end
+    wait_answered(counts);
+    fill_slices(next_line);
+  endtask
+
+  // read responses on consecutive cycles hold the pick, so both are ready at once
+  task automatic answer_together(int first[SLICES], int second[SLICES], ref int next_line);
+    int counts[SLICES];
+    for (int c = 0; c < SLICES; c++) begin
+      counts[c] = media_answered[c] + 2;
+      media_answer(c, ANSWER_SLOT, first[c], 1'b0);
+      media_answer(c, ANSWER_SLOT, second[c], 1'b0);
+      repeat (3) media_answer(c, ANSWER_IDLE, 0, 1'b0);
+    end
+    wait_answered(counts);
+    fill_slices(next_line);
+  endtask
+
+  task automatic pick_order_all();
+    int next_line;
+    int order[$];
+    int first[SLICES];
+    int second[SLICES];
+    $display("pick order: oldest ready slot first, every slice");
+    next_line = 2000;
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
+
+    // one pair in both age orders
+    fill_slices(next_line);
+    first = '{default: 49};
+    second = '{default: 30};
+    answer_together(first, second, next_line);
+    make_youngest(30, next_line);
+    answer_together(second, first, next_line);
+
+    // every slot ready at once, in allocation order and reversed
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < SLICES; c++) begin
+        order.delete();
+        for (int s = 0; s < ENTRIES; s++) order.push_back(s);
+        order.shuffle();
+        foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
+      end
+      wait_quiet(4000);
+      fill_slices(next_line);
+      if (pass == 0) begin
+        for (int s = ENTRIES - 1; s >= 0; s--) make_youngest(s, next_line);
+      end
+    end
+
+    // random pairs, refilled as they leave
+    for (int step = 0; step < 96; step++) begin
+      for (int c = 0; c < SLICES; c++) begin
+        first[c] = draw(ENTRIES);
+        do second[c] = draw(ENTRIES); while (second[c] == first[c]);
+      end
+      answer_together(first, second, next_line);
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      repeat (ENTRIES) media_answer(c, ANSWER_OLDEST, 0, 1'b0);
+    end
+    wait_quiet(8000);
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+  endtask
+
+  // weighted round-robin shares with every slice backlogged, measured over
+  // ten rounds of the weights
+  task automatic merge_shares(logic [15:0] weight);
+    int total;
+    int expected;
+    $display("merge shares with WEIGHT %h", weight);
+    register_write(0, REG_WEIGHT, weight);
+    host_ready_percent = 100;
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
+    drs_block = 1'b1;
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int c = 0; c < SLICES; c++) void'(send_read(slice_line(c, 4000 + k)));
+    end
+    for (int c = 0; c < SLICES; c++) wait_media_outstanding(c, ENTRIES);
+    for (int c = 0; c < SLICES; c++) begin
+      repeat (ENTRIES) media_answer(c, ANSWER_OLDEST, 0, 1'b0);
+    end
+    for (int c = 0; c < SLICES; c++) wait_media_outstanding(c, 0);
+    repeat (20) @(posedge core_clk);
+
+    total = 0;
+    for (int c = 0; c < SLICES; c++) begin
+      share_count[c] = 0;
+      total += model.slice_weight(c);
+    end
+    share_left = 10 * total;
+    drs_block = 1'b0;
+    wait (share_left == 0);
+    for (int c = 0; c < SLICES; c++) begin
+      expected = 10 * model.slice_weight(c);
+      $display("slice %0d: %0d of %0d completions, weight %0d of %0d", c, share_count[c], 10 * total, model.slice_weight(c), total);
+      if (share_count[c] < expected - model.slice_weight(c) - 2 || share_count[c] > expected + model.slice_weight(c) + 2) begin
+        fail($sformatf("slice %0d took %0d of %0d completions under backlog, %0d expected", c, share_count[c], 10 * total, expected));
+      end
+    end
+    wait_quiet(8000);
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+  endtask
+
+  // every bit of the first failing address, in every slice and at the top
+  task automatic error_address_check(int c);
+    register_check(c + 1, REG_WRITE_ERROR_DPA0);
+    register_check(c + 1, REG_WRITE_ERROR_DPA1);
+    register_check(c + 1, REG_WRITE_ERROR_DPA2);
+  endtask
+
+  task automatic capture_patterns();
+    logic [45:0] patterns[2];
+    logic [45:0] pattern;
+    patterns[0] = 46'h2aaa_aaaa_aaaa;
+    patterns[1] = 46'h1555_5555_5555;
+    $display("first failing addresses with alternating bits");
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
+    foreach (patterns[i]) begin
+      pattern = patterns[i];
+      configure_decoder(6, make_decoder(1'b1, 4, 0, 1'b0, 24'h000800, 24'h000001, pattern[45:22], 32'h0000_3210));
+      configure_decoder(7, make_decoder(1'b1, 4, 0, 1'b1, 24'h000801, 24'h000001, pattern[45:22], 32'h0000_7654));
+      register_write(0, REG_UNMAPPED_ADDR0, 16'h0);
+      for (int c = 0; c < SLICES; c++) register_write(c + 1, REG_WRITE_ERROR_DPA0, 16'h0);
+      for (int c = 0; c < SLICES; c++) begin
+        void'(send_write(hpa_line(model.decoders[(c < 4) ? 6 : 7], 52'({pattern[21:2], 2'(c % 4)}), 52'(pattern[1:0])), draw64(), 1'b0));
+        media_answer(c, ANSWER_OLDEST, 0, 1'b1);
+      end
+      void'(send_read(pattern));
+      wait_quiet(4000);
+      for (int c = 0; c < SLICES; c++) error_address_check(c);
+      register_check(0, REG_UNMAPPED_ADDR2);
+    end
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+  endtask
+
+  // a clearing write in a stream of write errors, once to the count and once
+  // to the first failing address: the event in the cycle of the write must
+  // be left out of both or kept in both
+  task automatic error_stream(logic [9:0] address, int count, output logic [45:0] lines[$]);
+    int status;
+    logic [15:0] read_data;
+    lines.delete();
+    for (int k = 0; k < count; k++) begin
+      lines.push_back(model.route(slice_line(0, 3000 + k)).line);
+    end
+    @(posedge ring_clk);
+    for (int k = 0; k < count; k++) begin
+      void'(send_write(slice_line(0, 3000 + k), draw64(), 1'b0));
+      media_answer(0, ANSWER_OLDEST, 0, 1'b1);
+    end
+    ring_access(1, 1'b1, address, 16'h0, status, read_data);
+    if (status != int'(RING_DONE)) fail($sformatf("clearing write of %h during write errors: status %0d", address, status));
+    wait_quiet(4000);
+  endtask
+
+  task automatic clear_during_errors();
+    logic [45:0] lines[$];
+    logic [15:0] count;
+    logic [15:0] low;
+    logic [15:0] middle;
+    logic [15:0] high;
+    logic [45:0] captured;
+    int index;
+    int stream;
+    $display("clearing writes during a stream of write errors");
+    stream = 40;
+    settle_media(2, 2, 100, 1'b0, 0, 0);
+    host_ready_percent = 100;
+    media_scripted[0] = 1'b1;
+
+    error_stream(REG_WRITE_ERROR_COUNT, stream, lines);
+    register_read(1, REG_WRITE_ERROR_COUNT, count);
+    model.write_error_count[0] = count;
+
+    register_read(1, REG_WRITE_ERROR_DPA2, high);
+    if (!high[15]) fail("a write error left WRITE_ERROR_DPA2 without its valid bit");
+    error_stream(REG_WRITE_ERROR_DPA0, stream, lines);
+    register_read(1, REG_WRITE_ERROR_DPA0, low);
+    register_read(1, REG_WRITE_ERROR_DPA1, middle);
+    register_read(1, REG_WRITE_ERROR_DPA2, high);
+    captured = {high[13:0], middle, low};
+    index = stream;
+    if (high[15]) begin
+      index = -1;
+      foreach (lines[i]) if (lines[i] == captured) index = i;
+      if (index < 0) fail($sformatf("WRITE_ERROR_DPA holds line %h, which no write of the stream failed on", captured));
+    end
+    model.write_error_valid[0] = high[15];
+    model.write_error_line[0] = captured;
+    $display("stream of %0d write errors: %0d counted after the clear, error %0d captured after the clear", stream, count, index);
+    if (count == 0 || count >= stream || index == 0 || index >= stream) begin
+      fail("the clearing write did not fall inside the stream of write errors");
+    end else if (int'(count) + index > stream) begin
+      fail("the write error in the cycle of a clearing write was counted but not captured");
+    end else if (int'(count) + index < stream) begin
+      fail("the write error in the cycle of a clearing write was captured but not counted");
+    end
+    media_scripted[0] = 1'b0;
+    status_check(9'h002);
+  endtask
+
   // same line, write buffer and completion buffer hazards, media credits
   task automatic test_ordering();
     logic [15:0] tag;
@@ -1125,6 +1686,19 @@ module isu_tb;
       wait_quiet(4000);
     end
     register_write(1, REG_CREDIT_DRAM, 16'(ENTRIES));
+
+    // cases of the protocol models
+    setting_directed();
+    settle_media(3, 3, 100, 1'b0, 0, 0);
+    model_bypass_write_pair();
+    model_bypass_behind_pop();
+    model_pop_port();
+    model_pick_port();
+    model_pop_stall_port();
+    model_stale_response();
+    model_slot_credits();
+    model_media_credits();
+    pick_order_all();
   endtask
 
   // unmapped requests, poison, media errors and dropped responses
@@ -1180,6 +1754,9 @@ module isu_tb;
     register_write(3, REG_WRITE_ERROR_COUNT, 16'h0);
     register_write(3, REG_WRITE_ERROR_DPA0, 16'h0);
     status_check(9'h009);
+
+    clear_during_errors();
+    capture_patterns();
   endtask
 
   // reset value, write and read back of one register
@@ -1231,7 +1808,7 @@ module isu_tb;
       node = pair_nodes[i];
       address = (node == 0) ? 10'(16 * draw(8) + DEC_BASE_LO) : REG_CREDIT_NV;
       value = 16'(draw(65536));
-      u_ring.access_pair(node, address, value, address ^ 10'h002, 16'h5555, first_status, second_status);
+      u_ring.access_pair(node, address, value, address ^ 10'h002, 16'h5555, 0, first_status, second_status);
       if (first_status != int'(RING_DONE) || second_status != int'(RING_BUSY)) begin
         fail($sformatf("node %0d back-to-back writes answered %0d and %0d, expected done and busy", node, first_status, second_status));
       end
@@ -1240,6 +1817,40 @@ module isu_tb;
       u_ring.broken_frame(node, 1'b1, address);
       register_check(node, address);
     end
+
+    // the second frame in each cycle of the first one's handshake and response
+    for (int node = 0; node < 2; node++) begin
+      for (int gap = 1; gap < 8; gap++) busy_window(node, gap);
+    end
+    register_write(1, REG_CREDIT_DRAM, 16'(ENTRIES));
+    register_write(1, REG_CREDIT_NV, 16'(ENTRIES));
+  endtask
+
+  // a second frame in a given cycle of the first one's handshake
+  task automatic busy_window(int node, int gap);
+    logic [9:0] first_address;
+    logic [9:0] second_address;
+    logic [15:0] first_value;
+    logic [15:0] second_value;
+    int first_status;
+    int second_status;
+    int strays;
+    first_address = (node == 0) ? 10'(16 * 6 + DEC_DPA_LO) : REG_CREDIT_DRAM;
+    second_address = (node == 0) ? 10'(16 * 6 + DEC_DPA_HI) : REG_CREDIT_NV;
+    first_value = 16'(draw(65536));
+    second_value = 16'(draw(65536));
+    strays = u_ring.stray_frames;
+    u_ring.access_pair(node, first_address, first_value, second_address, second_value, gap, first_status, second_status);
+    repeat (40) @(posedge ring_clk);
+    if (first_status != int'(RING_DONE) || !(second_status == int'(RING_DONE) || second_status == int'(RING_BUSY))) begin
+      fail($sformatf("node %0d writes %0d cycles apart answered %0d and %0d", node, gap, first_status, second_status));
+    end
+    if (u_ring.stray_frames != strays) begin
+      fail($sformatf("node %0d answered an access twice, with a second frame %0d cycles behind it", node, gap));
+    end
+    model.register_write(node, first_address, first_value);
+    if (second_status == int'(RING_DONE)) model.register_write(node, second_address, second_value);
+    register_check(node, second_address);
   endtask
 
   // the register a reset test writes: a decoder base or a credit limit
@@ -1275,7 +1886,7 @@ module isu_tb;
     logic [15:0] value;
     real delay;
     for (int k = 0; k < steps; k++) begin
-      node = (k % 3 == 0) ? 0 : ((k % 3 == 1) ? 1 : 8);
+      node = k % NODES;
       value = 16'(draw(65536)) | 16'h0001;
       old_value = model.register_value(node, probe_address(node));
       delay = step_ns * (real'(k) + 0.01 * real'(draw(100)));
@@ -1459,6 +2070,11 @@ module isu_tb;
 
   task automatic test_backpressure();
     setting_small();
+    setting_directed();
+    settle_media(2, 2, 100, 1'b0, 0, 0);
+    merge_shares(16'h0014);
+    merge_shares(16'h0032);
+    register_write(0, REG_WEIGHT, 16'h0014);
     settle_media(2, 50, 30, 1'b1, 0, 0);
     host_send_percent = 70;
     host_ready_percent = 40;
@@ -1559,7 +2175,12 @@ module isu_tb;
       media_seed[c] = draw64();
       media_fault[c] = 1'b0;
       media_hold[c] = 1'b0;
+      media_scripted[c] = 1'b0;
+      media_block[c] = 1'b0;
       media_outstanding[c] = 0;
+      media_sequence[c] = 0;
+      media_answered[c] = 0;
+      slice_pending[c] = 0;
       for (int i = 0; i < 64; i++) begin
         slot_waiting[c][i] = 1'b0;
         slot_write[c][i] = 1'b0;

@@ -24,7 +24,9 @@ module isu_tb_media #(
   input  int           burst,
   input  logic         fault_enable,
   input  int           bad_percent,
-  input  logic         hold_across_reset
+  input  logic         hold_across_reset,
+  input  logic         scripted,
+  input  logic         request_block
 );
 
   import isu_pkg::*;
@@ -37,6 +39,19 @@ module isu_tb_media #(
     logic [511:0] data;
     longint       due;
   } response_t;
+
+  // scripted answers: a slot's own response, the oldest pending one, an
+  // idle cycle, or a made-up response that the slice must drop; the flag is
+  // the error of a write or the write bit of a made-up response
+
+  typedef struct {
+    answer_kind_t kind;
+    logic [5:0]   id;
+    logic         write;
+    logic         error;
+  } answer_t;
+
+  answer_t script[$];
 
   // counts
   int requests = 0;
@@ -71,6 +86,25 @@ module isu_tb_media #(
     return int'(random_state[62:32] % 31'(range));
   endfunction
 
+  function void answer(answer_kind_t kind, int id, bit flag);
+    answer_t entry;
+    entry.kind = kind;
+    entry.id = 6'(id);
+    entry.write = flag;
+    entry.error = flag;
+    script.push_back(entry);
+  endfunction
+
+  // the pending entry that the head of the script answers, -1 for none yet
+  function int script_index();
+    if (script.size() == 0 || script[0].kind == ANSWER_IDLE || script[0].kind == ANSWER_FORGED) return -1;
+    if (script[0].kind == ANSWER_OLDEST) return (pending.size() > 0) ? 0 : -1;
+    foreach (pending[i]) begin
+      if (pending[i].id == script[0].id) return i;
+    end
+    return -1;
+  endfunction
+
   function logic [511:0] stored(logic [45:0] line);
     if (memory.exists(line)) return memory[line];
     return line_data(initial_seed(CHANNEL, line));
@@ -80,6 +114,7 @@ module isu_tb_media #(
   // it is told to break the rule and hold its responses across the reset
   function void flush();
     if (!hold_across_reset) pending.delete();
+    script.delete();
     for (int i = 0; i < 64; i++) waiting[i] = 1'b0;
     presenting_bad = 1'b0;
     burst_left = 0;
@@ -199,7 +234,31 @@ module isu_tb_media #(
         end
       end
 
-      if (!rsp_valid || rsp_ready) begin
+      if ((!rsp_valid || rsp_ready) && scripted) begin
+        rsp_valid <= 1'b0;
+        presenting_bad = 1'b0;
+        index = script_index();
+        if (script.size() > 0 && script[0].kind == ANSWER_IDLE) begin
+          void'(script.pop_front());
+        end else if (script.size() > 0 && script[0].kind == ANSWER_FORGED) begin
+          rsp_valid <= 1'b1;
+          rsp_id <= script[0].id;
+          rsp_write <= script[0].write;
+          rsp_error <= 1'b0;
+          rsp_data <= {8{mix64(random_state)}};
+          presenting_bad = 1'b1;
+          void'(script.pop_front());
+        end else if (index >= 0) begin
+          rsp_valid <= 1'b1;
+          rsp_write <= pending[index].write;
+          rsp_id <= pending[index].id;
+          rsp_error <= pending[index].error | (pending[index].write & script[0].error);
+          rsp_data <= pending[index].data;
+          waiting[pending[index].id] = 1'b0;
+          pending.delete(index);
+          void'(script.pop_front());
+        end
+      end else if (!rsp_valid || rsp_ready) begin
         rsp_valid <= 1'b0;
         presenting_bad = 1'b0;
         if (bad_percent > 0 && draw(100) < bad_percent && choose_bad(answered, bad_id, bad_write)) begin
@@ -228,6 +287,8 @@ module isu_tb_media #(
       // no request is taken while a dropped response may still be checked
       if (quiet > 0) begin
         quiet--;
+        req_ready <= 1'b0;
+      end else if (request_block) begin
         req_ready <= 1'b0;
       end else begin
         req_ready <= draw(100) < ready_percent;

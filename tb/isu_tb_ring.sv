@@ -25,11 +25,15 @@ module isu_tb_ring (
   int accesses = 0;
   int busy_answers = 0;
   int error_answers = 0;
+  int stray_frames = 0;
 
-  initial begin
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
-  end
+  // words change 1 ns after the clock edge, because Verilator lets a flop
+  // with an enable take a word that a task writes at the same edge
+  logic        offer_valid = 1'b0;
+  logic [15:0] offer_data = '0;
+
+  assign #1 ring_in_valid = offer_valid;
+  assign #1 ring_in_data = offer_data;
 
   // ring_out has no ready, so every word is taken here; a ring reset may
   // cut a frame that is on its way out
@@ -42,6 +46,7 @@ module isu_tb_ring (
         frames.push_back('{header: header_word, data: ring_out_data});
         header_seen <= 1'b0;
         if (expected == 0) begin
+          stray_frames++;
           $error("ring: frame %h %h left ring_out with no access outstanding", header_word, ring_out_data);
         end
       end else begin
@@ -62,8 +67,8 @@ module isu_tb_ring (
   task automatic send_frame(logic [15:0] header, logic [15:0] data, bit eager, bit broken, output bit sent);
     sent = 1'b0;
     if (eager) begin
-      ring_in_valid <= 1'b1;
-      ring_in_data <= header;
+      offer_valid <= 1'b1;
+      offer_data <= header;
       do begin
         @(posedge ring_clk);
       end while (!ring_in_ready);
@@ -71,24 +76,24 @@ module isu_tb_ring (
       do begin
         @(posedge ring_clk);
       end while (!ring_in_ready);
-      ring_in_valid <= 1'b1;
-      ring_in_data <= header;
+      offer_valid <= 1'b1;
+      offer_data <= header;
       @(posedge ring_clk);
       if (!ring_in_ready) begin
-        ring_in_valid <= 1'b0;
+        offer_valid <= 1'b0;
         return;
       end
     end
     if (broken) begin
-      ring_in_valid <= 1'b0;
-      ring_in_data <= '0;
+      offer_valid <= 1'b0;
+      offer_data <= '0;
       sent = 1'b1;
       return;
     end
-    ring_in_data <= data;
+    offer_data <= data;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    offer_valid <= 1'b0;
+    offer_data <= '0;
     sent = ring_in_ready;
   endtask
 
@@ -143,9 +148,10 @@ module isu_tb_ring (
     expected = 0;
   endtask
 
-  // two writes back to back, outside the master's rule, to provoke busy
+  // two writes a given number of idle cycles apart, outside the master's
+  // rule, to provoke busy
   task automatic access_pair(int hops, logic [9:0] first_address, logic [15:0] first_data,
-                             logic [9:0] second_address, logic [15:0] second_data,
+                             logic [9:0] second_address, logic [15:0] second_data, int gap,
                              output int first_status, output int second_status);
     int status;
     first_status = TIMEOUT;
@@ -155,17 +161,23 @@ module isu_tb_ring (
     do begin
       @(posedge ring_clk);
     end while (!ring_in_ready);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= request_header(hops, 1'b1, first_address);
+    offer_valid <= 1'b1;
+    offer_data <= request_header(hops, 1'b1, first_address);
     @(posedge ring_clk);
-    ring_in_data <= first_data;
+    offer_data <= first_data;
     @(posedge ring_clk);
-    ring_in_data <= request_header(hops, 1'b1, second_address);
+    if (gap > 0) begin
+      offer_valid <= 1'b0;
+      offer_data <= '0;
+      repeat (gap) @(posedge ring_clk);
+      offer_valid <= 1'b1;
+    end
+    offer_data <= request_header(hops, 1'b1, second_address);
     @(posedge ring_clk);
-    ring_in_data <= second_data;
+    offer_data <= second_data;
     @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= '0;
+    offer_valid <= 1'b0;
+    offer_data <= '0;
     for (int answer = 0; answer < 2; answer++) begin
       for (int t = 0; t < 400 && frames.size() == 0; t++) begin
         @(posedge ring_clk);
