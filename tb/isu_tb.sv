@@ -1490,7 +1490,158 @@ module isu_tb;
       repeat (ENTRIES) media_answer(c, ANSWER_OLDEST, 0, 1'b0);
     end
     wait_quiet(8000);
+
+    // writes and reads in alternate slots
+    for (int c = 0; c < SLICES; c++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (k % 2 == 0) void'(send_write(slice_line(c, next_line), draw64(), 1'b0));
+        else void'(send_read(slice_line(c, next_line)));
+        next_line++;
+      end
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      wait_media_outstanding(c, ENTRIES);
+      order.delete();
+      for (int s = 0; s < ENTRIES; s++) order.push_back(s);
+      order.shuffle();
+      foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
+    end
+    wait_quiet(8000);
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+  endtask
+
+  // a ring access is carried out in one core cycle, at a fixed distance from
+  // the ring edge that starts it; a counter read while one event a cycle
+  // passes tells which event falls in that cycle
+  typedef enum {EVENT_UNMAPPED, EVENT_DROPPED, EVENT_WRITE_ERROR} event_kind_t;
+
+  task automatic events_at(event_kind_t kind, int c, int first, int count);
+    case (kind)
+      EVENT_UNMAPPED: begin
+        repeat (first) @(posedge core_clk);
+        repeat (count) void'(send_read(free_line(24'h000040)));
+      end
+      default: begin
+        repeat (first) media_answer(c, ANSWER_IDLE, 0, 1'b0);
+        repeat (count) begin
+          if (kind == EVENT_DROPPED) media_answer(c, ANSWER_FORGED, 5, 1'b0);
+          else media_answer(c, ANSWER_OLDEST, 0, 1'b1);
+        end
+      end
+    endcase
+  endtask
+
+  // writes held at the media, for write errors to be answered later
+  task automatic hold_writes(int c, int count);
+    for (int k = 0; k < count; k++) void'(send_write(slice_line(c, 5000 + k), draw64(), 1'b0));
+    wait_media_outstanding(c, count);
+  endtask
+
+  task automatic access_with_events(event_kind_t kind, int c, int first, int count, bit write, logic [9:0] address,
+                                    output logic [15:0] read_data);
+    int status;
+    int node;
+    node = (kind == EVENT_UNMAPPED) ? 0 : c + 1;
+    if (kind == EVENT_WRITE_ERROR) hold_writes(c, count);
+    @(posedge ring_clk);
+    fork
+      events_at(kind, c, first, count);
+    join_none
+    ring_access(node, write, address, 16'h0, status, read_data);
+    if (status != int'(write ? RING_DONE : RING_DATA)) fail($sformatf("node %0d address %h: status %0d", node, address, status));
+    wait_quiet(4000);
+  endtask
+
+  function logic [9:0] counter_of(event_kind_t kind);
+    case (kind)
+      EVENT_UNMAPPED: return REG_UNMAPPED_COUNT;
+      EVENT_DROPPED: return REG_DROPPED_COUNT;
+      default: return REG_WRITE_ERROR_COUNT;
+    endcase
+  endfunction
+
+  // the offset of the event that falls in the access cycle, -1 if not found
+  task automatic align_events(event_kind_t kind, int c, output int offset);
+    logic [15:0] earlier;
+    logic [15:0] seen;
+    logic [15:0] ignored;
+    int node;
+    node = (kind == EVENT_UNMAPPED) ? 0 : c + 1;
+    offset = -1;
+    register_read(node, counter_of(kind), earlier);
+    access_with_events(kind, c, 4, 32, 1'b0, counter_of(kind), seen);
+    offset = 4 + int'(seen - earlier);
+
+    // the event at the offset is not yet counted when read, the one before it is
+    register_read(node, counter_of(kind), earlier);
+    access_with_events(kind, c, offset, 1, 1'b0, counter_of(kind), seen);
+    if (seen != earlier) offset = -1;
+    register_read(node, counter_of(kind), earlier);
+    access_with_events(kind, c, offset - 1, 1, 1'b0, counter_of(kind), seen);
+    if (seen != earlier + 16'd1) offset = -1;
+    if (offset < 0) fail($sformatf("no event could be placed in the cycle of a ring access to node %0d", node));
+    register_read(node, counter_of(kind), ignored);
+  endtask
+
+  // an event in the cycle of a clearing write is neither counted nor captured
+  int ignored_status;
+
+  task automatic clear_with_event(event_kind_t kind, int c);
+    int offset;
+    int node;
+    logic [15:0] count;
+    logic [15:0] low;
+    logic [15:0] middle;
+    logic [15:0] high;
+    logic [15:0] low_before;
+    logic [15:0] ignored;
+    logic [9:0] low_register;
+    node = (kind == EVENT_UNMAPPED) ? 0 : c + 1;
+    low_register = (kind == EVENT_UNMAPPED) ? REG_UNMAPPED_ADDR0 : REG_WRITE_ERROR_DPA0;
+    align_events(kind, c, offset);
+    if (offset < 0) return;
+
+    access_with_events(kind, c, offset, 1, 1'b1, counter_of(kind), ignored);
+    register_read(node, counter_of(kind), count);
+    if (count != 16'd0) begin
+      fail($sformatf("node %0d counted the event in the cycle of the write that cleared register %h", node, counter_of(kind)));
+    end
+
+    // with the valid bit clear and again with it set, the address stays as it was
+    if (kind != EVENT_DROPPED) begin
+      for (int valid = 0; valid < 2; valid++) begin
+        ring_access(node, 1'b1, low_register, 16'h0, ignored_status, ignored);
+        if (valid == 1) access_with_events(kind, c, 0, 1, 1'b0, low_register, ignored);
+        register_read(node, low_register, low_before);
+        access_with_events(kind, c, offset, 1, 1'b1, low_register, ignored);
+        register_read(node, low_register, low);
+        register_read(node, low_register + 10'd2, high);
+        if (high[15] || low != low_before) begin
+          fail($sformatf("node %0d captured the event in the cycle of the write that cleared its valid bit (valid before %0d)", node, valid));
+        end
+      end
+    end
+
+    // the model takes the status registers as read
+    register_read(node, counter_of(kind), count);
+    register_read(node, low_register, low);
+    register_read(node, low_register + 10'd1, middle);
+    register_read(node, low_register + 10'd2, high);
+    if (kind == EVENT_UNMAPPED) begin
+      model.unmapped_count = count;
+      model.unmapped_valid = high[15];
+      model.unmapped_open = 1'b0;
+      model.unmapped_known = 1'b1;
+      model.unmapped_addr = {high[13:0], middle, low};
+      model.unmapped_candidates.delete();
+    end else begin
+      register_read(node, REG_DROPPED_COUNT, count);
+      model.dropped_count[c] = count;
+      register_read(node, REG_WRITE_ERROR_COUNT, count);
+      model.write_error_count[c] = count;
+      model.write_error_valid[c] = high[15];
+      model.write_error_line[c] = {high[13:0], middle, low};
+    end
   endtask
 
   // weighted round-robin shares with every slice backlogged, measured over
@@ -1552,11 +1703,16 @@ module isu_tb;
       configure_decoder(7, make_decoder(1'b1, 4, 0, 1'b1, 24'h000801, 24'h000001, pattern[45:22], 32'h0000_7654));
       register_write(0, REG_UNMAPPED_ADDR0, 16'h0);
       for (int c = 0; c < SLICES; c++) register_write(c + 1, REG_WRITE_ERROR_DPA0, 16'h0);
+
+      // the second write of each slice waits in the queue
       for (int c = 0; c < SLICES; c++) begin
-        void'(send_write(hpa_line(model.decoders[(c < 4) ? 6 : 7], 52'({pattern[21:2], 2'(c % 4)}), 52'(pattern[1:0])), draw64(), 1'b0));
-        media_answer(c, ANSWER_OLDEST, 0, 1'b1);
+        media_block[c] = 1'b1;
+        repeat (2) void'(send_write(hpa_line(model.decoders[(c < 4) ? 6 : 7], 52'({pattern[21:2], 2'(c % 4)}), 52'(pattern[1:0])), draw64(), 1'b0));
+        repeat (2) media_answer(c, ANSWER_OLDEST, 0, 1'b1);
       end
       void'(send_read(pattern));
+      repeat (40) @(posedge core_clk);
+      for (int c = 0; c < SLICES; c++) media_block[c] = 1'b0;
       wait_quiet(4000);
       for (int c = 0; c < SLICES; c++) error_address_check(c);
       register_check(0, REG_UNMAPPED_ADDR2);
@@ -1757,6 +1913,20 @@ module isu_tb;
 
     clear_during_errors();
     capture_patterns();
+    clear_with_event(EVENT_UNMAPPED, 0);
+  endtask
+
+  // clearing writes that meet an event in their own cycle, in the top and a slice
+  task automatic test_clearing();
+    setting_small();
+    setting_directed();
+    settle_media(2, 2, 100, 1'b0, 0, 0);
+    host_ready_percent = 100;
+    clear_with_event(EVENT_UNMAPPED, 0);
+    media_scripted[0] = 1'b1;
+    clear_with_event(EVENT_DROPPED, 0);
+    clear_with_event(EVENT_WRITE_ERROR, 0);
+    media_scripted[0] = 1'b0;
   endtask
 
   // reset value, write and read back of one register
@@ -2132,6 +2302,7 @@ module isu_tb;
       "latency": test_latency();
       "backpressure": test_backpressure();
       "random": test_random();
+      "clearing": test_clearing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet(20000);
