@@ -34,11 +34,11 @@ ci-bench-top:
 
 ci-place-slice: place-slice
 
-ci-early-slice: build/isu_slice/place.odb
-	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci.isu_slice.early
+ci-early-slice: tech $(BUILD)/isu_slice/place.odb
+	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --early build/isu_slice/place.odb --out build/signoff/ci.isu_slice.early
 
-ci-early-top: build/isu_top/synth.v
-	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --early $< --out build/signoff/ci.isu_top.early
+ci-early-top: tech $(BUILD)/isu_top/synth.v
+	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --early build/isu_top/synth.v --out build/signoff/ci.isu_top.early
 
 ci-check-slice: check-floorplan-slice
 
