@@ -6,6 +6,7 @@ source $tech_dir/rc.tcl
 set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
   -clock [join [dict get $tech::clock_layers isu_slice] -]
 set_dont_use $tech::dont_use
+set block [ord::get_db_block]
 
 # The scan enable stays free, so that hold repair also covers the shift paths
 # of the chains.
@@ -20,7 +21,6 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the macros a tree of their own, clocked well
 # apart from their registers. Their clock pins are taken off now and hung on
 # the nearest register leaf once the tree is built.
-set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -37,12 +37,36 @@ foreach inst [$block getInsts] {
 set tree_buffers [lsearch -all -inline $tech::clock_buffers BUFx12*]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $tech::clock_root_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
-
-# Branch points that fall on a macro are moved to its edge, up to 85 um from
-# their registers, which gave clock pins 98 ps of slew at the typical corner.
-# Clock wires over 50 um get repeaters instead.
-repair_clock_nets -max_wire_length 50
 set_propagated_clock [all_clocks]
+
+# tree buffers to their loads
+# Branch points that fall on a macro are legalized at its edge, up to 85 um
+# from their registers, which gave clock pins 98 ps of slew at the typical
+# corner. A buffer that stands over 25 um from the middle of its loads is moved
+# there, so that the long wire lies ahead of it and the delay to its registers
+# hardly changes.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  set middle_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set middle_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > 25000} {
+    $inst setLocation $middle_x $middle_y
+    puts [format "cts: %s moved %.1f um to its loads" [$inst getName] \
+      [expr {(abs($x - $middle_x) + abs($y - $middle_y)) / 1000.0}]]
+  }
+}
 
 # macros on the register tree
 foreach {iterm root} $macro_clocks {
