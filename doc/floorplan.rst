@@ -265,3 +265,99 @@ The top repeats the slice's M1, M2, M5 and M6 grid in its own rows. M7 straps
 an M8 and M9 mesh (1.6 um, 21.6 um pitch) carries the supply from the bumps.
 The M6 to M7 vias use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um.
 M8 and M9 have the extraction rules' resistance.
+
+Placement
+~~~~~~~~~
+
+The top's own registers are swapped to scan flops after the floorplan and
+stitched into chains 5 to 11 after global placement. Chains 0 to 4 pass through
+the slices as the RTL wires them. Every switching port gets a buffer of the
+top's own (4,843 inputs and 5,124 outputs). Global placement is timed only: in
+routability mode it stalled at 78% overflow after its last inflation round.
+The slices are timed through the placed slice's timing view, whose clock
+insertion is left out, so slice clocks are ideal like the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - box
+     - 601.35 x 540.00 um, notch 300.68 x 270 um
+   * - placed cells (without taps)
+     - 52,891 (7,862 um2)
+   * - taps and end caps
+     - 13,611
+   * - scan chains 5 to 10 and 11
+     - 1,924 or 1,925 registers each, and 117
+   * - worst setup slack, SS
+     - +63 ps
+   * - total negative slack, SS
+     - 0
+
+The top's logic gathers in the spine beside the M2S pins and in the hub under
+the corner, as planned.
+
+Checks
+------
+
+``make check-floorplan-slice`` and ``make check-floorplan-top`` run
+``scripts/check_floorplan.tcl`` on the placed database of each level. It fails
+on the first database that breaks any of these rules, and when the database is
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - slice
+     - top
+   * - signal routing layers stored in the database
+     - M2 to M6
+     - M2 to M7
+   * - supply straps
+     - M1, M2, M5, M6
+     - M1, M2, M5 to M9
+   * - utilization (cells, taps and macros over the core)
+     - 54% within 2 points
+     -
+   * - macros
+     - four fakeram7_64x256 and two fakeregfile_64x64, fixed, R0 or MY, each
+       facing its pins into a channel of at least 10 um inside the core
+     -
+   * - keep-outs
+     - no cell within 2 um of a macro or in the pin bands, no M6 strap in the
+       pin bands
+     - notch closed to placement and routing
+   * - pins
+     - media port on the left edge, the rest on the right, on M4 or M6, at two
+       tracks
+     - M2S within 80 um of the notch corner on its left edge, S2M within
+       100 um on its bottom edge, ring within 10 um of the corner, each media
+       port on the outer edge beside its slice, on M4 to M6 at two tracks
+   * - outline
+     -
+     - an L whose notch is the upper right quarter of the box
+   * - slices
+     -
+     - 0 to 5 in R0 stacked from the top edge, 6 and 7 in MY from the bottom
+       edge, channels at most 12 um, media strips 8 um
+   * - scan
+     - chains 0 to 3 on ``core_clk`` and 4 on ``ring_clk``, every register a
+       scan flop on exactly one chain, a synchronizer's first stage followed by
+       the register that it drives
+     - chains 0 to 4 through ``u_slice0`` to ``u_slice7`` in order, the top's
+       own registers on chains 5 to 10 (``core_clk``) and 11 (``ring_clk``)
+
+A copy of the placed slice with one write buffer turned, one media pin moved
+to the right edge and one chain cut fails with six errors:
+
+.. code-block:: text
+
+   FAIL chain 3: after 420 registers the chain has 0 next stages
+   FAIL 1331 of 5428 registers are on no chain
+   FAIL 2 pins on the right edge on M4 closer than two tracks
+   FAIL 1 media pins off the left edge
+   FAIL u_issue.u_write_buffer_low.u_macro faces its pins away from the logic (no 10 um channel at x 53.7 to 63.7)
+   FAIL 1409 cells inside a macro halo of 2.0 um or the pin bands
+   check_floorplan: isu_slice FAILED, 6 errors

@@ -46,7 +46,8 @@ set_routing_layers -signal [join [dict get $tech::signal_layers isu_top] -] \
 
 # notch
 # Routing grids cover the outline's bounding box, so the notch is closed on
-# every routing layer and to placement.
+# every routing layer. It has no rows, so no cell is placed there. A placement
+# blockage over it made the timed placement stall at 78% overflow.
 set notch [list [expr {round($notch_x * $units)}] [expr {round($notch_y * $units)}] \
   [expr {round($width * $units)}] [expr {round($height * $units)}]]
 foreach layer [[[ord::get_db] getTech] getLayers] {
@@ -54,7 +55,6 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     odb::dbObstruction_create $block $layer {*}$notch
   }
 }
-odb::dbBlockage_create $block {*}$notch
 
 # slices
 # Slices 0 to 5 face their media ports to the left edge, 0 at the top. Slices

@@ -20,9 +20,10 @@ foreach {tie port} {TIEHIx1 H TIELOx1 L} {
 }
 
 # global placement
+# Routability mode stalled near 78% overflow on this outline after its last
+# inflation round, so the top is placed by timing alone.
 set density 0.50
-global_placement -timing_driven -routability_driven -density $density \
-  -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 write_db $::env(BUILD_DIR)/global_place.odb
 
 # scan chains
