@@ -48,3 +48,63 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - 6,062
      - ``synth-1.rst``
+   * - slice-place-1
+     - ``isu_slice``
+     - placement
+     - +67
+     - 0
+     - n/a
+     - 1.53 (estimate)
+     - n/a
+     - 10,319
+     - ``slice-place-1.rst``
+   * - top-place-1
+     - ``isu_top``
+     - placement
+     - +63
+     - 0
+     - n/a
+     - not run
+     - n/a
+     - 163,571
+     - ``top-place-1.rst``
+   * - slice-cts-1
+     - ``isu_slice``
+     - clock tree
+     - +21.4
+     - 0
+     - -9.9 (FF)
+     - n/a
+     - n/a
+     - 10,818
+     - ``slice-cts-1.rst``
+   * - slice-cts-2
+     - ``isu_slice``
+     - clock tree
+     - +10.7
+     - 0
+     - +2.2 (FF)
+     - n/a
+     - n/a
+     - 10,814
+     - ``slice-cts-2.rst``
+   * - slice-route-1
+     - ``isu_slice``
+     - global route, stopped
+     - not reached
+     - n/a
+     - n/a
+     - 22,005 H, 2,347 V
+     - n/a
+     - 10,814
+     - ``slice-route-1.rst``
+   * - slice-cts-3
+     - ``isu_slice``
+     - clock tree
+     - +21.5
+     - 0
+     - -7.0 (FF)
+     - n/a
+     - n/a
+     - 10,825
+     - ``slice-cts-3.rst``
