@@ -5,19 +5,27 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Every fault
 below was shown with a failing case and is fixed in the Lewisia-ISU design
 plan or the Lewisia-ISU ports and registers document, except row 18, which
-stands with its reason. Rows 19 to 22 come from a second reading of the
-fixed plan. Bench runs are named by their plusargs, and no run has been made
-yet.
+stands with its reason, and row 23, which is open. Rows 19 to 22 come from a
+second reading of the fixed plan, and row 23 from the first global route of
+the slice.
+
+The last two columns name the run that exercises each case and its result on
+the current RTL. Testbench runs are named by their plusargs, and all eleven
+pass. ``make model`` runs both protocol models, which pass, and takes each
+fix that they cover out again in a copy of the model, which then fails with
+the expected error (see Protocol models, Fault variants). Layout runs are
+named as in the run records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 37 8 32 20
+   :widths: 3 28 7 24 30 8
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Result
    * - 1
      - Writes W1 and W2 reach one slice in consecutive cycles with its queue
        empty. W1 bypasses the queue and takes its data from the ingress
@@ -26,7 +34,13 @@ yet.
      - serious
      - Write data of a bypassing request travel with it through the
        allocation stage.
-     - ``+test=ordering``, back-to-back writes to one idle slice (planned)
+     - ``+test=ordering``, in twelve pairs of writes sent back to back to
+       idle slice 1 and read back, and in the case
+       ``model_bypass_write_pair``, two writes to one line of idle slice 0
+       whose read must return the second write's data. In ``make model`` the
+       slice pipeline model passes, and its variant without the fix fails as
+       expected.
+     - passes
    * - 2
      - Two read responses reach one slice in consecutive cycles. The pick of
        the first slot reads the single-port completion buffer in the cycle
@@ -37,8 +51,12 @@ yet.
      - A pick or a queue read is made only in a cycle whose buffer port is
        known one cycle ahead to be free, and neither is ever dropped.
        Back-to-back responses to one slice count as contention.
-     - ``+test=media`` (response bursts to one slice) and ``make model``
-       (slice pipeline model), planned
+     - ``+test=ordering``, in bursts of up to eight media responses to slice 2 and
+       in the cases ``model_pick_port``, ``model_pop_port`` and
+       ``model_pop_stall_port``. ``make model`` passes with the slice
+       pipeline model, and its three variants without the port rules fail as
+       expected.
+     - passes
    * - 3
      - W1 to line A is read from the queue while every media credit is busy.
        A credit frees, and R2 to line A, accepted later, finds the queue
@@ -46,16 +64,23 @@ yet.
      - serious
      - The queue is bypassed only when the queue and its read pipeline are
        both empty.
-     - ``make model``, slice pipeline model, with its counterexample in
-       ``+test=ordering`` (planned)
+     - ``make model``, where the slice pipeline model passes and its variant
+       that bypasses past popped entries fails as expected.
+       ``+test=ordering`` runs the counterexample as
+       ``model_bypass_behind_pop`` and also reads a line behind its write
+       while slice 0 has a media credit limit of 1, with the read data
+       checked.
+     - passes
    * - 4
      - Decoder 0 (4 ways over slices 0 to 3 from HPA 0) and decoder 1 (1 way
        to slice 0 from 64 GB) both map their first line to DPA 0 of channel
        0, so writes through one change reads through the other.
      - serious
      - Each decoder adds its own DPA base.
-     - ``+test=decode``, two decoders sharing a slice with disjoint DPA bases
-       (planned)
+     - ``+test=interleave``. In its first setting decoders 0, 2 and 4 share
+       slice 0 with DPA bases of 0, 4 GB and 512 MB, and every media address
+       is checked against the reference model.
+     - passes
    * - 5
      - A request that hits no decoder is answered by the top, but the merge
        tree has no input for the answer. Under backlog the answer overwrites
@@ -63,7 +88,10 @@ yet.
      - moderate
      - The top's answers enter the merge root through a four-entry FIFO of
        their own (arbitration as in row 20).
-     - ``+test=unmapped``, unmapped requests in saturated traffic (planned)
+     - ``+test=errors``, where a quarter of 800 requests are unmapped while
+       ``host_drs_ready`` is held low for 20 cycles in every 170. The run
+       answers 347 unmapped requests in all, and every answer is checked.
+     - passes
    * - 6
      - Two writes to one ring node arrive about 20 ns apart while the first
        handshake still holds its address and data. The second write is lost
@@ -71,7 +99,11 @@ yet.
      - moderate
      - Every access is answered with done, data, busy or error, and a node
        whose handshake is in progress answers busy.
-     - ``+test=ring``, back-to-back accesses to one node (planned)
+     - ``+test=registers``. Two writes sent back to back to node 0 and to
+       node 8 are answered done and busy, and a second write sent 1 to 7
+       ring cycles behind a first one to nodes 0 and 1 is answered done or
+       busy, and only once, with the register read back.
+     - passes
    * - 7
      - A media response held across a core reset alone is taken into the
        freshly reset slice. It completes with a stale tag and returns a
@@ -81,8 +113,17 @@ yet.
      - Each slot keeps a waiting bit and its write flag, and a response that
        matches no waiting slot is dropped and counted. The controllers must
        hold no transfer across a core reset.
-     - ``+test=media`` (unknown, repeated and out-of-range ids) and
-       ``+test=reset`` (core reset with responses pending), planned
+     - ``+test=core_reset``, where the odd channels hold their responses
+       across a core reset in traffic and the slices drop them (22 in the
+       run), with ``DROPPED_COUNT`` checked in every slice.
+       ``+test=ordering`` sends responses for a free slot, a slot not yet
+       sent and a wrong write flag (``model_stale_response``), and
+       ``+test=errors`` repeats ids and flips write flags at random under
+       traffic. An id of ``ENTRIES`` or more cannot be sent while
+       ``ENTRIES`` is 64, because the 6-bit id holds no larger value.
+       In ``make model`` the message model passes, and its variant without
+       the response check fails as expected.
+     - passes
    * - 8
      - A write with poison is stored as good, because the media request has
        no poison bit, and a later read returns it unpoisoned. Media read
@@ -91,8 +132,12 @@ yet.
      - Poison is carried on the media request and in the descriptor, each
        slot has an error flop returned as DRS poison, and write errors are
        counted with the first failing DPA kept.
-     - ``+test=media``, poisoned write then read, and error responses on
-       reads and writes (planned)
+     - ``+test=errors``. Twenty-four writes, two thirds of them poisoned,
+       are read back, and media errors on reads and writes follow under
+       traffic, with every media write's data and poison bit, every read's
+       poison, and every slice's write error count and first failing DPA
+       checked.
+     - passes
    * - 9
      - A core reset arrives after a ring node raises its request and before
        the acknowledge. The core side then waits for the request to fall and
@@ -103,16 +148,26 @@ yet.
        answers error. The core-side read data register has no reset. The
        minimum core reset covers the ring-side synchronizer and one more ring
        cycle.
-     - ``+test=reset``, core reset in each cycle of a handshake and an access
-       in the first cycle after (planned)
+     - ``+test=core_reset`` starts a core reset at 20 points, one ring cycle
+       apart, during writes to each node in turn. Every write is answered
+       done or error and its register read back afterwards.
+       ``+test=both_resets`` repeats this with both resets. Not covered yet
+       are a core reset during a read, since the sweep uses writes only, and
+       an access in the first cycle after the reset, since the next access
+       follows four ring cycles later.
+     - passes, read case not covered yet
    * - 10
      - The first ring frame after ``ring_rst_n`` rises arrives while the
        nodes are still in reset and is dropped without a handshake, so the
        master waits for ever or loses a write.
      - moderate
      - ``ring_in_ready`` is high only while every ring node is out of reset.
-     - ``+test=reset``, a ring access in the first cycle of
-       ``ring_in_ready`` and none taken before (planned)
+     - ``+test=ring_reset`` and ``+test=both_resets``. A read offered while
+       ``ring_in_ready`` is low is taken in its first cycle and answered with
+       the right data, and every ring reset is checked for
+       ``ring_in_ready`` low from its sixth ring edge and high by the seventh
+       after it.
+     - passes
    * - 11
      - The nonvolatile weight is written as 0. Slices of that tier never get a
        turn, their credits never return, and the next request for them stalls
@@ -120,23 +175,34 @@ yet.
      - moderate
      - A weight or limit of 0 is taken as 1. Weights reset to 4 and 1, limits
        to ``ENTRIES``.
-     - ``+test=config``, zero weights and limits under traffic (planned)
+     - ``+test=backpressure``. ``WEIGHT`` and every credit limit are written
+       to 0 during traffic, and 400 requests then complete with both held at
+       0, each media request checked against a limit of 1. The reset values
+       are read in ``+test=registers``.
+     - passes
    * - 12
      - A registered host ready with a single ingress register either
        overwrites a request when the decode stalls or takes one request every
        two cycles (25.6 GB/s).
      - moderate
      - A two-entry skid buffer on each host channel.
-     - ``+test=stalls`` (host-side stalls checked by the model) and
-       ``+test=workload``, planned
+     - ``+test=workload`` takes one request a cycle, 51.20 GB/s each way.
+       ``+test=ordering`` stalls the decode with ``ENTRIES`` + 1 reads to
+       slice 0 while a read to slice 1 waits behind them
+       (``model_slot_credits``), and every request completes.
+     - passes
    * - 13
      - The slice's 80 um short sides need about 1,100 and 1,200 pins. M6 alone
        has 1,250 tracks there, fewer than 1,070 after the straps.
      - serious
      - Pins on M4 and M6 at a two-track pitch (1,458 sites), with the M6
        straps kept out of the pin bands.
-     - slice pin placement and global route without overflow, and the
-       floorplan check of pin sides and layers (planned)
+     - The floorplan check on the placed slice, recorded in Slice placement
+       (run slice-place-1), which holds every pin to its edge, to M4 or M6
+       and to a two-track pitch, and keeps M6 straps out of the pin bands.
+       The slice's global route overflowed over the inner macros (row 23),
+       so detailed routing of the pins has not run.
+     - passes at placement
    * - 14
      - Every switching top port needs a buffer of the top's own, but the
        slices' media sides lie on the die edge, leaving no room for the media
@@ -144,8 +210,11 @@ yet.
      - serious
      - An 8 um strip between each media side and the die edge, and the box
        grows to about 588 x 540 um.
-     - top placement, and sign-off's electrical check of port buffers at the
-       top (planned)
+     - Top placement (run top-place-1) on a box of 601.35 x 540 um, with 4,843
+       input and 5,124 output port buffers and the media ports' buffers in
+       the strips. Sign-off's electrical check of the port buffers needs a
+       routed top and has not run.
+     - placed, check not run
    * - 15
      - At the notch corner a 34 um spine must carry about 1,850 vertical wires
        (broadcast, upper completions, M2S signals, ring) on about 1,240
@@ -154,8 +223,10 @@ yet.
      - The spine is widened to 50 um, and the host ingress, the decode and
        the upper broadcast register sit beside the M2S pins above the corner,
        so about 1,170 wires cross it.
-     - top global route, congestion at the corner kept as a run record
-       (planned)
+     - No global route of the top has been made. Top placement
+       (run top-place-1) ran by timing alone, without a routability estimate,
+       so the congestion at the corner has not been measured.
+     - not run
    * - 16
      - Sign-off adds the required macro power to each macro's Liberty power.
        The macro's own clock energy is about 2.2 mW, so the grid would see
@@ -163,14 +234,17 @@ yet.
      - moderate
      - The power run reads copies of the macros' Liberty with internal and
        leakage power removed, so 3.0 and 1.5 mW are the whole macro power.
-     - slice sign-off power and IR runs, with the macro share in the run
-       record (planned)
+     - The slice's sign-off power and IR runs, which need a routed slice and
+       have not run.
+     - not run
    * - 17
      - The throughput goals stood at 51.0 GB/s, below the required 51.2.
      - moderate
      - The goals are 51.2 GB/s, measured over a whole number of steady-state
        cycles.
-     - ``+test=workload`` (planned)
+     - ``+test=workload``, which measures 4,096 read and 4,096 write
+       completions in windows of 4,096 cycles, 51.20 GB/s each way.
+     - passes
    * - 18
      - The size check's cell ceilings are twice the estimates (50,000 and
        34,000), so it passes a slice three times the plan.
@@ -180,8 +254,11 @@ yet.
        floorplan is derived from the estimates and again from the first
        synthesis, where ``ENTRIES`` is set to come nearest 25,000 cells per
        slice.
-     - first synthesis counts in the Lewisia-ISU design plan, First synthesis
-       (planned)
+     - First synthesis of both levels (run synth-1a). With ``ENTRIES`` at
+       64, the top of its range, the slice maps to 18,580 cells, and its
+       outline was derived again from that count (Lewisia-ISU design plan,
+       First synthesis).
+     - done
    * - 19
      - The master keeps one access outstanding per node. A node's two-word
        response then meets words of another access that the node must pass
@@ -189,8 +266,11 @@ yet.
      - serious
      - One access is outstanding on the whole ring. The master sends the next
        frame only after the complete response to the previous one.
-     - ``+test=ring``, accesses to every node in turn with all responses
-       checked (planned)
+     - ``+test=registers`` reads and writes registers of every node in turn
+       with one access outstanding and checks every answer. Frames to missing
+       nodes come back unanswered, and a frame that leaves the ring with no
+       access outstanding fails the run.
+     - passes
    * - 20
      - The unmapped answers have priority at the merge root. While
        ``host_drs_ready`` is low and unmapped reads keep coming, the slices
@@ -199,8 +279,11 @@ yet.
      - The decode stalls when the FIFO has no room for the unmapped answers
        already in the pipeline, and the FIFO takes a weighted round-robin turn
        of weight 1 at the hub, without priority.
-     - ``+test=unmapped``, unmapped reads mixed with slice traffic while
-       ``host_drs_ready`` is held low (planned)
+     - ``+test=errors``, with unmapped reads mixed into slice traffic while
+       ``host_drs_ready`` is held low for 20 cycles at a time, and every
+       answer checked. The FIFO's share of the hub under backlog is not
+       measured, so that part is not covered yet.
+     - passes, share not covered yet
    * - 21
      - A read accepted on Req after a write to the same line on RwD overtakes
        it through the alternating arbitration and returns old data, against
@@ -209,8 +292,9 @@ yet.
      - The order between Req and RwD is free until the earlier one's
        completion has returned, as CXL.mem keeps no order between the two
        channels. The model accepts either result.
-     - ``+test=ordering``, overlapping reads and writes to one line on both
-       channels (planned)
+     - ``+test=ordering``, with 500 reads and writes on both channels to six
+       lines in three slices, checked against the reference model.
+     - passes
    * - 22
      - After a ring reset alone the master resumes a broken frame and waits
        for responses that were lost with the reset.
@@ -218,8 +302,24 @@ yet.
      - When ``ring_in_ready`` falls the master treats every outstanding
        access as failed, abandons any partial frame and starts again with a
        new frame.
-     - ``+test=reset``, ring reset alone in each word of a frame and in the
-       wait for a response (planned)
+     - ``+test=ring_reset`` starts a ring reset alone at 20 points, one ring
+       cycle apart, during writes to each node in turn under traffic. Each
+       write is answered done or abandoned, and a new frame then reads its
+       register back. ``+test=both_resets`` repeats this with both resets.
+     - passes
+   * - 23
+     - Global route of the placed slice overflows by 22,005 horizontal
+       tracks in the columns of the two inner 64x256 macros. About 2,215
+       nets cross such a column, where about 1,855 horizontal tracks remain
+       after the flow's layer adjustments.
+     - serious
+     - Under study. The slice is made taller, or logic is kept out of the
+       band over the inner macros so that fewer nets cross it. The top's
+       column height follows the slice height.
+     - Slice global route overflow (run slice-route-1), where the flow
+       stopped at global route. Detailed routing, the IR runs and sign-off
+       have not run on either level.
+     - open
 
 A decoder of 6 ways needs six slices set to its tier, while the reset value
 gives four of each. This is no fault, and the ports and registers document

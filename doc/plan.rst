@@ -9,10 +9,9 @@ the global registers and the eight slice instances. The behaviour at the ports
 and registers is specified in the Lewisia-ISU ports and registers document,
 and this plan gives the structure, floorplan and clocking that implement it.
 
-Figures marked (est.) are estimates from the requirements' cell counts and
-the macros' abstract views. The macros have typical-only Liberty, so every
-timing and power figure that rests on them is also an estimate until it is
-measured on the routed design.
+Sizes are taken from the first synthesis and placement of both levels. The
+macros have typical-only Liberty, so every timing and power figure that rests
+on them is an estimate until it is measured on the routed design.
 
 
 Units
@@ -39,10 +38,12 @@ Units
      - a four-entry FIFO of tag and write flag, the unmapped count and the
        first unmapped address
    * - Completion merge
-     - four two-input weighted round-robin stages in the spine, a five-input
-       stage at the hub, each with a registered input buffer
+     - four two-input weighted round-robin stages in the spine and a
+       five-input stage at the hub, with registered grants to their inputs.
+       Each spine stage holds one two-entry output FIFO, and the hub one such
+       FIFO for each host channel.
    * - S2M output
-     - the DRS and NDR output registers
+     - the heads of the hub's DRS and NDR FIFOs, which drive the host ports
    * - Registers
      - the decoder, weight and unmapped registers and the top's ring node
    * - Reset
@@ -157,27 +158,48 @@ ports and registers document).
      - slice output register (the macro output is not a flop)
    * - 5
      - top
-     - first spine merge stage (slices 0 and 1, slices 5 and 4)
+     - grant of the first spine stage, when it stood on the other input
    * - 6
      - top
-     - second spine merge stage (with slice 2, with slice 3)
+     - output FIFO of the first spine stage (slices 0 and 1, slices 5 and 4)
    * - 7
      - top
-     - hub merge
+     - output FIFO of the second spine stage (with slice 2, with slice 3)
    * - 8
      - top
-     - host output register, ``host_drs_valid`` or ``host_ndr_valid`` high
+     - hub FIFO of the host channel, ``host_drs_valid`` or
+       ``host_ndr_valid`` high
+
+The host readies only pop a hub FIFO and gate the hub's grants, so their
+paths end at the hub's grant and pointer registers. An idle stage leaves its
+grant on one of its standby inputs (the slices, and the unmapped FIFO at the
+hub). A merged stream is granted one edge ahead, when its item enters the
+stage before. A completion therefore waits an edge for its grant only where
+it enters from a slice that does not hold the standing grant, at a first
+spine stage or at the hub. Slices 0, 1, 4 and 5 take 3 or 4 edges at the top
+and 7 or 8 cycles in all. By the same structure slices 2 and 3, each the only
+standby input of its second stage, take 6 cycles, and slices 6 and 7, which
+enter the hub directly, take 5 or 6. Under backlog the merge returns one
+completion a cycle, as the workload run measures.
 
 Both paths take 8 cycles against the bound of 9, which leaves one stage of
-margin for the RTL. Slices 2 and 3 pass one spine stage and take 7 cycles, and
-slices 6 and 7 enter the hub directly and take 6. A write takes the same path
-as a read. Its data go to the write buffer at edge 7, or travel with the
-request into the media request register when the queue is bypassed, because
-the ingress register holds the next request by then.
+margin. The testbench's latency run measures at most 8 cycles on each path,
+over 34 uncontended requests and 34 uncontended completions that reach every
+slice. It reports only the largest figure, so the shorter paths of the nearer
+slices are not measured one by one.
+
+A write takes the same path as a read. Its data go to the write buffer at
+edge 7, or travel with the request into the media request register when the
+queue is bypassed, because the ingress register holds the next request by
+then.
 
 
 Slice size and outline
 ----------------------
+
+The slice is sized from the first synthesis and placed at 54% utilization,
+where utilization counts cells, taps and macros over the core. Its height is
+fixed at 80 um by the top's column of six slices and five 12 um channels.
 
 .. list-table::
    :header-rows: 1
@@ -185,29 +207,49 @@ Slice size and outline
    * - Item
      - Derivation
      - Area (um2)
-   * - Standard cells (est.)
-     - 25,000 cells at 0.14 um2
-     - 3,500
-   * - Large macros
-     - 4 x ``fakeram7_64x256`` at 33.25 x 46.8 um
-     - 6,224
-   * - Register files
-     - 2 x ``fakeregfile_64x64`` at 8.36 x 28 um
-     - 468
+   * - Standard cells
+     - 18,580 cells after synthesis, 5,428 of them flops
+     - 2,745
+   * - Scan flops
+     - 5,428 flops swapped to SDFH, 0.073 um2 more each
+     - 396
+   * - Placement growth
+     - taps, port buffers and repair, 10% of the two rows above
+     - 314
+   * - Macros
+     - 4 x ``fakeram7_64x256`` at 33.25 x 46.8 um and 2 x
+       ``fakeregfile_64x64`` at 8.36 x 28 um
+     - 6,693
    * - Total placed
      -
-     - 10,193
-   * - Outline at 54%
-     - 10,193 / 0.54 = 18,876, taken as 236 x 80 um
-     - 18,880
+     - 10,148
+   * - Core at 54%
+     - 10,148 / 0.54, as 292 rows (78.84 um) by 238.36 um
+     - 18,793
+   * - Die
+     - the core with pin bands of 2.16 um on the short sides and 0.54 um on
+       the long sides, 242.68 x 80.00 um
+     - 19,414
 
-The four large macros stand in a row along one long side, in facing pairs with
-a pin channel between the two macros of each pair. The row takes 133 um of the
-236 um length (four widths of 33.25 um) and 46.8 um of the 80 um height, and
-leaves a 33 um strip along the other long side for the logic. The age matrix
-and pick sit beside the completion buffer pair, and the two register files
-beside the queue and allocation logic. Macro pins are all on the left edge on
-M4, so each macro is placed with its pins towards the logic that uses them.
+The placed slice (run slice-place-1) holds 3,627 um2 of cells and taps
+against the 3,455 um2 allowed for, and its utilization is 54.9%.
+
+The height is under study. Global routing of the placed slice overflows in
+the columns of the two inner macros, which hold fewer horizontal tracks than
+the nets that cross them (Slice global route overflow run record). A taller
+slice is one of the fixes under study, and the top's column height would
+follow it (Lewisia-ISU design review, row 23).
+
+The six macros stand in one row along the lower long side, in facing pairs.
+The left macro of each pair is mirrored, so both face their pins into a 16 um
+channel. The write buffer pair sits on the media side and the completion
+buffer pair on the top side, and the queue and the tag table face each other
+across a 12 um channel between the pairs, where the allocation logic is
+placed. The row takes 46.8 um of the 80 um height and leaves about 32 um above
+it for the logic. The placer puts the age matrix and pick above the register
+files, next to the slot state. Macro pins are all on the left edge on M4, so
+each macro is placed with its pins towards the logic that uses them. The
+Floorplan document, Slice, gives the positions.
 
 The media port is on one short side and the top-facing port on the other.
 
@@ -239,24 +281,26 @@ Top size and outline
 --------------------
 
 Slices cannot be turned by 90 degrees, so all eight lie with their long side
-along x. The outline is an L cut from a box of 588 x 540 um (est.), with the
-notch for the link controller in the upper right quadrant (294 x 270 um).
+along x. The outline is an L cut from a box of 601.35 x 540 um, with the notch
+for the link controller in the upper right quadrant (300.68 x 270 um), as
+placed in run top-place-1. The column height follows the slice height, so a
+taller slice would make the box taller.
 
 .. list-table::
    :header-rows: 1
 
    * - Dimension
      - Derivation
-   * - width 588 um
-     - 8 um media strip + 236 um slice + 50 um spine = 294 um, twice
+   * - width 601.35 um
+     - 8 um media strip + 242.68 um slice + 50 um spine, twice
    * - height 540 um
      - six slices of 80 um and five 12 um channels in the left column
-   * - L area 238,140 um2
-     - 317,520 um2 box less the 79,380 um2 notch
-   * - slice area 151,040 um2
-     - 63% of the L
+   * - L area 243,545 um2
+     - 324,729 um2 box less the 81,184 um2 notch
+   * - slice area 155,315 um2
+     - 64% of the L
    * - hub region
-     - 294 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
+     - 300.68 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
        172 um)
 
 Slices 0 to 5 are stacked in the left column from the top edge down, with
@@ -268,7 +312,7 @@ buffers, since every switching port needs a buffer of the top's own. The
 spine, 50 um wide, runs beside the notch's left edge down to the hub under
 the notch's bottom edge. The host ingress, the decode and the upper broadcast
 register sit in the spine beside the M2S pins, just above the corner. The hub
-holds the merge root, the S2M registers and the top's ring node. The ring
+holds the merge root with the S2M FIFOs and the top's ring node. The ring
 therefore runs from the hub up to slice 0, down the column, across to slice 6
 and back to the hub.
 
@@ -278,19 +322,50 @@ and back to the hub.
    * - Item
      - Cells
      - Area (um2)
-   * - own logic (est.)
-     - 17,000
-     - 2,380
-   * - port buffers, one per switching port (BUFx2, 0.073 um2)
-     - about 10,000
-     - 730
-   * - total
-     - about 27,000
-     - 3,110
+   * - own cells at synthesis, merge revision
+     - 41,240 (36,665 logic cells, 11,662 of them flops)
+     - 6,062
+   * - port buffers, one per switching port
+     - 9,967 (4,843 inputs, 5,124 outputs)
+     -
+   * - placed cells, taps aside (run top-place-1)
+     - 52,891
+     - 7,862
 
-The ceiling for the size check is 34,000 cells, so the estimate leaves about
-20%. The top's cells fill about 5% of the 70,000 um2 left outside the slices and
-their channels, so the top is limited by wiring, not by area.
+The plan estimated 17,000 logic cells for the top, and synthesis gives
+36,665, of which 11,662 are flops. Most of the flops hold line data, which
+are registered 18 times on their way through the top: twice in the RwD skid
+buffer, three times in the decode pipeline, once in each of the three
+broadcast branches and ten times in the merge FIFOs. These registers hold
+9,522 flops. The netlist is flat, so the flops are counted by unit from their
+register names below, and the other 25,003 logic cells are not split by unit.
+
+.. list-table:: Top flops by unit, merge revision
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Completion merge (four spine FIFOs of 1,073, the hub 1,114)
+     - 5,406
+   * - Decode
+     - 1,994
+   * - Broadcast and slot credits
+     - 1,800
+   * - Host ingress (RwD 1,153, Req 127)
+     - 1,280
+   * - Registers, ring node and ``ring_in_ready``
+     - 1,100
+   * - Unmapped answers
+     - 76
+   * - Reset
+     - 6
+   * - total
+     - 11,662
+
+The size check allows 1.5 times the 34,000 planned cells, or 51,000 logic
+cells, so the merge revision leaves about 28%. The placed top's cells take
+about 11% of the 71,000 um2 left outside the slices and their channels, so the
+top is limited by wiring, not by area.
 
 Only one broadcast bundle and one completion stream cross the notch corner,
 about 1,170 wires (broadcast 584, completion 552, ring 35). The 50 um spine
@@ -308,7 +383,7 @@ M7 (1,822) carry the long routes at 64% use.
      - 2,812 on M4 over 270 um
    * - notch bottom edge (S2M)
      - 555
-     - 3,062 on M5 over 294 um
+     - 3,132 on M5 over 300.68 um
    * - left and right edges, for each slice (media)
      - 1,090
      - 1,458 on M4 and M6 over 80 um
@@ -415,9 +490,19 @@ synthesis. A chain never ends on the first stage of a synchronizer.
 First synthesis
 ---------------
 
-The sizes above come from the estimates. The first synthesis sets
-``ENTRIES`` (planned 64, accepted 32 to 64) to come nearest 25,000 cells per
-slice, and the slice outline is derived again from its counts.
+Both levels were synthesized at the slow corner and timed without wires
+(First synthesis of both levels run record). ``ENTRIES`` was to be set in
+its accepted range of 32 to 64 to come nearest 25,000 cells per slice. At 64,
+the top of that range, the slice maps to 18,580 cells. ``ENTRIES`` cannot
+grow further, so the slice outline was derived again from this count (see
+Slice size and outline), and no logic was added to reach the estimate.
+
+The top's figures are from the synthesis after the merge revision. The first
+top RTL mapped to 51,024 logic cells and 15,349 flops, above the size check's
+ceiling of 51,000, and failed setup by 46.6 ps before any wire. About 30,000 of
+those cells were the merge tree, where every input held a 530-bit skid entry
+with its bypass multiplexer. The revision gave each stage one output FIFO with
+registered grants (see Units).
 
 .. list-table::
    :header-rows: 1
@@ -426,22 +511,28 @@ slice, and the slice outline is derived again from its counts.
      - ``isu_slice``
      - ``isu_top`` (own)
    * - cells
-     - pending first synthesis
-     - pending first synthesis
+     - 18,580
+     - 41,240
+   * - logic cells
+     - not counted
+     - 36,665
    * - cell area (um2)
-     - pending first synthesis
-     - pending first synthesis
+     - 2,745 (9,273 with macros)
+     - 6,062
    * - flops
-     - pending first synthesis
-     - pending first synthesis
+     - 5,428
+     - 11,662
    * - SLVT share
-     - pending first synthesis
-     - pending first synthesis
+     - 15.9%
+     - 10.6%
+   * - worst setup slack without wires, slow corner
+     - +221.7 ps
+     - +292.3 ps
    * - ``ENTRIES``
-     - pending first synthesis
+     - 64
      -
    * - outline at 54%
-     - pending first synthesis
+     - 242.68 x 80.00 um, 54.9% as placed
      -
 
 
