@@ -1699,13 +1699,16 @@ module isu_tb;
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
     foreach (patterns[i]) begin
       pattern = patterns[i];
-      configure_decoder(6, make_decoder(1'b1, 4, 0, 1'b0, 24'h000800, 24'h000001, pattern[45:22], 32'h0000_3210));
-      configure_decoder(7, make_decoder(1'b1, 4, 0, 1'b1, 24'h000801, 24'h000001, pattern[45:22], 32'h0000_7654));
+      configure_decoder(6, make_decoder(1'b1, 4, 0, 1'b0, 24'h000800, 24'h000004, pattern[45:22], 32'h0000_3210));
+      configure_decoder(7, make_decoder(1'b1, 4, 0, 1'b1, 24'h000804, 24'h000004, pattern[45:22], 32'h0000_7654));
       register_write(0, REG_UNMAPPED_ADDR0, 16'h0);
       for (int c = 0; c < SLICES; c++) register_write(c + 1, REG_WRITE_ERROR_DPA0, 16'h0);
 
       // the second write of each slice waits in the queue
       for (int c = 0; c < SLICES; c++) begin
+        if (model.route(hpa_line(model.decoders[(c < 4) ? 6 : 7], 52'({pattern[21:2], 2'(c % 4)}), 52'(pattern[1:0]))).line != pattern) begin
+          fail($sformatf("capture patterns: slice %0d does not receive DPA line %h", c, pattern));
+        end
         media_block[c] = 1'b1;
         repeat (2) void'(send_write(hpa_line(model.decoders[(c < 4) ? 6 : 7], 52'({pattern[21:2], 2'(c % 4)}), 52'(pattern[1:0])), draw64(), 1'b0));
         repeat (2) media_answer(c, ANSWER_OLDEST, 0, 1'b1);
