@@ -75,7 +75,8 @@
       "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=latency +seed=9",
       "+test=backpressure +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=clearing +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
