@@ -73,12 +73,12 @@ module isu_slice_regs (
   end
 
   // status counters
-  // a write clears a counter but keeps an event of the same cycle, so no event is lost
+  // a clearing write wins over an event of the same cycle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       dropped_count <= '0;
     end else if (write_enable && reg_addr[2:0] == DROPPED_COUNT) begin
-      dropped_count <= 16'(response_drop);
+      dropped_count <= '0;
     end else if (response_drop && dropped_count != 16'hffff) begin
       dropped_count <= dropped_count + 1'b1;
     end
@@ -88,14 +88,14 @@ module isu_slice_regs (
     if (!reset_n) begin
       write_error_count <= '0;
     end else if (write_enable && reg_addr[2:0] == WRITE_ERROR_COUNT) begin
-      write_error_count <= 16'(write_error);
+      write_error_count <= '0;
     end else if (write_error && write_error_count != 16'hffff) begin
       write_error_count <= write_error_count + 1'b1;
     end
   end
 
   // first failing write
-  assign capture = write_error & (~error_dpa_valid | (write_enable & reg_addr[2:0] == WRITE_ERROR_DPA0));
+  assign capture = write_error & ~error_dpa_valid & ~(write_enable & reg_addr[2:0] == WRITE_ERROR_DPA0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
