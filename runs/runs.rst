@@ -108,3 +108,13 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - 10,825
      - ``slice-cts-3.rst``
+   * - slice-route-2
+     - ``isu_slice``
+     - global route, 96 um trial
+     - -6.0 (GR)
+     - -0.006
+     - n/a
+     - 5,065 total
+     - n/a
+     - n/a
+     - ``slice-route-2.rst``
