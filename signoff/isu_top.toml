@@ -41,3 +41,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# coverage
+[[coverage.exclude]]
+module = "isu_top_registers"
+text = ["default: ;"]
+reason = "writes are enabled only while reg_error is low, and the read decode raises reg_error for decoder fields 9 to 15, so the empty default arm of the decoder write case cannot be taken"
