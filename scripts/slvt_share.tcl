@@ -15,9 +15,9 @@ if {![file exists $database]} {
 read_db $database
 
 # count standard cells
-# Macros and hardened blocks (class BLOCK) are left out because the memories
+# macros and hardened blocks (class BLOCK) are left out because the memories
 # carry no threshold flavour and each slice is counted at its own level.
-# Fill and decap (CORE SPACER) and well taps (CORE WELLTAP) are left out too,
+# fill and decap (CORE SPACER) and well taps (CORE WELLTAP) are left out too,
 # because they hold no logic and their number follows the free area.
 set cells 0
 set slvt 0
