@@ -27,10 +27,10 @@ bench-slice:
 # landing checks
 # mutants join once the bench passes; each run has its own report folder
 ci-bench-slice:
-	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci.isu_slice
+	signoff run signoff/isu_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci.isu_slice
 
 ci-bench-top:
-	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci.isu_top
+	signoff run signoff/isu_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci.isu_top
 
 ci-place-slice: place-slice
 
