@@ -16,15 +16,15 @@ endef
 # slice from placement on
 backend := $(BUILD)/isu_slice
 backend_vars = SDC=constraints/isu_slice_func.sdc BUILD_DIR=$(backend)
-backend_common := $(PROJECT_ROOT)/flow/slice/corners.tcl $(PROJECT_ROOT)/constraints/isu_slice_func.sdc
+backend_common := flow/slice/corners.tcl constraints/isu_slice_func.sdc
 
-$(backend)/cts.odb: $(backend)/place.odb $(PROJECT_ROOT)/flow/slice/cts.tcl $(backend_common)
+$(backend)/cts.odb: $(backend)/place.odb $(call stamp,slice-cts,flow/slice/cts.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/cts.tcl,$(backend)/cts.log)
 
-$(backend)/route.odb: $(backend)/cts.odb $(PROJECT_ROOT)/flow/slice/route.tcl $(backend_common)
+$(backend)/route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/slice/route.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/route.tcl,$(backend)/route.log)
 
-$(backend)/final.odb: $(backend)/route.odb $(PROJECT_ROOT)/flow/slice/finish.tcl $(backend_common)
+$(backend)/final.odb: $(backend)/route.odb $(call stamp,slice-finish,flow/slice/finish.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/finish.tcl,$(backend)/finish.log)
 
 $(backend)/final.gds: $(backend)/final.odb
@@ -32,7 +32,7 @@ $(backend)/final.gds: $(backend)/final.odb
 # views, one session a corner
 # The slow session also writes the abstract and the extracted parasitics.
 views := $(backend)/views
-$(views)/isu_slice_slow.lib: $(backend)/final.odb $(PROJECT_ROOT)/flow/slice/views.tcl $(backend_common)
+$(views)/isu_slice_slow.lib: $(backend)/final.odb $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(views)
 	$(call backend_stage,$(backend_vars) CORNER=slow,flow/slice/views.tcl,$(views)/slow.log)
 

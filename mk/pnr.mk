@@ -5,7 +5,9 @@ THREADS ?= 4
 
 .PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan check-floorplan-slice check-floorplan-top
 
-pnr_common := $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl) $(BUILD)/tech/cells.tcl
+# committed inputs count by content, through their stamps (see the Makefile)
+pnr_common := $(BUILD)/tech/cells.tcl
+common_scripts := $(wildcard flow/common/*.tcl)
 
 # One openroad session a stage, run from the project root. The log stays
 # beside the stage's database and its tail is shown when the stage fails.
@@ -25,19 +27,19 @@ endef
 slice := $(BUILD)/isu_slice
 slice_vars = NETLIST=$(slice)/synth.v SDC=constraints/isu_slice_func.sdc BUILD_DIR=$(slice)
 
-$(slice)/floorplan.odb: $(slice)/synth.v $(PROJECT_ROOT)/flow/slice/floorplan.tcl $(PROJECT_ROOT)/flow/slice/pins.tcl $(pnr_common)
+$(slice)/floorplan.odb: $(slice)/synth.v $(call stamp,slice-floorplan,flow/slice/floorplan.tcl flow/slice/pins.tcl $(common_scripts)) $(pnr_common)
 	$(call pnr_stage,$(slice_vars),flow/slice/floorplan.tcl,$(slice)/floorplan.log)
 
-$(slice)/pdn.odb: $(slice)/floorplan.odb $(PROJECT_ROOT)/flow/slice/pdn.tcl
+$(slice)/pdn.odb: $(slice)/floorplan.odb $(call stamp,slice-pdn,flow/slice/pdn.tcl)
 	$(call pnr_stage,$(slice_vars),flow/slice/pdn.tcl,$(slice)/pdn.log)
 
-$(slice)/place.odb: $(slice)/pdn.odb $(PROJECT_ROOT)/flow/slice/place.tcl $(PROJECT_ROOT)/constraints/isu_slice_func.sdc
+$(slice)/place.odb: $(slice)/pdn.odb $(call stamp,slice-place,flow/slice/place.tcl flow/slice/pins.tcl constraints/isu_slice_func.sdc)
 	$(call pnr_stage,$(slice_vars),flow/slice/place.tcl,$(slice)/place.log)
 
 $(slice)/place.png: $(slice)/place.odb
 	$(call pnr_image,$<,$@)
 
-$(slice)/isu_slice.lef: $(slice)/place.odb $(PROJECT_ROOT)/flow/slice/abstract.tcl
+$(slice)/isu_slice.lef: $(slice)/place.odb $(call stamp,slice-abstract,flow/slice/abstract.tcl)
 	$(call pnr_stage,$(slice_vars),flow/slice/abstract.tcl,$(slice)/abstract.log)
 
 floorplan-slice: $(slice)/pdn.odb
@@ -48,13 +50,13 @@ abstract-slice: $(slice)/isu_slice.lef
 top := $(BUILD)/isu_top
 top_vars = NETLIST=$(top)/synth.v SDC=constraints/isu_top_func.sdc BUILD_DIR=$(top) SLICE_DIR=$(slice)
 
-$(top)/floorplan.odb: $(top)/synth.v $(slice)/isu_slice.lef $(PROJECT_ROOT)/flow/top/floorplan.tcl $(wildcard $(PROJECT_ROOT)/flow/top/pins.tcl) $(pnr_common)
+$(top)/floorplan.odb: $(top)/synth.v $(slice)/isu_slice.lef $(call stamp,top-floorplan,flow/top/floorplan.tcl flow/top/pins.tcl $(common_scripts)) $(pnr_common)
 	$(call pnr_stage,$(top_vars),flow/top/floorplan.tcl,$(top)/floorplan.log)
 
-$(top)/pdn.odb: $(top)/floorplan.odb $(PROJECT_ROOT)/flow/top/pdn.tcl
+$(top)/pdn.odb: $(top)/floorplan.odb $(call stamp,top-pdn,flow/top/pdn.tcl)
 	$(call pnr_stage,$(top_vars),flow/top/pdn.tcl,$(top)/pdn.log)
 
-$(top)/place.odb: $(top)/pdn.odb $(PROJECT_ROOT)/flow/top/place.tcl $(PROJECT_ROOT)/constraints/isu_top_func.sdc
+$(top)/place.odb: $(top)/pdn.odb $(call stamp,top-place,flow/top/place.tcl constraints/isu_top_func.sdc)
 	$(call pnr_stage,$(top_vars),flow/top/place.tcl,$(top)/place.log)
 
 $(top)/place.png: $(top)/place.odb

@@ -111,6 +111,41 @@ foreach {iterm root} $macro_clocks {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# completion buffer clock
+# The pick drives the completion buffers' address and enable in the cycle of
+# the pick, through the age matrix and the slot encoder, and is the slice's
+# longest path. Their clock pins are fed through two more buffers, so they
+# are clocked later than the registers around them. Their write data and
+# address come over at least 60 um of wire from registers, so hold is kept,
+# and their read data go only to the slice output register.
+set skew_master [[ord::get_db] findMaster [lindex $tech::clock_buffers 0]]
+set completion_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match u_completion.u_buffer_*.u_macro [$inst getName]]} {
+    lappend completion_clocks [$inst findITerm clk]
+  }
+}
+if {[llength $completion_clocks] != 2} {
+  puts stderr "cts: [llength $completion_clocks] completion buffer clock pins, expected 2"
+  exit 1
+}
+set net [[lindex $completion_clocks 0] getNet]
+set box [[lindex $completion_clocks 0] getBBox]
+foreach stage {0 1} {
+  set buffer [odb::dbInst_create $block $skew_master completion_clock_delay$stage]
+  set delayed [odb::dbNet_create $block completion_clock$stage]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation [expr {[$box xMin] - 3000 - 2000 * $stage}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net $delayed
+}
+foreach iterm $completion_clocks {
+  $iterm disconnect
+  $iterm connect $net
+}
+
 estimate_parasitics -placement
 report_clock_skew
 

@@ -26,7 +26,9 @@ proc find_macro {pattern} {
 
 # size
 # The height is fixed by the column of six slices in the top. The width gives
-# the planned utilization once scan flops, taps and placement repair are in.
+# the planned utilization for the finished slice. Port buffers, repair, the
+# clock tree and hold buffers grew the cells by 32% from synthesis to the
+# tree on the first outline, so the scan netlist is sized up by 35%.
 set cell_area 0.0
 set macro_area 0.0
 set registers 0
@@ -43,7 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [expr {$registers * (0.3645 - 0.2916)}]
-set placement_growth 0.10
+set placement_growth 0.35
 set utilization 0.54
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $placement_growth) + $macro_area}]
 
@@ -70,9 +72,11 @@ set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
 
 # macro row
 # Media port on the left edge, top port on the right. Each buffer pair faces
-# its pins into one channel: the write buffer on the media side, the
-# completion buffer with the pick on the top side, and the queue and tag table
-# between them beside the allocation logic.
+# its pins into one channel and sits at its own end: the write buffer at the
+# media end, the completion buffer at the top end. The register files stand
+# at the two sides of the middle column with their pins facing out, so the
+# rest of the column is open for the full height and placement can hold the
+# age matrix there as one block.
 set write_low [find_macro *write_buffer_low*]
 set write_high [find_macro *write_buffer_high*]
 set completion_low [find_macro *completion*buffer_low*]
@@ -82,22 +86,26 @@ set tag_table [find_macro *tag_table*]
 
 set ram_width 33.25
 set regfile_width 8.36
-set pin_channel 16.0
-set regfile_channel 12.0
-set back_gap 4.0
-set row_width [expr {4 * $ram_width + 2 * $regfile_width + 2 * $pin_channel + $regfile_channel + 2 * $back_gap}]
-set x [expr {$pin_band + ($core_width - $row_width) / 2.0}]
-set y $edge_margin
-if {$x < $pin_band + 10.0} {
-  puts stderr "floorplan: macro row of $row_width um leaves under 10 um at the ports"
+set pin_channel 18.0
+set regfile_gap 7.0
+set media_end 8.0
+set top_end 10.0
+set pair_width [expr {2 * $ram_width + $pin_channel}]
+set middle_width [expr {$core_width - $media_end - $top_end - 2 * $pair_width}]
+set matrix_width [expr {$middle_width - 2 * $regfile_gap - 2 * $regfile_width}]
+if {$matrix_width < 20.0} {
+  puts stderr "floorplan: [format %.2f $matrix_width] um between the register files, under 20 um"
   exit 1
 }
+puts [format "floorplan: middle column %.2f um, %.2f um between the register files" $middle_width $matrix_width]
 
+set x [expr {$pin_band + $media_end}]
+set y $edge_margin
 foreach {inst orientation width gap} [list \
     $write_low MY $ram_width $pin_channel \
-    $write_high R0 $ram_width $back_gap \
-    $queue MY $regfile_width $regfile_channel \
-    $tag_table R0 $regfile_width $back_gap \
+    $write_high R0 $ram_width $regfile_gap \
+    $queue R0 $regfile_width $matrix_width \
+    $tag_table MY $regfile_width $regfile_gap \
     $completion_low MY $ram_width $pin_channel \
     $completion_high R0 $ram_width 0.0] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

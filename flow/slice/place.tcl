@@ -24,10 +24,91 @@ set density 0.50
 global_placement -skip_io -density $density
 source flow/slice/pins.tcl
 
+# age matrix region
+# Left to itself, the placer spreads the 2,016 matrix flops and their pick
+# logic along the whole row, and their wires then overflow the horizontal
+# tracks over the inner macros. The matrix is held in the middle column for
+# global placement. Its logic is found by connectivity, since synthesis
+# leaves only the flops with their module's name: every gate that the
+# matrix drives, level by level, and every gate that drives only the matrix.
+# The region goes again before repair, so that new buffers are legalized
+# freely.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set members [dict create]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match u_age_pick.* [$inst getName]] || [string match u_slots.slot_ready* [$inst getName]]} {
+    dict set members [$inst getName] $inst
+    lappend frontier $inst
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 40} continue
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $members [$cell getName]]} continue
+        dict set members [$cell getName] $cell
+        lappend next $cell
+      }
+    }
+  }
+  set frontier $next
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $members [$inst getName]]} continue
+    set loads 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        set inside 0
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        incr loads
+        if {![dict exists $members [[$load getInst] getName]]} {
+          set inside 0
+        }
+      }
+    }
+    if {$inside && $loads > 0} {
+      dict set members [$inst getName] $inst
+      set changed 1
+    }
+  }
+}
+
+set queue_box [[$block findInst u_issue.u_queue.u_macro] getBBox]
+set tag_box [[$block findInst u_completion.u_tag_table.u_macro] getBBox]
+set core_box [$block getCoreArea]
+set region [odb::dbRegion_create $block age_matrix]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [$queue_box xMin] [$core_box yMin] [$tag_box xMax] [$core_box yMax]
+set group [odb::dbGroup_create $region age_matrix]
+dict for {name inst} $members {
+  $group addInst $inst
+}
+puts "place: [dict size $members] cells held in the age matrix region"
+
 # global placement
 global_placement -timing_driven -routability_driven -density $density \
   -pad_left 1 -pad_right 1
 write_db $::env(BUILD_DIR)/global_place.odb
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # scan chains
 scan_stitch {

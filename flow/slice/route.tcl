@@ -13,11 +13,13 @@ read_sdc $::env(SDC)
 set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
   -clock [join [dict get $tech::clock_layers isu_slice] -]
 
-# ASAP7 cells have their pins on M1 and reach them from M2, so M2 keeps half
-# its tracks for pin access. The data buses cross the macros on M5 and M6,
-# which are kept nearly whole.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
+# ASAP7 cells have their pins on M1 and reach them from M2 and M3, so those
+# keep a third and a fifth of their tracks for pin access. Half of M2, the
+# usual reserve, left the age matrix's column 1,834 tracks over at global
+# route. The data buses cross the macros on M5 and M6, which are kept nearly
+# whole.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5-M6 0.1
 
