@@ -521,9 +521,19 @@ endmodule
         run(["iverilog", "-g2012", "-o", str(work / "bench.vvp"), "-s", "scan_flush_bench"] + sources, args.timeout, work / "compile.log")
         run(["vvp", "-n", "bench.vvp"], args.timeout, work / "simulate.log", work)
     else:
+        # Each hardened block is compiled once for all its instances. Inlined
+        # eight times, the slices kept Verilator busy for over 20 minutes
+        # before any C++ was written.
+        config = work / "blocks.vlt"
+        config.write_text("`verilator_config\n" + "".join(f'no_inline -module "{name}"\n' for name in summary["blocks"]))
         sources[0] = str((work / "bench.v").resolve())
+
+        # -O1 compiles the generated C++ in two thirds of the time of the
+        # default -Os. Verilator otherwise joins the C++ into one file a
+        # build job, which left a single compiler running for the top.
         run(["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_flush_bench",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--Mdir", "verilated", "-o", "bench"] + sources,
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--Mdir", "verilated", "-o", "bench",
+             "--output-groups", "64", "-MAKEFLAGS", "OPT_FAST=-O1", str(config.resolve())] + sources,
             args.timeout, work / "compile.log", work)
         run([str((work / "verilated/bench").resolve())], args.timeout, work / "simulate.log", work)
 
@@ -587,6 +597,7 @@ def main():
             if name != args.top and name in used:
                 summarize(name, modules, directions, summaries, report)
         summary = summarize(args.top, modules, directions, summaries, report)
+        summary["blocks"] = [name for name in summaries if name != args.top]
 
         module = modules[args.top]
         print(f"scan: {args.top} has {len(summary['chains'])} chains and {summary['flops']} scan flops")
