@@ -1,0 +1,89 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD ?= $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: flat-timing slack-correlation timing-cases
+
+TIMING_THREADS ?= 4
+TIMING_TIMEOUT ?= 3600
+
+# flat timing of the top with its eight slices
+# One sta session a mode and corner: setup at slow, hold at fast. Every run
+# goes ahead after a failure, so the summary shows all four.
+FLAT_TIMING := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(BUILD)/isu_top/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/isu_slice/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/isu_top/final.spef
+FLAT_SLICE_SPEF ?= $(BUILD)/isu_slice/final.spef
+FLAT_OUT ?= $(FLAT_TIMING)
+FLAT_RUNS ?= func:slow func:fast shift:slow shift:fast
+
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	@cd $(PROJECT_ROOT) && status=0 && summary=$(FLAT_OUT)/summary.txt && : > $$summary && \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*} && corner=$${run#*:} && log=$(FLAT_OUT)/$${mode}_$$corner.log && \
+	  if MODE=$$mode CORNER=$$corner OUT_DIR=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	      TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	      TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	      timeout $(TIMING_TIMEOUT) sta -no_init -no_splash -threads $(TIMING_THREADS) \
+	      -exit scripts/flat_timing.tcl > $$log 2>&1; then \
+	    cat $(FLAT_OUT)/$${mode}_$$corner/figures.txt >> $$summary; \
+	  else \
+	    status=1; \
+	    cat $(FLAT_OUT)/$${mode}_$$corner/figures.txt >> $$summary 2>/dev/null || true; \
+	    { grep '^flat timing:' $$log || echo "$$mode $$corner: failed without a verdict, see $$log"; } >> $$summary; \
+	  fi; \
+	done; \
+	cat $$summary; \
+	exit $$status
+
+# slack correlation
+# Each level's 200 worst setup endpoints at placement and after the tree,
+# less the stage's margin, against the routed slack at the same endpoints.
+# LEVEL picks one level.
+SLACK_CORRELATION := $(BUILD)/slack_correlation
+CORRELATION_MARGINS ?= $(BUILD)/tech/margins.tcl
+CORRELATION_INPUT_isu_slice ?= $(BUILD)/isu_slice
+CORRELATION_INPUT_isu_top ?= $(BUILD)/isu_top
+CORRELATION_LEVELS := $(or $(LEVEL),isu_slice isu_top)
+
+slack-correlation:
+	@cd $(PROJECT_ROOT) && status=0 && \
+	for level in $(CORRELATION_LEVELS); do \
+	  out=$(SLACK_CORRELATION)/$$level && mkdir -p $$out && rm -f $$out/*.tsv $$out/correlation.rpt && \
+	  input=$$(case $$level in isu_slice) echo $(CORRELATION_INPUT_isu_slice);; *) echo $(CORRELATION_INPUT_isu_top);; esac) && \
+	  failed=0 && \
+	  for stage in place cts final; do \
+	    if ! LEVEL=$$level STAGE=$$stage INPUT_DIR=$$input OUT_DIR=$$out MARGINS=$(CORRELATION_MARGINS) \
+	        FLOW_HOME=$(FLOW_HOME) THREADS=$(TIMING_THREADS) \
+	        timeout $(TIMING_TIMEOUT) openroad -no_init -no_splash -threads $(TIMING_THREADS) \
+	        -exit scripts/slack_correlation.tcl > $$out/$$stage.log 2>&1; then \
+	      status=1; failed=1; \
+	      cat $$out/correlation.rpt 2>/dev/null || true; \
+	      grep '^slack correlation:' $$out/$$stage.log || { echo "$$level $$stage: failed without a verdict"; tail -n 5 $$out/$$stage.log; }; \
+	      break; \
+	    fi; \
+	    grep "^$$level $$stage" $$out/$$stage.log || true; \
+	  done; \
+	  [ $$failed = 1 ] || cat $$out/correlation.rpt; \
+	done; \
+	exit $$status
+
+# bad inputs that must fail, each for its own reason: a slice extraction
+# that annotates nothing, and stage margins of -100 ps, which make every
+# stage look far too optimistic
+timing-cases:
+	@mkdir -p $(FLAT_TIMING)/case_empty_spef $(SLACK_CORRELATION)/case_margins
+	@if $(MAKE) --no-print-directory flat-timing FLAT_RUNS=func:slow \
+	    FLAT_SLICE_SPEF=$(PROJECT_ROOT)/tests/cases/flat_timing_slice_empty.spef \
+	    FLAT_OUT=$(FLAT_TIMING)/case_empty_spef > $(FLAT_TIMING)/case_empty_spef.log 2>&1; then \
+	  echo "flat timing passed an empty slice extraction"; exit 1; \
+	fi
+	grep 'lack parasitics' $(FLAT_TIMING)/case_empty_spef/summary.txt
+	@if $(MAKE) --no-print-directory slack-correlation LEVEL=isu_slice \
+	    CORRELATION_MARGINS=$(PROJECT_ROOT)/tests/cases/slack_correlation_margins.tcl \
+	    SLACK_CORRELATION=$(SLACK_CORRELATION)/case_margins > $(SLACK_CORRELATION)/case_margins.log 2>&1; then \
+	  echo "slack correlation passed margins of -100 ps"; exit 1; \
+	fi
+	grep '^slack correlation: .*optimistic' $(SLACK_CORRELATION)/case_margins.log
