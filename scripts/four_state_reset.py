@@ -48,8 +48,12 @@ def classify(module):
             else:
                 fail(f"input {port} ({width} bits) is neither a clock, reset, strap, handshake nor payload")
         elif direction == "output":
+            # scan_out shows the last register of each chain, a data register
+            # without reset, and carries nothing in functional mode
+            if port == "scan_out":
+                continue
             if port.endswith("_valid") or port.endswith("_ready") or not qualifier(module, port, "output"):
-                outputs[port] = "ring" if port.startswith("ring_") else "scan" if port == "scan_out" else "core"
+                outputs[port] = "ring" if port.startswith("ring_") else "core"
         else:
             fail(f"port {port} has no direction")
     return inputs, outputs
@@ -76,7 +80,7 @@ def bench(module, inputs, outputs, cycles, seed):
         connections.append(f"    .{port}({expression})")
 
     declarations = "\n".join(f"  wire [{len(module.bits(port)) - 1}:0] out_{port};" for port in outputs)
-    release = {"core": "core_released", "ring": "ring_released", "scan": "core_released && ring_released"}
+    release = {"core": "core_released", "ring": "ring_released"}
     checks = "\n".join(
         f"      if (^out_{port} === 1'bx && !({release[domain]})) begin\n"
         f"        in_reset = in_reset + 1;\n"

@@ -191,20 +191,32 @@ proc scan_stitch {chains {band 10.0}} {
         incr length [llength $members]
       }
 
-      # the rtl ties scan outputs low
+      # the rtl ties scan outputs low, through a buffer after synthesis
+      # the tie and any buffers that drove only the port go, or the netlist
+      # would keep them on a second net of the port's name
       set out_term [$block findBTerm $scan_out]
       set tied [$out_term getNet]
       $out_term disconnect
-      if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+      while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set driver ""
+        set loads 0
         foreach iterm [$tied getITerms] {
-          set tie [$iterm getInst]
-          if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } else {
+            incr loads
           }
         }
-        if {[llength [$tied getITerms]] == 0} {
-          odb::dbNet_destroy $tied
+        if {$driver eq "" || $loads > 0 || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} break
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+          }
         }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+        set tied $input
       }
       $out_term connect $previous
       puts "scan: $scan_in to $scan_out on $clock, $length registers"
