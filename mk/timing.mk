@@ -32,7 +32,7 @@ flat-timing:
 	  else \
 	    status=1; \
 	    cat $(FLAT_OUT)/$${mode}_$$corner/figures.txt >> $$summary 2>/dev/null || true; \
-	    { grep '^flat timing:' $$log || echo "$$mode $$corner: failed without a verdict, see $$log"; } >> $$summary; \
+	    { grep -E '^(flat timing:|Error)' $$log || echo "$$mode $$corner: failed without a verdict, see $$log"; } >> $$summary; \
 	  fi; \
 	done; \
 	cat $$summary; \
