@@ -3,7 +3,7 @@ SHELL := bash
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-slice bench-top ci ci-bench-slice ci-bench-top ci-place-slice ci-early-slice ci-early-top ci-check-slice clean
+.PHONY: signoff own-checks check-floorplan-final all bench bench-slice bench-top ci ci-bench-slice ci-bench-top ci-place-slice ci-early-slice ci-early-top ci-check-slice clean
 
 all: place-top
 
@@ -44,6 +44,36 @@ ci-check-slice: check-floorplan-slice
 
 ci:
 	bash .ci/run
+
+# full sign-off
+# Every level is rebuilt to GDS from this checkout, then signoff runs on each
+# level and the project's own checks follow. Every item runs even after a
+# failure, and the target fails if any did.
+own_checks := check-floorplan-final scan-flush-slice scan-flush-top four-state-slice four-state-top \
+  slvt-share ir-share flat-timing slack-correlation
+
+signoff:
+	status=0; \
+	for target in gds-slice views-slice gds-top signoff-slice signoff-top $(own_checks); do \
+	  echo "signoff: $$target"; \
+	  $(MAKE) --no-print-directory $$target RESET_STAGE=final || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	for target in $(own_checks); do \
+	  $(MAKE) --no-print-directory $$target RESET_STAGE=final || { echo "own-checks: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+check-floorplan-final: $(BUILD)/isu_slice/final.odb $(BUILD)/isu_top/final.odb
+	status=0; \
+	for level in isu_slice isu_top; do \
+	  LEVEL=$$level DATABASE=build/$$level/final.odb \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -17,8 +17,9 @@ Size
 ~~~~
 
 The slice height is fixed at 80 um by the top: six slices and five 12 um
-channels make the 540 um column. The width follows from the area at 54%
-utilization, where utilization counts cells, taps and macros over the core.
+channels make the 540 um column. The width follows from the area of the
+finished slice at 54% utilization, where utilization counts cells, taps and
+macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -32,32 +33,31 @@ utilization, where utilization counts cells, taps and macros over the core.
    * - scan flops (SDFH for DFFHQN, 0.073 um2 each)
      - 396
      - 5,428 registers
-   * - placement growth (taps, port buffers, repair)
-     - 314
-     - 10% of the two rows above
+   * - growth (taps, port buffers, repair, clock tree, hold buffers)
+     - 1,099
+     - 35% of the two rows above
    * - macros (four fakeram7_64x256, two fakeregfile_64x64)
      - 6,693
      - 4 x 33.25 x 46.8 + 2 x 8.36 x 28
-   * - total at placement
-     - 10,148
+   * - total finished
+     - 10,933
      -
 
-At 54% this needs a core of 18,793 um2. The core is 292 rows (78.84 um) high,
-so it is 238.36 um wide. A pin band of 2.16 um on each short side and 0.54 um
-on each long side give a die of 242.68 x 80.00 um. The placed slice has
-3,627 um2 of cells and taps against the 3,455 um2 allowed for, and its
-utilization is 54.9%.
+At 54% this needs a core of 20,247 um2. The core is 292 rows (78.84 um) high,
+so it is 256.82 um wide. A pin band of 2.16 um on each short side and 0.54 um
+on each long side give a die of 261.14 x 80.00 um. The growth of 35% is the
+one measured on the first outline, whose cells grew by 32% from the scan
+netlist to the clock tree (slice-cts-3).
 
 Macro row
 ~~~~~~~~~
 
 Every macro has its signal pins on its left edge on M4, 521 pins of a
 fakeram7_64x256 at 48 nm and 208 of a fakeregfile_64x64 at 96 nm. The macros
-stand in one row along the lower long side, flush with the core, in facing
-pairs. The left macro of each pair is mirrored (MY), so both face their pins
-into a 16 um channel between them, and the backs of neighbouring pairs stand
-4 um apart. The row is centred, which leaves about 18.3 um at each end for the
-port registers.
+stand along the lower long side, flush with the core. Each 64x256 pair stands
+at its own end and faces its pins into an 18 um channel, the left macro
+mirrored (MY). The column between the pairs is open for the full height, with
+a register file at each of its feet.
 
 .. list-table::
    :header-rows: 1
@@ -68,39 +68,47 @@ port registers.
      - use
    * - ``u_issue.u_write_buffer_low``
      - MY
-     - 20.48 to 53.73
+     - 13.16 to 46.41
      - write buffer, bits 255:0
    * - ``u_issue.u_write_buffer_high``
      - R0
-     - 69.73 to 102.98
+     - 64.41 to 97.66
      - write buffer, bits 511:256
    * - ``u_issue.u_queue``
-     - MY
-     - 106.98 to 115.34
-     - request queue
+     - R0
+     - 104.66 to 113.02
+     - request queue, pins out to the write buffer
    * - ``u_completion.u_tag_table``
      - R0
-     - 127.34 to 135.70
-     - tag table
+     - 150.12 to 158.48
+     - tag table, pins into the column
    * - ``u_completion.u_buffer_low``
      - MY
-     - 139.70 to 172.95
+     - 162.48 to 195.73
      - completion buffer, bits 255:0
    * - ``u_completion.u_buffer_high``
      - R0
-     - 188.95 to 222.20
+     - 213.73 to 246.98
      - completion buffer, bits 511:256
 
-The write buffer sits on the media side, since its read data leaves at the
-media port, and the completion buffer on the top side, since its read data
-leaves as the completion. The queue and the tag table face each other across a
-12 um channel between the pairs, where the allocation logic that writes both
-is placed. Every register-to-macro write path then crosses the slice, and
-every macro read path is short. The placer puts the age matrix and pick
-(2,016 flops) above the register files, between the two pairs, next to the
-slot state that feeds it. An inclusive region that held the matrix over the
-completion pair made the timed placement diverge (GPL-0305), so it was left
-out. Rows are cut 2 um around each macro.
+The write buffer sits at the media end, since its read data leave at the
+media port, and the completion buffer at the top end, since its read data
+leave as the completion. The request and response data (1,024 bits) still
+cross the whole slice, and over a 64x256 macro they have only M6 and the
+32 um above it. The age matrix and pick (2,016 flops and about 6,400 gates)
+must therefore not spread along the strip above the macros, where it put
+several hundred nets across every macro column in the first outline. It is
+held in the middle column for global placement by a region. Synthesis keeps
+only the flops' names, so the region's members are found by connectivity:
+the matrix flops and ready bits, every gate that they drive, level by level,
+and every gate that drives only members, 8,698 cells in all. The region is
+removed before repair, so that new buffers are legalized freely.
+
+The queue faces out, into a 7 um gap beside the write buffer's back, because
+its reads feed the media request. The tag table faces into the column, since
+its writes and read address come from there. Rows are cut 2 um around each
+macro, and the row pieces in the 7 um gap get an M5 strap pair of their own.
+The media end is 11 um and the top end 12 um.
 
 Pins
 ~~~~

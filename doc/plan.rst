@@ -213,43 +213,43 @@ fixed at 80 um by the top's column of six slices and five 12 um channels.
    * - Scan flops
      - 5,428 flops swapped to SDFH, 0.073 um2 more each
      - 396
-   * - Placement growth
-     - taps, port buffers and repair, 10% of the two rows above
-     - 314
+   * - Growth to the finished slice
+     - taps, port buffers, repair, the clock tree and hold buffers, 35% of
+       the two rows above
+     - 1,099
    * - Macros
      - 4 x ``fakeram7_64x256`` at 33.25 x 46.8 um and 2 x
        ``fakeregfile_64x64`` at 8.36 x 28 um
      - 6,693
-   * - Total placed
+   * - Total finished
      -
-     - 10,148
+     - 10,933
    * - Core at 54%
-     - 10,148 / 0.54, as 292 rows (78.84 um) by 238.36 um
-     - 18,793
+     - 10,933 / 0.54, as 292 rows (78.84 um) by 256.82 um
+     - 20,248
    * - Die
      - the core with pin bands of 2.16 um on the short sides and 0.54 um on
-       the long sides, 242.68 x 80.00 um
-     - 19,414
+       the long sides, 261.14 x 80.00 um
+     - 20,891
 
-The placed slice (run slice-place-1) holds 3,627 um2 of cells and taps
-against the 3,455 um2 allowed for, and its utilization is 54.9%.
+The first outline was sized for 54% at placement with 10% of growth. Its
+clock tree and hold buffers took it to 57.5% (run slice-cts-3), so the
+growth now covers the finished slice. Its tree stage held 54% (runs
+slice-route-3 and slice-route-4).
 
-The height is under study. Global routing of the placed slice overflows in
-the columns of the two inner macros, which hold fewer horizontal tracks than
-the nets that cross them (Slice global route overflow run record). A taller
-slice is one of the fixes under study, and the top's column height would
-follow it (Lewisia-ISU design review, row 23).
-
-The six macros stand in one row along the lower long side, in facing pairs.
-The left macro of each pair is mirrored, so both face their pins into a 16 um
-channel. The write buffer pair sits on the media side and the completion
-buffer pair on the top side, and the queue and the tag table face each other
-across a 12 um channel between the pairs, where the allocation logic is
-placed. The row takes 46.8 um of the 80 um height and leaves about 32 um above
-it for the logic. The placer puts the age matrix and pick above the register
-files, next to the slot state. Macro pins are all on the left edge on M4, so
-each macro is placed with its pins towards the logic that uses them. The
-Floorplan document, Slice, gives the positions.
+The four 64x256 macros stand along the lower long side in facing pairs, each
+pair at its own end: the write buffer at the media end, since its read data
+leave at the media port, and the completion buffer at the top end, since its
+read data leave as the completion. The left macro of each pair is mirrored, so
+both face their pins into an 18 um channel. The column between the pairs is
+open for the full height, with the queue at its left foot facing its pins out
+to the write buffer and the tag table at its right foot facing them in. The
+age matrix, its pick logic and the ready bits are held in that column during
+global placement by a region whose members are found by connectivity, since a
+matrix spread along the 33 um strip above the macros put several hundred of
+its nets across every macro column. The media end is 11 um and the top end
+12 um. The Floorplan document, Slice, gives the positions, and the Slice
+floorplan for routing at 80 um run record gives the trials.
 
 The media port is on one short side and the top-facing port on the other.
 
@@ -281,26 +281,26 @@ Top size and outline
 --------------------
 
 Slices cannot be turned by 90 degrees, so all eight lie with their long side
-along x. The outline is an L cut from a box of 601.35 x 540 um, with the notch
-for the link controller in the upper right quadrant (300.68 x 270 um), as
-placed in run top-place-1. The column height follows the slice height, so a
-taller slice would make the box taller.
+along x. The outline is an L cut from a box of 638.28 x 540 um, with the notch
+for the link controller in the upper right quadrant (319.14 x 270 um). The
+box follows the slice's size, which the floorplan script reads from the
+slice's abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Dimension
      - Derivation
-   * - width 601.35 um
-     - 8 um media strip + 242.68 um slice + 50 um spine, twice
+   * - width 638.28 um
+     - 8 um media strip + 261.14 um slice + 50 um spine, twice
    * - height 540 um
      - six slices of 80 um and five 12 um channels in the left column
-   * - L area 243,545 um2
-     - 324,729 um2 box less the 81,184 um2 notch
-   * - slice area 155,315 um2
-     - 64% of the L
+   * - L area 258,503 um2
+     - 344,671 um2 box less the 86,168 um2 notch
+   * - slice area 167,130 um2
+     - 65% of the L
    * - hub region
-     - 300.68 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
+     - 319.14 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
        172 um)
 
 Slices 0 to 5 are stacked in the left column from the top edge down, with
@@ -532,14 +532,23 @@ registered grants (see Units).
      - 64
      -
    * - outline at 54%
-     - 242.68 x 80.00 um, 54.9% as placed
+     - 261.14 x 80.00 um, 54% after the clock tree
      -
 
 
 RTL freeze
 ----------
 
-RTL freeze has not been declared. At freeze the outline joins the sign-off
-limits and coverage joins the checks run on every change. A later change to
-the architecture is reviewed again, and its faults are added to the Lewisia-ISU
-design review.
+The RTL is frozen at commit 90a0924, the last change to ``rtl/``,
+``macros/`` and ``model/``. Coverage then stood at 100% of lines and
+branches at both levels (the top with one unreachable decoder arm excluded,
+with its reason), and coverage runs with the bench and mutants on every
+change. From freeze on, an RTL change needs a reason from a report, a review
+or a failing test, named in its commit. A later change to the architecture is
+reviewed again, and its faults are added to the Lewisia-ISU design review.
+
+The outline at freeze is a slice of 261.14 x 80.00 um, sized for 54% in the
+finished slice, and an L-shaped top whose box follows from it
+(2 x (8 + 261.14 + 50) = 638.28 um wide and 540 um high, with the notch in the
+upper right quarter). The sign-off limits are kept outside the project, so
+these figures are given here for them.

@@ -3,7 +3,7 @@ BUILD ?= $(PROJECT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 BACKEND_THREADS ?= 8
 
-.PHONY: cts-slice route-slice gds-slice views-slice signoff-slice
+.PHONY: cts-slice route-slice gds-slice views-slice signoff-slice cts-top route-top gds-top signoff-top
 
 # One openroad session a stage, each saving its database and log under the
 # slice's build folder, so a changed script restarts the flow at its stage.
@@ -24,7 +24,7 @@ $(backend)/cts.odb: $(backend)/place.odb $(call stamp,slice-cts,flow/slice/cts.t
 $(backend)/route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/slice/route.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/route.tcl,$(backend)/route.log)
 
-$(backend)/final.odb: $(backend)/route.odb $(call stamp,slice-finish,flow/slice/finish.tcl $(backend_common))
+$(backend)/final.odb: $(backend)/route.odb $(call stamp,slice-finish,flow/slice/finish.tcl flow/common/finish.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/finish.tcl,$(backend)/finish.log)
 
 $(backend)/final.gds: $(backend)/final.odb
@@ -51,3 +51,33 @@ views-slice: $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
 
 signoff-slice: $(backend)/final.gds $(backend)/final.odb
 	signoff run signoff/isu_slice.toml -j $(BACKEND_THREADS) --out build/signoff/isu_slice
+
+# top from placement on
+# Every stage from the tree on times the slices through their routed views.
+top_backend := $(BUILD)/isu_top
+top_backend_vars = SDC=constraints/isu_top_func.sdc BUILD_DIR=$(top_backend)
+top_backend_common := flow/top/corners.tcl flow/slice/corners.tcl constraints/isu_top_func.sdc
+slice_views := $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
+
+$(top_backend)/cts.odb: $(top_backend)/place.odb $(slice_views) $(call stamp,top-cts,flow/top/cts.tcl $(top_backend_common))
+	$(call backend_stage,$(top_backend_vars),flow/top/cts.tcl,$(top_backend)/cts.log)
+
+$(top_backend)/route.odb: $(top_backend)/cts.odb $(call stamp,top-route,flow/top/route.tcl $(top_backend_common))
+	$(call backend_stage,$(top_backend_vars),flow/top/route.tcl,$(top_backend)/route.log)
+
+$(top_backend)/final.odb: $(top_backend)/route.odb $(backend)/final.gds $(call stamp,top-finish,flow/top/finish.tcl flow/common/finish.tcl $(top_backend_common))
+	$(call backend_stage,$(top_backend_vars),flow/top/finish.tcl,$(top_backend)/finish.log)
+
+$(top_backend)/final.gds: $(top_backend)/final.odb
+
+$(top_backend)/%.png: $(top_backend)/%.odb
+	cd $(PROJECT_ROOT) && DATABASE=$< IMAGE=$@ RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(@:.png=_image.log) 2>&1 \
+	  || { tail -20 $(@:.png=_image.log); exit 1; }
+
+cts-top: $(top_backend)/cts.odb
+route-top: $(top_backend)/route.odb
+gds-top: $(top_backend)/final.gds $(top_backend)/final.png
+
+signoff-top: $(top_backend)/final.gds $(top_backend)/final.odb signoff-slice
+	signoff run signoff/isu_top.toml -j $(BACKEND_THREADS) --out build/signoff/isu_top

@@ -160,8 +160,11 @@ report_worst_slack -min
 
 # repair
 unset_dont_use $tech::hold_buffers
+# setup in functional mode, hold with the scan enable free, as at global route
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps cts] \
   -repair_tns 100 -max_passes 10000
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps cts] \
   -max_buffer_percent 30
 

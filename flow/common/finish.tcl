@@ -1,0 +1,86 @@
+read_db $::env(BUILD_DIR)/route.odb
+source $tech_dir/rc.tcl
+
+# fill
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled with plain fillers.
+filler_placement [lsearch -all -inline $tech::physical_only FILLER*]
+global_connect
+check_placement -verbose
+
+# checks on the routed layout
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file $::env(BUILD_DIR)/final_antennas.rpt
+report_design_area
+
+# database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
+
+# gds
+# The stream takes the platform's layer map from its KLayout technology, with
+# every LEF named by its full path, so the DEF's folder does not matter. The
+# fakeram and fakeregfile macros have no layout and stay empty cells. The top
+# adds the slice's abstract and GDS.
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+set gds_files {}
+foreach flavor {R L SL} {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+foreach macro $tech::macros {
+  lappend lef_files $platform_dir/lef/$macro.lef
+}
+if {$level eq "isu_top"} {
+  lappend lef_files [file normalize $slice_views/isu_slice.lef]
+  lappend gds_files [file normalize build/isu_slice/final.gds]
+}
+set technology [read [set channel [open $platform_dir/KLayout/asap7.lyt]]]
+close $channel
+set lef_elements ""
+foreach lef $lef_files {
+  append lef_elements "<lef-files>$lef</lef-files>"
+}
+regsub {<lef-files>.*?</lef-files>} $technology $lef_elements technology
+set channel [open $::env(BUILD_DIR)/final.lyt w]
+puts -nonewline $channel $technology
+close $channel
+
+exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
+  -rd design_name=$level \
+  -rd in_def=$::env(BUILD_DIR)/final.def \
+  -rd in_files=[join $gds_files] \
+  -rd seal_file= \
+  -rd out_file=$::env(BUILD_DIR)/final.gds \
+  -rd tech_file=$::env(BUILD_DIR)/final.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# extracted timing
+# Every corner reads the one extraction, as sign-off does on ASAP7.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+report_clock_skew
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+
+# clock slew
+# Sign-off holds every clock pin to 60 ps at the typical corner.
+set_max_transition 60 -clock_path [all_clocks]
+report_check_types -max_slew -scenes typical -max_count 5
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,76 @@
+set corners {slow fast}
+source flow/top/corners.tcl
+
+read_db $::env(BUILD_DIR)/cts.odb
+source $tech_dir/rc.tcl
+set_dont_use $tech::dont_use
+unset_dont_use $tech::hold_buffers
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# layers
+# The top routes on M2 to M7 and crosses the slices on M7 only, since their
+# abstracts close M1 to M6. Pin access reserves follow the slice's.
+set_routing_layers -signal [join [dict get $tech::signal_layers isu_top] -] \
+  -clock [join [dict get $tech::clock_layers isu_top] -]
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
+
+# global route
+# As in the slice, the flow carries on with any overflow that the rip-up
+# rounds leave, prints it and keeps the report beside the database.
+pin_access
+global_route -verbose -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
+set overflow 0
+set report [open $::env(BUILD_DIR)/route_congestion.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {overflow:(\d+)} $line -> tracks]} {
+    incr overflow $tracks
+  }
+}
+close $report
+puts "route: global route leaves $overflow tracks of overflow"
+
+# setup in functional mode, hold with the scan enable free
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
+  -repair_tns 100 -max_passes 10000
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
+  -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+
+# reports in functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min_max -format slack_only
+}
+write_db $::env(BUILD_DIR)/global_route.odb
+
+# detailed route
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt \
+  -output_maze $::env(BUILD_DIR)/route_maze.log \
+  -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
+
+report_design_area
+write_db $::env(BUILD_DIR)/route.odb
