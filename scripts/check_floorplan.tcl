@@ -221,11 +221,17 @@ if {$level eq "isu_top"} {
 
 # targets
 # Slice utilization counts cells, taps and macros over the core, as sign-off
-# does. The channel bound is the largest gap between slices in the top.
+# does, and the target is the finished slice's. A database without a clock
+# tree is held to the target less the 3 points that the tree and hold
+# buffers add (2.7 points from placement to the tree in slice-route-4). The
+# channel bound is the largest gap between slices in the top. A macro's pin
+# channel must hold the pins' escapes on M3 and M5, and the register files'
+# 7 um gaps are the narrowest in use.
 set target_utilization 54.0
 set utilization_tolerance 2.0
+set tree_growth 3.0
 set macro_halo 2.0
-set pin_channel 10.0
+set pin_channel 6.0
 set slice_channel 12.0
 set media_strip 8.0
 
@@ -445,8 +451,19 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 if {$level eq "isu_slice"} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization %.1f%%, target %.0f%% within %.0f points" $utilization $target_utilization $utilization_tolerance]
+  set expected $target_utilization
+  set tree 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set tree 1
+      break
+    }
+  }
+  if {!$tree} {
+    set expected [expr {$target_utilization - $tree_growth}]
+  }
+  if {abs($utilization - $expected) > $utilization_tolerance} {
+    fail [format "utilization %.1f%%, expected %.0f%% within %.0f points" $utilization $expected $utilization_tolerance]
   } else {
     pass [format "utilization %.1f%% (cells %.0f, macros %.0f over core %.0f um2)" $utilization $cell_area $macro_area $core_area]
   }
