@@ -309,16 +309,20 @@ named as in the run records.
      - passes
    * - 23
      - Global route of the placed slice overflows by 22,005 horizontal
-       tracks in the columns of the two inner 64x256 macros. About 2,215
+       tracks in the columns of the two inner 64x256 macros. About 2,400
        nets cross such a column, where about 1,855 horizontal tracks remain
-       after the flow's layer adjustments.
+       after the flow's layer adjustments. Several hundred of them belong to
+       the age matrix, which the placer spreads along the strip above the
+       macros.
      - serious
-     - Under study. The slice is made taller, or logic is kept out of the
-       band over the inner macros so that fewer nets cross it. The top's
-       column height follows the slice height.
-     - Slice global route overflow (run slice-route-1), where the flow
-       stopped at global route. Detailed routing, the IR runs and sign-off
-       have not run on either level.
+     - The slice keeps its 80 um height. The macro pairs stand at their own
+       ends, the column between them is open for the full height, and the
+       age matrix with its logic is held there during global placement. The
+       outline is sized for the finished slice (261.14 um). Overflow fell to
+       about 1,220 tracks, over the tag table and at the ends, and the flow
+       carries on into detailed routing with it.
+     - Slice floorplan for routing at 80 um (run slice-route-3) and the
+       first routed slice (run slice-route-4).
      - open
 
 A decoder of 6 ways needs six slices set to its tier, while the reset value

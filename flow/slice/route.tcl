@@ -59,10 +59,12 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap inpu
 report_checks -path_delay max -group_path_count 20 -format end
 
 # repair
+# Only timing is repaired here. repair_design on the routed estimate stood
+# over 20 minutes in its first pass without a result, and slews and loads
+# were repaired at placement.
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
-  -repair_tns 100 -max_passes 10000
+  -repair_tns 50 -max_passes 2000
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
   -max_buffer_percent 30

@@ -19,7 +19,7 @@ set_wire_rc -clock -layer M5
 # registers and clock gates only. The trunk is a star: a root buffer at the
 # clock pin drives one branch buffer per slice beside it, each branch runs to
 # a buffer at its slice's pin, and the short branches are padded until all
-# eight arrive together.
+# eight arrive within one pad of each other.
 set slice_pins {}
 foreach clock {core_clk ring_clk} {
   set port_net [[$block findBTerm $clock] getNet]
@@ -125,10 +125,11 @@ foreach clock {core_clk ring_clk} {
     set arrivals [lsort -real -index 0 $arrivals]
     set latest [lindex $arrivals end 0]
     puts [format "cts: %s trunk arrivals %.1f to %.1f ps" $clock [lindex $arrivals 0 0] $latest]
-    if {$latest - [lindex $arrivals 0 0] < 10.0} break
+    # a pad adds about 20 ps, so the branches are matched to within one pad
+    if {$latest - [lindex $arrivals 0 0] < 25.0} break
     foreach entry $arrivals {
       lassign $entry time slice
-      if {$latest - $time >= 10.0} {
+      if {$latest - $time >= 15.0} {
         delay_ahead [$block findInst trunk_${clock}_$slice] $pad_master
       }
     }
@@ -175,20 +176,36 @@ proc slice_arrival {clock} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# the register branch starts at the tree builder's root buffer on the pin
-proc register_root {clock} {
-  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![string match trunk_root_${clock}* [[$iterm getInst] getName]]} {
-      return [$iterm getInst]
-    }
+# The register branch is every load of the clock pin's net but the trunk, so
+# its delay goes between the pin and all of them.
+proc delay_registers {clock master} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock] getNet]
+  set name ${clock}_registers_pad[llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $master $name]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match trunk_root_${clock}* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    $iterm connect $delayed
   }
-  puts stderr "cts: no register tree on $clock"
-  exit 1
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $buffer setLocation $x [expr {$y + [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# Gaps of more than 60 ps take the kit's largest delay cell, smaller ones the
+# smallest clock buffer.
 set delay_master [[ord::get_db] findMaster [lindex $tech::clock_buffers 0]]
+set long_delay_master [[ord::get_db] findMaster [lindex [lsort [lsearch -all -inline $tech::hold_buffers HB*]] end]]
 foreach clock {core_clk ring_clk} {
   set insertion [slice_insertion $clock]
   for {set round 0} {$round < 30} {incr round} {
@@ -198,11 +215,12 @@ foreach clock {core_clk ring_clk} {
     set slices [expr {($earliest + $latest) / 2.0 + $insertion}]
     puts [format "cts: %s registers at %.1f ps, slice registers at %.1f ps (pins %.1f to %.1f, insertion %.1f)" \
       $clock $registers $slices $earliest $latest $insertion]
-    if {abs($registers - $slices) < 15.0} break
+    if {abs($registers - $slices) < 20.0} break
+    set master [expr {abs($registers - $slices) > 60.0 ? $long_delay_master : $delay_master}]
     if {$registers < $slices} {
-      delay_ahead [register_root $clock] $delay_master
+      delay_registers $clock $master
     } else {
-      delay_ahead [$block findInst trunk_root_$clock] $delay_master
+      delay_ahead [$block findInst trunk_root_$clock] $master
     }
   }
 }

@@ -8,14 +8,17 @@ core clock as two levels: `isu_slice`, hardened once and placed eight times,
 and `isu_top`, which holds the host interface, the eight address decoders,
 the request broadcast and the completion merge.
 
-![isu_top after placement](runs/top-place-1.png)
+![isu_top after placement](runs/top-place-2.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size and meet setup at the slow corner after placement. The slice's
-clock tree is built, but its global route overflows over the inner memory
-macros (run slice-route-1), so neither level is routed yet and the full
-sign-off has not run on a layout. The table below gives each target with
-the run that measured it.
+full size. The RTL is frozen at commit 90a0924 (Lewisia-ISU plan, RTL
+freeze). The slice was floorplanned again for routing (run slice-route-3)
+and is carried through the clock tree, global and detailed routing with a
+residual global-route overflow of about 1,200 tracks and a setup miss on the
+pick path at global route (run slice-route-4). The top is placed against the
+new slice; its clock tree, routing and GDS stages are written and have run
+only on trial views. No full `signoff run` has passed on either level, and
+`signoff/pending` lists every open check with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,16 +26,18 @@ the run that measured it.
 | write throughput | 51.2 GB/s | 51.20 GB/s | bench `+test=workload`, RTL |
 | host request to media request | at most 9 cycles | 8 cycles | bench `+test=latency`, RTL |
 | media read data to host completion | at most 9 cycles | 8 cycles | bench `+test=latency`, RTL |
+| line and branch coverage | at least 90% | 100% and 100%, both levels | coverage in the landing checks |
 | slice cells (size check) | at most 1.5 x 50,000 | 18,580 | synth-1a |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
-| slice setup slack, SS, placed | within 5% of the period (-62 ps) | +67 ps | slice-place-1 |
-| slice utilization | 54% | 54.9% | slice-place-1 |
-| slice channels at the top | at most 12 um | 12 um | top-place-1 |
-| top setup slack, SS, placed | within 5% of the period (-62 ps) | +63 ps | top-place-1 |
-| slice clock-pin slew, TT | at most 60 ps | 63.5 ps on 2 pins (clock tree, placement parasitics) | slice-cts-3 |
-| slice routing | no overflow at global route | 22,005 horizontal tracks over | slice-route-1 |
-| SLVT share | at most 35% of cells | 15.9% slice, 10.6% top (synthesis only) | synth-1 |
-| setup and hold in every mode and corner, IR drop, DRC, LVS | sign-off | not run yet | |
+| slice utilization | 54% | 50.8% placed, 53.5% after the tree | slice-route-4 |
+| slice setup slack, SS | 0 at sign-off | +74 ps placed, -268 ps at global route | slice-route-4 |
+| slice routing | no overflow at global route | 1,217 tracks over | slice-route-4 |
+| slice channels at the top | at most 12 um | 12 um | top-place-2 |
+| top setup slack, SS, placed | 0 at sign-off | +60 ps | top-place-2 |
+| SLVT share | at most 35% of cells | 8.5% slice, 5.7% top (first placements) | `make slvt-share` |
+| scan chains flushed | every chain | 5 slice chains, 1,395 bits each (placed netlist) | `make scan-flush-slice` |
+| control outputs known after reset | none unknown | none unknown, both levels (synthesized netlists) | `make four-state-slice`, `make four-state-top` |
+| setup and hold in every mode and corner, IR drop, DRC, LVS | sign-off | not run on a routed layout yet | |
 
 Figures on paths through the memory macros rest on their typical-only
 Liberty and are estimates. `runs/runs.rst` lists every run, and
@@ -64,11 +69,14 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks (the test command): bench and mutants of both levels, the slice through placement, early constraint runs and the floorplan check, closing with a line `N passed, M failed` |
+| `bash .ci/run` | the landing checks (the test command): bench, mutants and coverage of both levels, the slice through placement, early constraint runs and the floorplan check, closing with a line `N passed, M failed` |
 | `make bench` | the bench on the RTL through sign-off, both levels |
 | `make synth-slice`, `make synth-top` | synthesis |
 | `make place-slice`, `make place-top` | floorplan, power grid and placement |
-| `make cts-slice`, `make route-slice`, `make gds-slice` | the slice's later stages |
+| `make route-slice`, `make gds-slice`, `make views-slice` | the slice's clock tree, routing, GDS and hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF) |
+| `make gds-top` | the top's clock tree, routing and GDS, on the slice's views |
+| `make signoff` | every level rebuilt to GDS, `signoff run` on both levels, then the project's own checks; it takes hours |
+| `make own-checks` | the project's own checks alone: floorplan and scan targets on the final databases, scan flush, four-state reset, SLVT share, shared IR drop, flat timing and slack correlation |
 | `make model` | the Murphi models (outside the landing checks) |
 
 Build results go to `build/`. Each stage saves its database there and
