@@ -118,3 +118,33 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - n/a
      - ``slice-route-2.rst``
+   * - slice-route-3
+     - ``isu_slice``
+     - global route, floorplan trials
+     - -131 (GR, reg7b)
+     - n/a
+     - n/a
+     - 41,333 to 375 total
+     - n/a
+     - 10,352 (reg7b)
+     - ``slice-route-3.rst``
+   * - top-place-2
+     - ``isu_top``
+     - placement, on the 261.14 um slice
+     - +60
+     - 0
+     - n/a
+     - not run
+     - n/a
+     - see ``slice-route-4.rst``
+     - ``slice-route-4.rst``
+   * - slice-route-4
+     - ``isu_slice``
+     - detailed route
+     - -268 (GR, before repair)
+     - -13.2 (GR)
+     - -111 (GR, scan enable free)
+     - 1,217 total
+     - see record
+     - 10,821 (tree)
+     - ``slice-route-4.rst``

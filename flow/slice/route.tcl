@@ -59,21 +59,27 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap inpu
 report_checks -path_delay max -group_path_count 20 -format end
 
 # repair
-# Only timing is repaired here. repair_design on the routed estimate stood
-# over 20 minutes in its first pass without a result, and slews and loads
-# were repaired at placement.
-global_route -start_incremental
-repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
-  -repair_tns 50 -max_passes 2000
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
-  -max_buffer_percent 30
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+# Every repair move reroutes its nets incrementally, and with overflow left
+# each reroute runs the rip-up rounds again: on the slice a single setup
+# pass had not ended after 20 minutes. Repair therefore runs only on an
+# overflow-free route, and otherwise the misses go on to sign-off as they
+# are.
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
+    -repair_tns 50 -max_passes 2000
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
+    -max_buffer_percent 30
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  puts "route: no repair at global route, because $overflow tracks overflow"
+}
 
 # reports in functional mode
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -43,20 +43,24 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
 
-# repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
-  -repair_tns 100 -max_passes 10000
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
-  -max_buffer_percent 30
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+# repair, only on an overflow-free route, as in the slice
+if {$overflow == 0} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
+    -repair_tns 50 -max_passes 2000
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
+    -max_buffer_percent 30
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion_repair.rpt
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  puts "route: no repair at global route, because $overflow tracks overflow"
+}
 
 # reports in functional mode
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
