@@ -21,8 +21,11 @@ backend_common := flow/slice/corners.tcl constraints/isu_slice_func.sdc
 $(backend)/cts.odb: $(backend)/place.odb $(call stamp,slice-cts,flow/slice/cts.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/cts.tcl,$(backend)/cts.log)
 
-$(backend)/route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/slice/route.tcl $(backend_common))
+$(backend)/global_route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/slice/route.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/route.tcl,$(backend)/route.log)
+
+$(backend)/route.odb: $(backend)/global_route.odb $(call stamp,slice-detail,flow/slice/detail.tcl $(backend_common))
+	$(call backend_stage,$(backend_vars),flow/slice/detail.tcl,$(backend)/detail.log)
 
 $(backend)/final.odb: $(backend)/route.odb $(call stamp,slice-finish,flow/slice/finish.tcl flow/common/finish.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/finish.tcl,$(backend)/finish.log)
@@ -62,8 +65,11 @@ slice_views := $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
 $(top_backend)/cts.odb: $(top_backend)/place.odb $(slice_views) $(call stamp,top-cts,flow/top/cts.tcl $(top_backend_common))
 	$(call backend_stage,$(top_backend_vars),flow/top/cts.tcl,$(top_backend)/cts.log)
 
-$(top_backend)/route.odb: $(top_backend)/cts.odb $(call stamp,top-route,flow/top/route.tcl $(top_backend_common))
+$(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,flow/top/route.tcl $(top_backend_common))
 	$(call backend_stage,$(top_backend_vars),flow/top/route.tcl,$(top_backend)/route.log)
+
+$(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
+	$(call backend_stage,$(top_backend_vars),flow/top/detail.tcl,$(top_backend)/detail.log)
 
 $(top_backend)/final.odb: $(top_backend)/route.odb $(backend)/final.gds $(call stamp,top-finish,flow/top/finish.tcl flow/common/finish.tcl $(top_backend_common))
 	$(call backend_stage,$(top_backend_vars),flow/top/finish.tcl,$(top_backend)/finish.log)

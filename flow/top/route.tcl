@@ -69,12 +69,3 @@ foreach corner $corners {
   report_checks -scenes $corner -path_delay min_max -format slack_only
 }
 write_db $::env(BUILD_DIR)/global_route.odb
-
-# detailed route
-detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt \
-  -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
-
-report_design_area
-write_db $::env(BUILD_DIR)/route.odb
