@@ -434,17 +434,29 @@ slice's insertion delay. Registers on either side of the slice boundary then
 see the same clock, and the boundary's 500 ps per side holds. ``ring_clk``
 follows the same structure with its own, much smaller trees.
 
+The trunk is a star. The slice clock pins are taken off the clock nets before
+the tree builder runs, so it builds the trees of the top's registers and clock
+gates alone. A root buffer at the clock pin then drives one branch buffer per
+slice, each branch runs to a buffer beside its slice's pin, with repeaters
+every 120 um, and branches that arrive early are padded with the smallest
+clock buffer until all eight arrive within one pad (about 20 ps). Last, the
+register branch, which is every other load of the clock pin's net, is
+delayed until the top's mean register arrival meets the trunk's arrival plus
+the slice's insertion delay, with the kit's largest delay cell while the gap
+exceeds 60 ps.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
    * - slice ``core_clk`` insertion delay, slow corner
-     - pending routed slice
+     - 427 ps, midway between the view's min and max clock tree paths
+       (estimate from a view of the slice's clock tree, top-cts-1)
    * - top trunk arrival at the slice pins, slow corner
-     - pending top clock tree
-   * - skew between top and slice boundary registers
-     - pending top clock tree
+     - 291 to 309 ps (top-cts-1)
+   * - top register arrival against slice registers, slow corner
+     - 731 ps against 727 ps (top-cts-1)
 
 Clock gates are the kit's ICG behind ``isu_clock_gate``, with the test
 enable on ``scan_en``. In mode ``shift`` both clocks run at 10 ns.

@@ -148,3 +148,13 @@ memory macros rest on their typical-only views and are estimates.
      - see record
      - 10,821 (tree)
      - ``slice-route-4.rst``
+   * - top-cts-1
+     - ``isu_top``
+     - clock tree, trial slice views
+     - -46 (functional)
+     - n/a
+     - -106 before repair
+     - n/a
+     - n/a
+     - n/a
+     - ``top-cts-1.rst``
