@@ -195,35 +195,33 @@ Placement
 ~~~~~~~~~
 
 Global placement is timed and routability driven at a target density of 0.5,
-with the scan enable held at 0. Repair then frees the scan enable, so that its
-net is built as a fanout tree (at most 24 loads a driver), and holds it at 0
-again for setup repair with the placement margin of 60 ps.
+with the scan enable held at 0 and the age matrix region in place. Repair
+then frees the scan enable, so that its net is built as a fanout tree (at
+most 24 loads a driver), and holds it at 0 again for setup repair with the
+placement margin of 60 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run slice-route-4)
      - value
    * - die
-     - 242.68 x 80.00 um
+     - 261.14 x 80.00 um
    * - core
-     - 238.36 x 78.84 um
-   * - placed cells (without taps)
-     - 22,784
-   * - taps and end caps
-     - 2,576
-   * - utilization
-     - 54.9%
-   * - worst setup slack, SS
-     - +67 ps
-   * - total negative slack, SS
-     - 0
-   * - placer's routing congestion estimate
-     - 1.53 (weighted), 19.7% of tiles over
+     - 256.82 x 78.84 um
+   * - utilization, placed and after the tree
+     - 50.8% and 53.5%
+   * - worst setup slack, SS, placement parasitics
+     - +74.3 ps
+   * - global route overflow
+     - 1,217 tracks
+   * - worst setup slack, SS, at global route
+     - -268.2 ps, on the pick
 
-The congestion estimate is the open problem of the slice. Every bit of the
-four 512-bit data buses crosses the slice once, and 1,024 wires pass the
-middle of an 80 um side, where the macros close M1 to M4 over 47 um.
+The overflow and the pick path are the open problems of the slice. The
+request and response data (1,024 bits) cross every macro column, and the
+pick's wires detour through the matrix's congested column, so placement's
+estimate of that path is about 340 ps optimistic.
 
 Top
 ---
@@ -238,14 +236,14 @@ Outline
      - derivation
      - value (um)
    * - box width
-     - 2 x (8 media strip + 242.68 slice + 50 spine)
-     - 601.35
+     - 2 x (8 media strip + 261.14 slice + 50 spine)
+     - 638.28
    * - box height
      - 6 x 80 slice + 5 x 12 channel
      - 540.00
    * - notch
-     - upper right quarter, from (300.68, 270)
-     - 300.68 x 270
+     - upper right quarter, from (319.14, 270)
+     - 319.14 x 270
 
 Slices 0 to 5 stand in the left column, 8 um from the left edge, from the top
 edge down, with their media ports facing left. Slices 6 and 7 are mirrored
@@ -288,18 +286,14 @@ insertion is left out, so slice clocks are ideal like the top's.
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run top-place-2)
      - value
    * - box
-     - 601.35 x 540.00 um, notch 300.68 x 270 um
-   * - placed cells (without taps)
-     - 52,891 (7,862 um2)
-   * - taps and end caps
-     - 13,611
+     - 638.28 x 540.00 um, notch 319.14 x 270 um
    * - scan chains 5 to 10 and 11
      - 1,924 or 1,925 registers each, and 117
    * - worst setup slack, SS
-     - +63 ps
+     - +60 ps
    * - total negative slack, SS
      - 0
 
