@@ -7,6 +7,13 @@ route and detailed route, eight threads from the tree on. The netlist is the
 synthesis of the frozen RTL. The top was placed again on this slice's
 abstract (top-place-2).
 
+.. image:: slice-route-4.png
+
+The picture shows the placed slice: the write buffer pair at the media end
+(left), the completion buffer pair at the top end, the queue and the tag
+table at the feet of the middle column, and the age matrix filling that
+column.
+
 .. list-table::
    :header-rows: 1
 
