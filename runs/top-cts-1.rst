@@ -46,7 +46,13 @@ against 358 ps.
 
 Setup repair after the tree ended at -46 ps (functional mode) on a media
 response valid passing from the top's port buffer to ``u_slice5``, against
-the trial views. Hold repair started from 10,316 endpoints at -106 ps. The
+the trial views. Hold repair started from 10,316 endpoints at -106 ps and
+inserted 9,325 hold buffers, which took the top from 51% to 52% of its area
+and left -24 ps. The tree builder's report gives 681 ps of setup skew: the
+register branch's 370 ps of padding sits ahead of some loads of the clock
+pin's net that are not registers of the ungated tree, and the input ports,
+whose delays count from the mean register arrival, meet registers far from
+that mean. Both are open for the top's next tree. The
 slice's insertion delay of about 430 ps is the largest single figure here:
 the slice's tree builder put nine delay buffers ahead of its ungated branch
 to match the branches behind clock gates, and the top then delays its own
