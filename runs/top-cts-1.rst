@@ -24,7 +24,7 @@ The first versions failed, and each failure changed the script:
    * - second tree builder pass on the trunk nets alone
      - ``CTS-0065`` (characterization table out of range)
      - the trunk is built by script as a star with repeaters
-   * - arrivals read with the sign-off helper's ``at_vertex``
+   * - arrivals read with ``at_vertex`` from the sign-off SDC procedures
      - no arrival at a macro pin or buffer output
      - the worst rising arrival from the timing graph, after a timing update
    * - padding after a branch buffer
