@@ -5,7 +5,9 @@ The committed flow was run on the floorplan of slice-route-3 with the media
 end at 11 um and the top end at 12 um: placement, the clock tree, global
 route and detailed route, eight threads from the tree on. The netlist is the
 synthesis of the frozen RTL. The top was placed again on this slice's
-abstract (top-place-2).
+abstract (top-place-2): a 638.28 x 540 um box, +60.1 ps worst setup slack at
+the slow corner with placement parasitics, TNS 0, and the floorplan and scan
+check passing (``runs/top-place-2.png``).
 
 .. image:: slice-route-4.png
 
