@@ -76,3 +76,11 @@ register between the pick and the buffer addresses costs one cycle of the
 completion latency (9 of the 9 allowed) and moves the buffer port's
 look-ahead one cycle earlier, which the slice pipeline model must check
 first. That is left open.
+
+Detailed routing started from the saved global route and ended its first
+pass with 16,359 violations, rising to 20,749 early in the second. At that
+rate it would not end within the session, so it was stopped there; the
+detailed route stage restarts from ``global_route.odb``. A copy limited to
+three passes was started to bring up the finish and view stages, and its
+figures are not recorded here. No GDS, extraction, view or sign-off run
+exists yet for this slice.

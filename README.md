@@ -13,9 +13,10 @@ the request broadcast and the completion merge.
 The design is **not signed off**. Both levels are synthesized and placed at
 full size. The RTL is frozen at commit 90a0924 (Lewisia-ISU plan, RTL
 freeze). The slice was floorplanned again for routing (run slice-route-3)
-and is carried through the clock tree, global and detailed routing with a
-residual global-route overflow of about 1,200 tracks and a setup miss on the
-pick path at global route (run slice-route-4). The top is placed against the
+and is carried through the clock tree and global route with a residual
+overflow of about 1,200 tracks and a setup miss of 268 ps on the pick path
+(run slice-route-4). Its detailed routing was stopped after the first pass
+at 16,359 violations, so no level has a GDS yet. The top is placed against the
 new slice; its clock tree, routing and GDS stages are written and have run
 only on trial views. No full `signoff run` has passed on either level, and
 `signoff/pending` lists every open check with its figure.
