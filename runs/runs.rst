@@ -140,12 +140,12 @@ memory macros rest on their typical-only views and are estimates.
      - ``slice-route-4.rst``
    * - slice-route-4
      - ``isu_slice``
-     - detailed route
+     - detailed route, first pass
      - -268 (GR, before repair)
      - -13.2 (GR)
-     - -111 (GR, scan enable free)
+     - -111 (GR)
      - 1,217 total
-     - see record
+     - 16,359 (first pass, stopped)
      - 10,821 (tree)
      - ``slice-route-4.rst``
    * - top-cts-1
