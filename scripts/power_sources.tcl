@@ -157,14 +157,17 @@ if {$level eq "isu_slice"} {
   fail "LEVEL is isu_slice or isu_top"
 }
 
+foreach net {VDD VSS} {
+  if {[llength [dict get $points $net]] == 0} {
+    fail "no feed point found on $net"
+  }
+}
+
 # toml
 set channel [open $output w]
 puts $channel "# written by scripts/power_sources.tcl: $source"
 puts $channel "\[power.sources\]"
 foreach net {VDD VSS} {
-  if {[llength [dict get $points $net]] == 0} {
-    fail "no feed point found on $net"
-  }
   puts $channel "$net = \["
   foreach point [lsort -real -index 2 [lsort -real -index 1 [dict get $points $net]]] {
     lassign $point layer x y

@@ -2,6 +2,9 @@
 # writes from the top's grid.
 include = ["signoff/isu_slice.limits.toml", "signoff/isu_slice.sources.toml"]
 design = "designs/isu_slice.json"
+# The slice holds 30,000 cells and six macros, and every gate simulation of
+# it runs the whole top's bench around it, so each tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/isu_slice/synth.v"
