@@ -7,7 +7,7 @@ THREADS ?= 4
 
 # committed inputs count by content, through their stamps (see the Makefile)
 pnr_common := $(BUILD)/tech/cells.tcl
-common_scripts := $(wildcard flow/common/*.tcl)
+common_scripts := flow/common/libraries.tcl flow/common/scan.tcl
 
 # One openroad session a stage, run from the project root. The log stays
 # beside the stage's database and its tail is shown when the stage fails.
