@@ -21,7 +21,12 @@ set slice_master [[ord::get_db] findMaster isu_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set media_strip 8.0
-set channel 12.0
+# The slice pitch (slice and channel) is kept a multiple of 0.192 um, the
+# common pitch of the M4 and M6 tracks, so that every slice's pins stay on
+# the top's tracks. With 12 um channels the router found no access point for
+# the M4 clock pins of the five slices that stood off the M4 grid (DRT-0073).
+set track_pitch 0.192
+set channel [expr {floor(($slice_height + 12.0) / $track_pitch) * $track_pitch - $slice_height}]
 set spine 50.0
 set pin_band 2.16
 set edge_margin 0.54
