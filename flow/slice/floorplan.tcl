@@ -73,12 +73,15 @@ set_routing_layers -signal [join [dict get $tech::signal_layers isu_slice] -] \
 # macro row
 # Media port on the left edge, top port on the right. Each buffer pair faces
 # its pins into one channel and sits at its own end: the write buffer at the
-# media end, the completion buffer at the top end. The register files stand
-# at the two sides of the middle column, so the rest of the column is open
-# for the full height and placement can hold the age matrix there as one
-# block. The queue faces its pins out to the write buffer, which its reads
-# feed. The tag table faces them in, since its writes and read address come
-# from the middle and facing out put them all across its own column.
+# media end, the completion buffer at the top end. The queue stands at the
+# foot of the middle column, facing its pins out to the write buffer, which
+# its reads feed, so the rest of the column is open for the full height and
+# placement can hold the age matrix there as one block. The tag table is
+# written from the top port and read out to it, so it stands behind the
+# completion buffer with its pins facing the top edge. At the foot of the
+# column its 64 read data bits crossed its own body, where only M5 and M6
+# are free, and made 949 of the 1,217 tracks of global route overflow in
+# slice-route-4.
 set write_low [find_macro *write_buffer_low*]
 set write_high [find_macro *write_buffer_high*]
 set completion_low [find_macro *completion*buffer_low*]
@@ -90,17 +93,17 @@ set ram_width 33.25
 set regfile_width 8.36
 set pin_channel 18.0
 set regfile_gap 7.0
-set back_gap 4.0
+set tag_gap 2.0
 set media_end 11.0
 set top_end 12.0
 set pair_width [expr {2 * $ram_width + $pin_channel}]
-set middle_width [expr {$core_width - $media_end - $top_end - 2 * $pair_width}]
-set matrix_width [expr {$middle_width - $regfile_gap - $back_gap - 2 * $regfile_width}]
+set matrix_width [expr {$core_width - $media_end - $top_end - 2 * $pair_width \
+  - 2 * $regfile_width - $regfile_gap - $tag_gap}]
 if {$matrix_width < 20.0} {
-  puts stderr "floorplan: [format %.2f $matrix_width] um between the register files, under 20 um"
+  puts stderr "floorplan: [format %.2f $matrix_width] um of middle column, under 20 um"
   exit 1
 }
-puts [format "floorplan: middle column %.2f um, %.2f um between the register files" $middle_width $matrix_width]
+puts [format "floorplan: %.2f um of middle column beside the queue" $matrix_width]
 
 set x [expr {$pin_band + $media_end}]
 set y $edge_margin
@@ -108,9 +111,9 @@ foreach {inst orientation width gap} [list \
     $write_low MY $ram_width $pin_channel \
     $write_high R0 $ram_width $regfile_gap \
     $queue R0 $regfile_width $matrix_width \
-    $tag_table R0 $regfile_width $back_gap \
     $completion_low MY $ram_width $pin_channel \
-    $completion_high R0 $ram_width 0.0] {
+    $completion_high R0 $ram_width $tag_gap \
+    $tag_table MY $regfile_width 0.0] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width + $gap}]

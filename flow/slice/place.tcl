@@ -91,12 +91,12 @@ while {$changed} {
 }
 
 set queue_box [[$block findInst u_issue.u_queue.u_macro] getBBox]
-set tag_box [[$block findInst u_completion.u_tag_table.u_macro] getBBox]
+set completion_box [[$block findInst u_completion.u_buffer_low.u_macro] getBBox]
 set core_box [$block getCoreArea]
 set region [odb::dbRegion_create $block age_matrix]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-  [$queue_box xMin] [$core_box yMin] [$tag_box xMax] [$core_box yMax]
+  [$queue_box xMin] [$core_box yMin] [$completion_box xMin] [$core_box yMax]
 set group [odb::dbGroup_create $region age_matrix]
 dict for {name inst} $members {
   $group addInst $inst

@@ -64,8 +64,12 @@ report_checks -path_delay max -group_path_count 20 -format end
 # pass had not ended after 20 minutes. Repair therefore runs only on an
 # overflow-free route, and otherwise the misses go on to sign-off as they
 # are.
+# Placement buffered the ready bits' fanout to the age matrix for placement
+# wires, and at global route those nets reached 600 ps of slew at the
+# matrix gates in slice-route-4, so slew and capacitance are repaired first.
 if {$overflow == 0} {
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
     -repair_tns 50 -max_passes 2000
   unset_case_analysis [get_ports scan_en]
