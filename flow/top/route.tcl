@@ -21,18 +21,24 @@ set_global_routing_layer_adjustment M5-M7 0.1
 
 # global route
 # As in the slice, the flow carries on with any overflow that the rip-up
-# rounds leave, prints it and keeps the report beside the database.
+# rounds leave, prints it and keeps the report beside the database. The
+# router writes no report for a route without overflow, so an old one is
+# removed first.
 pin_access
+set congestion_report $::env(BUILD_DIR)/route_congestion.rpt
+file delete -force $congestion_report
 global_route -verbose -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt
+  -congestion_report_file $congestion_report
 set overflow 0
-set report [open $::env(BUILD_DIR)/route_congestion.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {overflow:(\d+)} $line -> tracks]} {
-    incr overflow $tracks
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {overflow:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
   }
+  close $report
 }
-close $report
 puts "route: global route leaves $overflow tracks of overflow"
 
 # setup in functional mode, hold with the scan enable free
