@@ -176,28 +176,30 @@ proc slice_arrival {clock} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# The register branch is every load of the clock pin's net but the trunk, so
-# its delay goes between the pin and all of them.
+# The register branch is every load of the clock pin's net but the trunk.
+# A clock buffer beside the trunk's root takes them over once, and the delay
+# cells then go ahead of it, so no delay cell drives the long wire to the
+# tree's root. A delay cell left on that wire gave the root 420 ps of slew.
 proc delay_registers {clock master} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $clock] getNet]
-  set name ${clock}_registers_pad[llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $master $name]
-  set delayed [odb::dbNet_create $block $name]
-  $delayed setSigType CLOCK
-  set x 0
-  set y 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match trunk_root_${clock}* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    $iterm disconnect
-    $iterm connect $delayed
+  set drive [$block findInst ${clock}_registers]
+  if {$drive eq "NULL"} {
+    set net [[$block findBTerm $clock] getNet]
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tech::clock_buffers end]] ${clock}_registers]
+    set branch [odb::dbNet_create $block ${clock}_registers]
+    $branch setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[string match trunk_root_${clock}* [[$iterm getInst] getName]]} continue
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$drive findITerm A] connect $net
+    [$drive findITerm Y] connect $branch
+    lassign [[$block findInst trunk_root_$clock] getLocation] x y
+    $drive setLocation [expr {$x + 4 * [$block getDbUnitsPerMicron]}] $y
+    $drive setPlacementStatus PLACED
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $delayed
-  $buffer setLocation $x [expr {$y + [$block getDbUnitsPerMicron]}]
-  $buffer setPlacementStatus PLACED
+  delay_ahead $drive $master
 }
 
 set ::clock_tree_built 1
@@ -244,6 +246,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# reports in functional mode
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 report_design_area
 report_clock_skew
