@@ -23,8 +23,9 @@ write_verilog $::env(BUILD_DIR)/final.v
 # gds
 # The stream takes the platform's layer map from its KLayout technology, with
 # every LEF named by its full path, so the DEF's folder does not matter. The
-# fakeram and fakeregfile macros have no layout and stay empty cells. The top
-# adds the slice's abstract and GDS.
+# LEFs that KLayout would otherwise read from the DEF's folder are turned off,
+# since the slice's own abstract lies beside its DEF. The fakeram and
+# fakeregfile macros have no layout and stay empty cells.
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 set gds_files {}
 foreach flavor {R L SL} {
@@ -34,22 +35,41 @@ foreach flavor {R L SL} {
 foreach macro $tech::macros {
   lappend lef_files $platform_dir/lef/$macro.lef
 }
+set allow_empty {fake.*}
+
+# The top adds the slice's abstract and layout. SLICE_GDS names the layout,
+# and an empty SLICE_GDS leaves the slice an empty cell, for trials on views
+# of a slice that has no layout yet.
 if {$level eq "isu_top"} {
   lappend lef_files [file normalize $slice_views/isu_slice.lef]
-  lappend gds_files [file normalize build/isu_slice/final.gds]
+  set slice_gds [expr {[info exists ::env(SLICE_GDS)] ? $::env(SLICE_GDS) : "build/isu_slice/final.gds"}]
+  if {$slice_gds eq ""} {
+    puts "finish: SLICE_GDS is empty, so isu_slice stays an empty cell in the top's gds"
+    append allow_empty {|isu_slice}
+  } elseif {![file exists $slice_gds]} {
+    puts stderr "finish: no slice layout at $slice_gds"
+    exit 1
+  } else {
+    lappend gds_files [file normalize $slice_gds]
+  }
 }
+
 set technology [read [set channel [open $platform_dir/KLayout/asap7.lyt]]]
 close $channel
 set lef_elements ""
 foreach lef $lef_files {
   append lef_elements "<lef-files>$lef</lef-files>"
 }
-regsub {<lef-files>.*?</lef-files>} $technology $lef_elements technology
+if {![regsub {<lef-files>.*?</lef-files>} $technology $lef_elements technology]} {
+  puts stderr "finish: no lef-files entry in the platform's KLayout technology"
+  exit 1
+}
+regsub {</lefdef>} $technology "<read-lef-with-def>false</read-lef-with-def></lefdef>" technology
 set channel [open $::env(BUILD_DIR)/final.lyt w]
 puts -nonewline $channel $technology
 close $channel
 
-exec env GDS_ALLOW_EMPTY=fake.* klayout -zz \
+exec env GDS_ALLOW_EMPTY=$allow_empty klayout -zz \
   -rd design_name=$level \
   -rd in_def=$::env(BUILD_DIR)/final.def \
   -rd in_files=[join $gds_files] \
