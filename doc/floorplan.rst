@@ -16,8 +16,8 @@ Slice
 Size
 ~~~~
 
-The slice height is fixed at 80 um by the top: six slices and five 12 um
-channels make the 540 um column. The width follows from the area of the
+The slice height is fixed at 80 um by the top: six slices and five channels
+of just under 12 um make the 539.84 um column. The width follows from the area of the
 finished slice at 54% utilization, where utilization counts cells, taps and
 macros over the core.
 
@@ -57,7 +57,8 @@ fakeram7_64x256 at 48 nm and 208 of a fakeregfile_64x64 at 96 nm. The macros
 stand along the lower long side, flush with the core. Each 64x256 pair stands
 at its own end and faces its pins into an 18 um channel, the left macro
 mirrored (MY). The column between the pairs is open for the full height, with
-a register file at each of its feet.
+the queue at its left foot. The tag table stands behind the completion buffer,
+facing the top end.
 
 .. list-table::
    :header-rows: 1
@@ -78,18 +79,18 @@ a register file at each of its feet.
      - R0
      - 104.66 to 113.02
      - request queue, pins out to the write buffer
-   * - ``u_completion.u_tag_table``
-     - R0
-     - 150.12 to 158.48
-     - tag table, pins into the column
    * - ``u_completion.u_buffer_low``
      - MY
-     - 162.48 to 195.73
+     - 152.12 to 185.37
      - completion buffer, bits 255:0
    * - ``u_completion.u_buffer_high``
      - R0
-     - 213.73 to 246.98
+     - 203.37 to 236.62
      - completion buffer, bits 511:256
+   * - ``u_completion.u_tag_table``
+     - MY
+     - 238.62 to 246.98
+     - tag table, pins out to the top end
 
 The write buffer sits at the media end, since its read data leave at the
 media port, and the completion buffer at the top end, since its read data
@@ -105,10 +106,17 @@ and every gate that drives only members, 8,698 cells in all. The region is
 removed before repair, so that new buffers are legalized freely.
 
 The queue faces out, into a 7 um gap beside the write buffer's back, because
-its reads feed the media request. The tag table faces into the column, since
-its writes and read address come from there. Rows are cut 2 um around each
-macro, and the row pieces in the 7 um gap get an M5 strap pair of their own.
-The media end is 11 um and the top end 12 um.
+its reads feed the media request. The tag table is written from the top port
+and read out to it, and only its read address comes from the column. At the
+column's foot, facing in, its 64 read data bits crossed its own body, where
+only M5 and M6 are free, and made 949 of the 1,217 tracks of global-route
+overflow (slice-route-4). It now stands 2 um behind the completion buffer,
+facing the top end. Rows are cut 2 um around each macro, and the row pieces
+in the 7 um gap get an M5 strap pair of their own. The media end is 11 um and
+the top end 12 um. A trial with the tag table at the top of the top end, the
+media end at 8 um and a 4 um lane between the age matrix and the completion
+buffer left 2,031 tracks of overflow at placement against 798 for this row,
+and was dropped (slice-route-5).
 
 Pins
 ~~~~
@@ -239,16 +247,17 @@ Outline
      - 2 x (8 media strip + 261.14 slice + 50 spine)
      - 638.28
    * - box height
-     - 6 x 80 slice + 5 x 12 channel
-     - 540.00
+     - 6 x 80 slice + 5 x 11.968 channel
+     - 539.84
    * - notch
-     - upper right quarter, from (319.14, 270)
-     - 319.14 x 270
+     - upper right quarter, from (319.14, 269.92)
+     - 319.14 x 269.92
 
 Slices 0 to 5 stand in the left column, 8 um from the left edge, from the top
 edge down, with their media ports facing left. Slices 6 and 7 are mirrored
 (MY), 8 um from the right edge, with slice 6 at the bottom edge. Channels
-between stacked slices are 12 um. The spine is the 50 um column between the
+between stacked slices are 11.968 um, which keeps every slice on the M4 and
+M6 track grid (a pitch of 91.968 um, a multiple of 0.192 um). The spine is the 50 um column between the
 slices and the notch's left edge. The hub is the area under the notch's bottom
 edge and above slice 7, joined to the spine by the 100 um gap between slices 5
 and 6.

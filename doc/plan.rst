@@ -199,7 +199,8 @@ Slice size and outline
 
 The slice is sized from the first synthesis and placed at 54% utilization,
 where utilization counts cells, taps and macros over the core. Its height is
-fixed at 80 um by the top's column of six slices and five 12 um channels.
+fixed at 80 um by the top's column of six slices and five channels of just
+under 12 um.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +244,9 @@ leave at the media port, and the completion buffer at the top end, since its
 read data leave as the completion. The left macro of each pair is mirrored, so
 both face their pins into an 18 um channel. The column between the pairs is
 open for the full height, with the queue at its left foot facing its pins out
-to the write buffer and the tag table at its right foot facing them in. The
+to the write buffer. The tag table stands behind the completion buffer and
+faces the top end, since it is written from the top port and read out to it.
+The
 age matrix, its pick logic and the ready bits are held in that column during
 global placement by a region whose members are found by connectivity, since a
 matrix spread along the 33 um strip above the macros put several hundred of
@@ -281,8 +284,8 @@ Top size and outline
 --------------------
 
 Slices cannot be turned by 90 degrees, so all eight lie with their long side
-along x. The outline is an L cut from a box of 638.28 x 540 um, with the notch
-for the link controller in the upper right quadrant (319.14 x 270 um). The
+along x. The outline is an L cut from a box of 638.28 x 539.84 um, with the notch
+for the link controller in the upper right quadrant (319.14 x 269.92 um). The
 box follows the slice's size, which the floorplan script reads from the
 slice's abstract.
 
@@ -293,20 +296,23 @@ slice's abstract.
      - Derivation
    * - width 638.28 um
      - 8 um media strip + 261.14 um slice + 50 um spine, twice
-   * - height 540 um
-     - six slices of 80 um and five 12 um channels in the left column
-   * - L area 258,503 um2
-     - 344,671 um2 box less the 86,168 um2 notch
+   * - height 539.84 um
+     - six slices of 80 um and five 11.968 um channels in the left column
+   * - L area 258,427 um2
+     - 344,569 um2 box less the 86,142 um2 notch
    * - slice area 167,130 um2
      - 65% of the L
    * - hub region
-     - 319.14 x 98 um under the notch, above slices 6 and 7 (80 + 12 + 80 =
-       172 um)
+     - 319.14 x 98 um under the notch, above slices 6 and 7 (80 + 11.968 +
+       80 = 171.968 um)
 
 Slices 0 to 5 are stacked in the left column from the top edge down, with
 their media ports to the left edge. Slices 6 and 7 lie mirrored in the lower
 right, slice 6 at the bottom edge, with their media ports to the right edge.
-Channels between slices are 12 um, the specification's maximum. An 8 um strip
+Channels between slices are 11.968 um, under the specification's maximum of
+12 um, so that the slice pitch of 91.968 um is a multiple of 0.192 um, the
+common pitch of the M4 and M6 tracks, and every slice pin stays on the top's
+tracks. An 8 um strip
 between each media side and the die edge holds the media pins and the port
 buffers, since every switching port needs a buffer of the top's own. The
 spine, 50 um wide, runs beside the notch's left edge down to the hub under

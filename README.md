@@ -33,7 +33,7 @@ only on trial views. No full `signoff run` has passed on either level, and
 | slice utilization | 54% | 50.8% placed, 53.5% after the tree | slice-route-4 |
 | slice setup slack, SS | 0 at sign-off | +74 ps placed, -268 ps at global route | slice-route-4 |
 | slice routing | no overflow at global route | 1,217 tracks over | slice-route-4 |
-| slice channels at the top | at most 12 um | 12 um | top-place-2 |
+| slice channels at the top | at most 12 um | 11.968 um | top-place-3 |
 | top setup slack, SS, placed | 0 at sign-off | +60 ps | top-place-2 |
 | SLVT share | at most 35% of cells | 8.5% slice, 5.7% top (first placements) | `make slvt-share` |
 | scan chains flushed | every chain | 5 slice chains, 1,395 bits each (placed netlist) | `make scan-flush-slice` |
