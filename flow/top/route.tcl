@@ -50,11 +50,14 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
 
 # repair, only on an overflow-free route, as in the slice
+# Buffers stay in. The setup pass took out the repeater on the 300 um wire
+# from scan_in[1] to u_slice0, whose pin has no slew limit in the slice's
+# view, and after the reroute that path fell from +1 to -102 ps.
 if {$overflow == 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
-    -repair_tns 50 -max_passes 2000
+    -repair_tns 50 -max_passes 2000 -skip_buffer_removal
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps global_route] \
     -max_buffer_percent 30
