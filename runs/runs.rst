@@ -145,7 +145,7 @@ memory macros rest on their typical-only views and are estimates.
      - -13.2 (GR)
      - -111 (GR)
      - 1,217 total
-     - 16,359 (first pass, stopped)
+     - 20,749 (first pass, stopped)
      - 10,821 (tree)
      - ``slice-route-4.rst``
    * - top-cts-1
@@ -158,3 +158,23 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - n/a
      - ``top-cts-1.rst``
+   * - slice-route-5
+     - ``isu_slice``
+     - detailed route, ten passes
+     - -174 (GR, before repair)
+     - -6.9 (GR)
+     - -130 (GR, FF)
+     - 1,393 total
+     - 757 (pass 9)
+     - 10,891 (tree)
+     - ``slice-route-5.rst``
+   * - top-place-3
+     - ``isu_top``
+     - placement, slices on the track grid
+     - +57.7
+     - 0
+     - n/a
+     - not run
+     - n/a
+     - 175,406
+     - ``top-route-1.rst``

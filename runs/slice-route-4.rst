@@ -78,8 +78,9 @@ look-ahead one cycle earlier, which the slice pipeline model must check
 first. That is left open.
 
 Detailed routing started from the saved global route and ended its first
-pass with 16,359 violations, rising to 20,749 early in the second. At that
-rate it would not end within the session, so it was stopped there; the
+pass with 20,749 violations (16,359 is the progress line before the pass's
+final check). It was stopped early in the second pass, so its convergence is
+not known; the
 detailed route stage restarts from ``global_route.odb``. A copy limited to
 three passes was started to bring up the finish and view stages, and its
 figures are not recorded here. No GDS, extraction, view or sign-off run
