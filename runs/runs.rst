@@ -165,7 +165,7 @@ memory macros rest on their typical-only views and are estimates.
      - -6.9 (GR)
      - -130 (GR, FF)
      - 1,393 total
-     - 757 (pass 9)
+     - 680 (ten passes)
      - 10,891 (tree)
      - ``slice-route-5.rst``
    * - top-place-3
