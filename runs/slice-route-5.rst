@@ -104,3 +104,76 @@ With ten passes the run ended at 680 violations, 547 of them within 20 um of
 the completion buffer's upper left corner (x 140 to 160 um, y 40 to 60 um),
 where global route overflowed most. They are M6 shorts (133), end-of-line
 keep-outs on M4 to M6 (172) and via spacing on V5 (44).
+
+Timing repair on the routed slice
+---------------------------------
+
+A scripted repair round was tried on the routed database before the finish:
+extraction, clock-wire repair, setup and hold repair (1,318 hold buffers, 1,478
+cells added or resized), legalization of the new cells alone, the wires of the
+3,012 touched nets destroyed, an incremental global route and a detailed
+route. Extraction before the repair gave -285.9 ps of setup and -119.7 ps of
+hold. The repair's own estimate ended at +0.8 ps of setup and -12.7 ps of
+hold, but the detailed route that followed reported 780,382 violations at 30%
+of its first pass, which means that it was routing far more than the touched
+nets, most likely because the incremental global route read back no guides
+for the untouched nets of a routed database. It was stopped, and the slice
+went to the finish without the round. Making this round work (or repairing
+at global route on a full reroute, which the overflow prevented here) is the
+next step for the slice's timing and electrical misses.
+
+Finish and sign-off
+-------------------
+
+.. image:: slice-route-5.png
+
+The picture shows the routed slice, with M6 (blue) running the length of the
+slice over the four 64x256 macros.
+
+The finish stage filled the rows, wrote the GDS, and extracted the slice.
+Extracted timing, functional mode::
+
+   setup  SS  -285.9 ps  u_slots.slot_ready[19] to u_completion.u_tag_table raddr_in[2]
+   hold   FF  -119.7 ps  u_completion.cpl_data[301] to u_issue.line_dpa[21]/SI
+   TNS    SS  -14.3 ns
+   clock  setup skew 344 ps, core_clk
+
+The first whole ``signoff run`` of the slice (about 38 minutes on eight
+threads) passed bench, design, size, mutants, coverage, gatesim, equiv, rtl,
+structure, crossings, placement, macros, grid, antenna, power, ir, corners,
+parasitics, sdc, constrained and exceptions on the routed layout, most of
+them for the first time. Their pending rows had gone stale, which the tool
+reports as a failure, so they were taken off the list. The open checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - ir
+     - passes: VDD 0.447%, VSS 0.377% against the slice's 0.75% share
+   * - slack
+     - setup -286 ps (184 endpoints, -14.0 ns), hold -120 ps at FF (617
+       endpoints), output setup -227 ps on ``media_req_addr``
+   * - clocks
+     - clock pin slew 493 ps at TT on the gated ``u_issue.line_clk`` branch
+       (34 pins), core port register skew 201 ps against 62.5 ps
+   * - electrical
+     - 3,538 pins over the 320 ps slew limit at SS (worst 985 ps)
+   * - routing
+     - 680 router violations, 231 shorts, at the completion buffer corner
+   * - drc
+     - 100 spacing markers in the deck's 44 sampled windows, all at the same
+       corner
+   * - lvs
+     - 46 shorts, VDD to VSS among them, from the same violations
+
+The slew and slack misses come from the missing repair after global route.
+The routing, DRC and LVS misses are the one corner at (152, 47) um.
+
+Own checks on the final slice: scan flush passes (5 chains, 1,395 bits), the
+four-state reset passes (6 outputs, 800 cycles), the SLVT share is 7.01%.
+The RC fit to this extraction gives resistance within 0.6% on every layer and
+capacitance within 4.3% except M5 (-8.7%), which misses the 5% bound. Slack
+correlation fails: at the 200 worst endpoints, placement was up to 364 ps
+and the tree stage up to 337 ps optimistic against the routed slack.
