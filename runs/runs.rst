@@ -160,12 +160,12 @@ memory macros rest on their typical-only views and are estimates.
      - ``top-cts-1.rst``
    * - slice-route-5
      - ``isu_slice``
-     - detailed route, ten passes
-     - -174 (GR, before repair)
-     - -6.9 (GR)
-     - -130 (GR, FF)
+     - GDS, first whole sign-off run
+     - -286 (extracted; -174 at GR)
+     - -14.3 (extracted)
+     - -120 (extracted, FF)
      - 1,393 total
-     - 680 (ten passes)
+     - 680 router, 100 deck markers
      - 10,891 (tree)
      - ``slice-route-5.rst``
    * - top-place-3
