@@ -110,7 +110,10 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # repeaters on the long branches, then padding
-repair_clock_nets -max_wire_length 120
+# At 120 um the ring tree's leaf wires, which reach 100 um past their last
+# repeater to the ring node, left 133 clock pins over 60 ps at the slow
+# corner (111 ps worst); at 60 um, 34 pins and 69 ps.
+repair_clock_nets -max_wire_length 60
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set pad_master [[ord::get_db] findMaster [lindex $tech::clock_buffers 0]]
