@@ -100,7 +100,25 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap inpu
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap input fanout} -digits 1
 
 # clock slew
-# Sign-off holds every clock pin to 60 ps at the typical corner.
-set_max_transition 60 -clock_path [all_clocks]
-report_check_types -max_slew -scenes typical -max_count 5
+# Sign-off holds every clock pin to 60 ps at the typical corner, and the tree
+# is built to meet that at the slow one. A set_max_transition -clock_path
+# limit changes no check in this OpenSTA, so the slew is read at every pin of
+# the clock network instead, worst over the corners.
+set clock_slews {}
+foreach pin [get_pins -hierarchical *] {
+  if {[llength [get_property $pin clocks]] > 0} {
+    lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+set over 0
+foreach entry $clock_slews {
+  if {[lindex $entry 0] > 60.0} {
+    incr over
+  }
+}
+puts [format "finish: %d clock network pins, %d over 60 ps" [llength $clock_slews] $over]
+foreach entry [lrange $clock_slews 0 9] {
+  puts [format "  %6.1f ps  %s" {*}$entry]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
