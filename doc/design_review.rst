@@ -200,9 +200,11 @@ named as in the run records.
      - The floorplan check on the placed slice, recorded in Slice placement
        (run slice-place-1), which holds every pin to its edge, to M4 or M6
        and to a two-track pitch, and keeps M6 straps out of the pin bands.
-       The slice's global route overflowed over the inner macros (row 23),
-       so detailed routing of the pins has not run.
-     - passes at placement
+       The routed slice (run slice-route-5) left no global-route overflow
+       within 8 um of the media side and 28 tracks within 8 um of the top
+       side, and its detailed route joined every pin. Its remaining
+       violations lie at a macro corner in the middle (row 23).
+     - passes on the routed slice
    * - 14
      - Every switching top port needs a buffer of the top's own, but the
        slices' media sides lie on the die edge, leaving no room for the media
@@ -223,10 +225,9 @@ named as in the run records.
      - The spine is widened to 50 um, and the host ingress, the decode and
        the upper broadcast register sit beside the M2S pins above the corner,
        so about 1,170 wires cross it.
-     - No global route of the top has been made. Top placement
-       (run top-place-1) ran by timing alone, without a routability estimate,
-       so the congestion at the corner has not been measured.
-     - not run
+     - The top's global route (run top-route-1) ended without overflow
+       anywhere, the corner included, after ten rip-up rounds.
+     - passes at global route
    * - 16
      - Sign-off adds the required macro power to each macro's Liberty power.
        The macro's own clock energy is about 2.2 mW, so the grid would see
@@ -234,9 +235,11 @@ named as in the run records.
      - moderate
      - The power run reads copies of the macros' Liberty with internal and
        leakage power removed, so 3.0 and 1.5 mW are the whole macro power.
-     - The slice's sign-off power and IR runs, which need a routed slice and
-       have not run.
-     - not run
+     - The slice's sign-off power and IR runs on the routed slice (run
+       slice-route-5) read the copies and the required macro power: 21.9 mW
+       in all, and a drop of 0.45% on VDD and 0.38% on VSS against the
+       slice's 0.75% share.
+     - passes on the slice
    * - 17
      - The throughput goals stood at 51.0 GB/s, below the required 51.2.
      - moderate
@@ -318,11 +321,13 @@ named as in the run records.
      - The slice keeps its 80 um height. The macro pairs stand at their own
        ends, the column between them is open for the full height, and the
        age matrix with its logic is held there during global placement. The
-       outline is sized for the finished slice (261.14 um). Overflow fell to
-       about 1,220 tracks, over the tag table and at the ends, and the flow
-       carries on into detailed routing with it.
-     - Slice floorplan for routing at 80 um (run slice-route-3) and the
-       first routed slice (run slice-route-4).
+       outline is sized for the finished slice (261.14 um), and the tag
+       table stands behind the completion buffer. Overflow fell to 1,393
+       tracks, at the age matrix's corner of the completion buffer and
+       behind it, and the flow carries on into detailed routing with it,
+       which leaves 680 violations at that corner.
+     - Slice floorplan for routing at 80 um (run slice-route-3), the first
+       routed slices (runs slice-route-4 and slice-route-5).
      - open
 
 A decoder of 6 ways needs six slices set to its tier, while the reset value
