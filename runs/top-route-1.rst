@@ -1,0 +1,87 @@
+First routed top
+================
+
+The top was placed again on the abstract of the slice of slice-route-5
+(top-place-3), with the slices on the M4 and M6 track grid: a trial of the
+route stage on the earlier top stopped in pin access with
+``[ERROR DRT-0073] No access point for u_slice0/core_clk`` on the five slices
+whose M4 pins stood off the top's tracks. The slice pitch is now 91.968 um
+(11.968 um channels), a multiple of 0.192 um, and the box is 638.28 x
+539.84 um.
+
+The clock tree ran on timing views written from the slice's global-route
+database (global-route parasitics, one session a corner), because the routed
+slice's views did not exist yet when the top's tree started. The slice's
+insertion delay in those views is 505 ps for ``core_clk`` and 71 ps for
+``ring_clk``. The finish and sign-off read the routed slice's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - value
+   * - placement
+     - worst setup slack, SS, placement parasitics
+     - +57.7 ps, TNS 0, 51% utilization
+   * - placement
+     - floorplan and scan check
+     - passes, 11 chains, 11,662 registers
+   * - clock tree
+     - ``core_clk`` trunk arrival at the slice pins
+     - 263.6 to 282.8 ps
+   * - clock tree
+     - top registers against slice registers
+     - 769 ps against 778 ps (slice insertion 505 ps)
+   * - clock tree
+     - hold repair
+     - 10,963 endpoints from -116 ps, 10,170 hold buffers, -18 ps after
+   * - clock tree
+     - utilization
+     - 52% (176,883 um2)
+   * - global route
+     - overflow
+     - 0
+   * - global route
+     - worst setup slack, SS, after repair
+     - -321.9 ps, TNS -5.1 ns
+   * - global route
+     - worst hold slack, after repair
+     - -7.7 ps (488 hold buffers)
+
+The setup misses are the slices' media inputs, for example
+``media6_req_ready`` into ``u_slice6``: the input arrives at 560 ps after the
+top's mean register clock (834 ps), and the slice's view asks for it 303 ps
+before its clock pin. That is the slice's own input path (its pick and issue
+logic miss by up to 286 ps inside the slice) plus about 100 ps between the
+top's mean register arrival and the slice's clock at its pin.
+
+Detailed routing
+----------------
+
+A first detailed route on eight threads was stopped by the kernel's
+out-of-memory killer during its second pass (15.8 GB, with a second top
+route and the slice's sign-off running beside it)::
+
+   Out of memory: Killed process 10574 (openroad.bin) total-vm:16325084kB
+
+The stage was run again, limited to the router's first pass so that the top
+reaches GDS and sign-off within the day. That pass took 26 minutes and left
+31,959 violations, mostly on M2 to M5::
+
+   Viol/Layer   M2     V2   M3     V3   M4     V4    M5     V5   M6    V6   M7
+   Short        2157   112  1389   41   1922   143   1512   36   420   37   224
+   eolKeepOut   4878   0    1307   0    2321   0     1454   0    72    0    3
+   CutSpcTbl    0      0    0      521  0      1118  0      238  0     238  0
+
+The router's antenna check found no violation, since the kit has no antenna
+rules. The second pass of the earlier run was at 20,424 violations a third of
+the way through, so the count falls with more passes, which the next run
+of the top must allow.
+
+Finish
+------
+
+The finish stage filled the rows (2,359,918 fillers), wrote the DEF, the
+netlist and a GDS of 363 MB that merges the slice's GDS into the eight
+instances, and extracted the top. It ran on the routed slice's views.

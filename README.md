@@ -8,18 +8,21 @@ core clock as two levels: `isu_slice`, hardened once and placed eight times,
 and `isu_top`, which holds the host interface, the eight address decoders,
 the request broadcast and the completion merge.
 
-![isu_top after placement](runs/top-place-2.png)
+![isu_slice after routing](runs/slice-route-5.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size. The RTL is frozen at commit 90a0924 (Lewisia-ISU plan, RTL
-freeze). The slice was floorplanned again for routing (run slice-route-3)
-and is carried through the clock tree and global route with a residual
-overflow of about 1,200 tracks and a setup miss of 268 ps on the pick path
-(run slice-route-4). Its detailed routing was stopped after the first pass
-at 16,359 violations, so no level has a GDS yet. The top is placed against the
-new slice; its clock tree, routing and GDS stages are written and have run
-only on trial views. No full `signoff run` has passed on either level, and
-`signoff/pending` lists every open check with its figure.
+The design is **not signed off**. The RTL is frozen at commit 90a0924
+(Lewisia-ISU plan, RTL freeze). The slice has reached GDS and its first whole
+`signoff run` (run slice-route-5): bench, equivalence, gate-level simulation,
+crossings, placement, grid, power and IR drop pass on the routed layout, and
+routing, DRC, LVS, slack, clocks and electrical remain open. Its detailed
+routing left 680 violations at one corner of the completion buffer, where
+global route overflowed, and no timing repair ran after global route, so
+setup misses by 286 ps, hold by 120 ps and 3,538 pins exceed the slew limit.
+The top was placed again on this slice and taken through its clock tree,
+a global route without overflow and one detailed-route pass, which left
+31,959 violations, to a GDS that holds the eight slices (run top-route-1). Its
+whole `signoff run` has not been recorded yet. No level passes `signoff run`,
+and `signoff/pending` lists every open check with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,17 +31,20 @@ only on trial views. No full `signoff run` has passed on either level, and
 | host request to media request | at most 9 cycles | 8 cycles | bench `+test=latency`, RTL |
 | media read data to host completion | at most 9 cycles | 8 cycles | bench `+test=latency`, RTL |
 | line and branch coverage | at least 90% | 100% and 100%, both levels | coverage in the landing checks |
-| slice cells (size check) | at most 1.5 x 50,000 | 18,580 | synth-1a |
+| slice cells (size check) | at most 1.5 x 50,000 | 18,570 | slice-route-5 sign-off |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
-| slice utilization | 54% | 50.8% placed, 53.5% after the tree | slice-route-4 |
-| slice setup slack, SS | 0 at sign-off | +74 ps placed, -268 ps at global route | slice-route-4 |
-| slice routing | no overflow at global route | 1,217 tracks over | slice-route-4 |
+| slice utilization | 54% | 54% after the tree and at GDS | slice-route-5 |
+| slice setup slack, SS | 0 at sign-off | -286 ps, extracted | slice-route-5 |
+| slice hold slack, FF | 0 at sign-off | -120 ps, extracted | slice-route-5 |
+| slice routing | no overflow at global route | 1,393 tracks over, 680 router violations left | slice-route-5 |
+| slice IR drop | 0.75% share of 2.5% | 0.45% VDD, 0.38% VSS | slice-route-5 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um | top-place-3 |
-| top setup slack, SS, placed | 0 at sign-off | +60 ps | top-place-2 |
-| SLVT share | at most 35% of cells | 8.5% slice, 5.7% top (first placements) | `make slvt-share` |
-| scan chains flushed | every chain | 5 slice chains, 1,395 bits each (placed netlist) | `make scan-flush-slice` |
-| control outputs known after reset | none unknown | none unknown, both levels (synthesized netlists) | `make four-state-slice`, `make four-state-top` |
-| setup and hold in every mode and corner, IR drop, DRC, LVS | sign-off | not run on a routed layout yet | |
+| top setup slack, SS | 0 at sign-off | +58 ps placed, -322 ps at global route | top-place-3, top-route-1 |
+| SLVT share | at most 35% of cells | 7.0% slice (final), 5.7% top (first placement) | `make slvt-share` |
+| scan chains flushed | every chain | 5 slice chains of 1,395 bits (final netlist); 12 top chains of 10,712 bits (placed top netlist) | `make scan-flush-slice`, `make scan-flush-top` |
+| control outputs known after reset | none unknown | none unknown: slice final netlist, top synthesized netlist | `make four-state-slice`, `make four-state-top` |
+| fitted RC against extraction | within 5% | within 4.3%, except M5 capacitance at -8.7% | `make tech-fit`, slice-route-5 |
+| slack correlation | at most 25 ps optimistic | up to 364 ps optimistic (slice) | `make slack-correlation`, slice-route-5 |
 
 Figures on paths through the memory macros rest on their typical-only
 Liberty and are estimates. `runs/runs.rst` lists every run, and
