@@ -45,13 +45,16 @@ proc clock_arrival_at {name} {
 }
 
 # A delay buffer goes ahead of a buffer, which then still drives its own wire.
+# Every net made here is named apart from its driver: a net that shares an
+# instance's name is read back from SPEF as pins of that instance, and 81
+# trunk nets lost their parasitics so in top-route-1.
 proc delay_ahead {inst master} {
   set block [ord::get_db_block]
   set input [$inst findITerm A]
   set net [$input getNet]
   set name [$inst getName]_pad[llength [$block getInsts]]
   set buffer [odb::dbInst_create $block $master $name]
-  set padded [odb::dbNet_create $block $name]
+  set padded [odb::dbNet_create $block ${name}_net]
   $padded setSigType CLOCK
   $input disconnect
   $input connect $padded
@@ -68,7 +71,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -189,7 +192,7 @@ proc delay_registers {clock master} {
   if {$drive eq "NULL"} {
     set net [[$block findBTerm $clock] getNet]
     set drive [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tech::clock_buffers end]] ${clock}_registers]
-    set branch [odb::dbNet_create $block ${clock}_registers]
+    set branch [odb::dbNet_create $block ${clock}_registers_net]
     $branch setSigType CLOCK
     foreach iterm [$net getITerms] {
       if {[string match trunk_root_${clock}* [[$iterm getInst] getName]]} continue
