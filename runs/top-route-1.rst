@@ -85,3 +85,18 @@ Finish
 The finish stage filled the rows (2,359,918 fillers), wrote the DEF, the
 netlist and a GDS of 363 MB that merges the slice's GDS into the eight
 instances, and extracted the top. It ran on the routed slice's views.
+
+Extracted timing at the finish, functional mode, on the routed slice's
+views::
+
+   setup  SS  -272.3 ps   TNS -6.96 ns   (slow)
+   setup  TT    -7.6 ps
+   hold   FF   -17.0 ps   hold at SS +9.6 ps, at TT +5.4 ps
+
+The extraction's name map gives 81 clock nets the names of the buffers that
+drive them (the script-built trunk and pads), so their internal nodes are
+read back as pins of those buffers
+(``[WARNING STA-1652] ... pin trunk_root_core_clk:68 not found``) and their
+parasitics are partly lost. The figures above and the sign-off run of this
+database carry that fault. The tree script now names those nets apart, which
+takes effect at the top's next tree.
