@@ -100,3 +100,12 @@ read back as pins of those buffers
 parasitics are partly lost. The figures above and the sign-off run of this
 database carry that fault. The tree script now names those nets apart, which
 takes effect at the top's next tree.
+
+The same fault stopped sign-off's netlist reader on this database
+(``ERROR: Cannot add cell `\core_clk_registers' because a signal with the
+same name was already created``). Since the tree script is fixed only for the
+next run, the 81 nets of this database were renamed (suffix ``_net``) by a
+one-off script on the final database, which also wrote the netlist, DEF and
+extraction again; the GDS has no net names and was kept. The sign-off run
+and flat timing below read the renamed database, which the committed flow
+does not rebuild exactly: its next tree names these nets at the source.
