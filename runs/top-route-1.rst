@@ -109,3 +109,26 @@ one-off script on the final database, which also wrote the netlist, DEF and
 extraction again; the GDS has no net names and was kept. The sign-off run
 and flat timing below read the renamed database, which the committed flow
 does not rebuild exactly: its next tree names these nets at the source.
+
+The renaming script, run in the project root on the final database::
+
+   set corners {slow typical fast}
+   source flow/top/corners.tcl
+   read_db build/isu_top/final.odb
+   source $tech_dir/rc.tcl
+   set block [ord::get_db_block]
+   set renamed 0
+   foreach net [$block getNets] {
+     set name [$net getName]
+     if {[$block findInst $name] ne "NULL"} {
+       $net rename ${name}_net
+       incr renamed
+     }
+   }
+   puts "rename: $renamed nets renamed"
+   write_db build/isu_top/final.odb
+   write_def build/isu_top/final.def
+   write_verilog build/isu_top/final.v
+   define_process_corner -ext_model_index 0 X
+   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+   write_spef build/isu_top/final.spef
