@@ -38,9 +38,9 @@ and `signoff/pending` lists every open check with its figure.
 | slice hold slack, FF | 0 at sign-off | -120 ps, extracted | slice-route-5 |
 | slice routing | no overflow at global route | 1,393 tracks over, 680 router violations left | slice-route-5 |
 | slice IR drop | 0.75% share of 2.5% | 0.45% VDD, 0.38% VSS | slice-route-5 sign-off |
-| slice channels at the top | at most 12 um | 11.968 um | top-place-3 |
+| slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-1 |
 | top setup slack, SS | 0 at sign-off | +58 ps placed, -322 ps at global route | top-place-3, top-route-1 |
-| SLVT share | at most 35% of cells | 7.0% slice (final), 5.7% top (first placement) | `make slvt-share` |
+| SLVT share | at most 35% of cells | 7.0% slice, 5.7% top (final databases) | `make slvt-share` |
 | scan chains flushed | every chain | 5 slice chains of 1,395 bits (final netlist); 12 top chains of 10,712 bits (placed top netlist) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown: slice final netlist, top synthesized netlist | `make four-state-slice`, `make four-state-top` |
 | fitted RC against extraction | within 5% | within 4.3%, except M5 capacitance at -8.7% | `make tech-fit`, slice-route-5 |
