@@ -50,11 +50,15 @@ report_tns
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap input fanout} -digits 1
 
 # repair, only on an overflow-free route, as in the slice
-# Buffers stay in. The setup pass took out the repeater on the 300 um wire
-# from scan_in[1] to u_slice0, whose pin has no slew limit in the slice's
-# view, and after the reroute that path fell from +1 to -102 ps.
+# The slice's views give its input pins no slew limit, so the long wires into
+# the slices went unrepaired (2,512 slice pins over 320 ps, up to 1 ns). The
+# cells' own 320 ps is set on the whole design, which holds those pins too.
+# Buffers stay in for the same reason: the setup pass took out the repeater on
+# the 300 um wire from scan_in[1] to u_slice0, and after the reroute that path
+# fell from +1 to -102 ps.
 if {$overflow == 0} {
   global_route -start_incremental
+  set_max_transition 320 [current_design]
   repair_design
   repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps global_route] \
     -repair_tns 50 -max_passes 2000 -skip_buffer_removal
