@@ -178,3 +178,13 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - 175,406
      - ``top-route-1.rst``
+   * - top-route-1
+     - ``isu_top``
+     - GDS, first whole sign-off run
+     - -272 (extracted; -322 at GR)
+     - -7.0 (extracted)
+     - -17 (extracted, FF)
+     - 0
+     - 31,959 router (one pass)
+     - 176,883 (tree)
+     - ``top-route-1.rst``
