@@ -132,3 +132,51 @@ The renaming script, run in the project root on the final database::
    define_process_corner -ext_model_index 0 X
    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
    write_spef build/isu_top/final.spef
+
+Flat timing
+-----------
+
+``make flat-timing`` read both final netlists, the top's extraction and the
+slice's extraction for each of the eight instances in sta. The first slow
+run stopped on a syntax error in the slice's extraction, which the slice's
+finish stage was writing again at the time, and was run again on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - worst
+     - TNS
+     - failing endpoints
+     - worst across a slice boundary
+   * - functional, SS, setup
+     - -285.9 ps
+     - -97.4 ns
+     - 1,340
+     - -250.4 ps
+   * - functional, FF, hold
+     - -119.7 ps
+     - -99.8 ns
+     - 4,623
+     - -18.9 ps
+   * - shift, SS, setup
+     - +291.6 ps
+     - 0
+     - 0
+     - +5,128 ps
+   * - shift, FF, hold
+     - -59.1 ps
+     - -3.8 ns
+     - 104
+     - +7.1 ps
+
+Every driver was annotated. The worst paths::
+
+   setup SS  u_slice0/u_slots.slot_ready[19] to u_slice0/u_completion.u_tag_table   -285.9 ps
+   setup SS  media0_req_ready to u_slice0/u_issue.credits_used[2]                     -250.4 ps
+   hold  FF  media6_rsp_data[65] to u_slice6/u_response.response_data[65]             -18.9 ps
+
+The worst setup and hold paths are the slice's own (pick, scan inputs behind
+the gated branch), the same as in the slice's sign-off. Across the boundary,
+the media ready input misses setup through the slice's credit logic, and the
+media response data miss hold by 19 ps at FF into slice 6.
