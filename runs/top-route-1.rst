@@ -180,3 +180,20 @@ The worst setup and hold paths are the slice's own (pick, scan inputs behind
 the gated branch), the same as in the slice's sign-off. Across the boundary,
 the media ready input misses setup through the slice's credit logic, and the
 media response data miss hold by 19 ps at FF into slice 6.
+
+Sign-off
+--------
+
+The first whole ``signoff run`` of the top started on the renamed database
+with ``--record``. By the end of the session it had passed lock, rebuilt,
+size, design, structure, antenna (no rules in the kit), bench, equiv,
+coverage, gatesim, rtl, crossings, placement and mutants, and was running
+its DRC windows; timing, grid, power, IR, routing, DRC, LVS and the rest had
+not reported. Nothing of that run beyond these checks is recorded here.
+
+Own checks on the final top: the floorplan and scan check passes (11 chains,
+11,662 registers, channels of 11.968 um), the SLVT share is 5.71% of 66,383
+cells, and the four-state reset passes on the final netlists (22 control
+outputs, none unknown after reset). The scan flush of the top ran on the
+placed top netlist and passed (12 chains of 10,712 bits), and has not run on
+the final netlist.
