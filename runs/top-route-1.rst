@@ -188,8 +188,9 @@ The first whole ``signoff run`` of the top started on the renamed database
 with ``--record``. By the end of the session it had passed lock, rebuilt,
 size, design, structure, antenna (no rules in the kit), bench, equiv,
 coverage, gatesim, rtl, crossings, placement and mutants, and was running
-its DRC windows; timing, grid, power, IR, routing, DRC, LVS and the rest had
-not reported. Nothing of that run beyond these checks is recorded here.
+its DRC windows. LVS reported 1,878 shorts (VDD to VSS and media and host
+pins among them), from the violations of the single detailed-route pass.
+Timing, grid, power, IR, routing, DRC and the rest had not reported. Nothing of that run beyond these checks is recorded here.
 
 Own checks on the final top: the floorplan and scan check passes (11 chains,
 11,662 registers, channels of 11.968 um), the SLVT share is 5.71% of 66,383
