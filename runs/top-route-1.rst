@@ -190,7 +190,12 @@ size, design, structure, antenna (no rules in the kit), bench, equiv,
 coverage, gatesim, rtl, crossings, placement and mutants, and was running
 its DRC windows. LVS reported 1,878 shorts (VDD to VSS and media and host
 pins among them), from the violations of the single detailed-route pass.
-Timing, grid, power, IR, routing, DRC and the rest had not reported. Nothing of that run beyond these checks is recorded here.
+Corners and parasitics passed. Slack is open: setup -295 ps at SS from
+``media0_req_ready`` into ``u_slice0`` (65 endpoints), output setup -93 ps on
+``media2_req_addr``, hold -9.7 ps at FF on ``media6_rsp_data`` into
+``u_slice6`` (92 endpoints). Electrical is open with 1,345 pins over the
+320 ps slew limit at SS. Grid, power, IR, routing, DRC, clocks and the rest
+had not reported. Nothing of that run beyond these checks is recorded here.
 
 Own checks on the final top: the floorplan and scan check passes (11 chains,
 11,662 registers, channels of 11.968 um), the SLVT share is 5.71% of 66,383
