@@ -22,8 +22,9 @@ The top was placed again on this slice and taken through its clock tree,
 a global route without overflow and one detailed-route pass, which left
 31,959 violations, to a GDS that holds the eight slices (run top-route-1). Its first whole
 `signoff run` passed bench, gate-level simulation, equivalence, crossings and
-placement, and had not finished its timing, DRC and LVS checks when this
-record was written. Flat timing of the top with its eight routed slices gives
+placement. It found 1,878 LVS shorts from the routing pass, -295 ps of setup
+and -9.7 ps of hold, and had not finished its DRC, grid and IR checks when
+this record was written. Flat timing of the top with its eight routed slices gives
 -286 ps of setup and -120 ps of hold, both inside the slice. No level passes
 `signoff run`, and `signoff/pending` lists every open check with its figure.
 
