@@ -117,15 +117,32 @@ proc net_connections {net} {
   return [lsort $pins]
 }
 
+# Each net's wire is copied too. The incremental global route removes the
+# wires of every net that repair touched on its way, including moves that it
+# took back, and on slice-route-10 that left 3,159 nets without wires whose
+# pins and cells had not changed; the detailed route then had 4,342 nets to
+# route among the others instead of 1,183. Such wires are put back below.
 set connections_before {}
+set wires_before {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set connections_before [$net getName] [net_connections $net]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    dict set wires_before [$net getName] $copy
+  }
 }
 
 # clock changes of the level
 # They come after the state above is taken, so that their nets are routed
 # again, and those nets fall back on placement estimates like repair's.
+# The extraction is read again over the nets that the clock changes
+# altered, though it describes their old pins. Leaving their networks out
+# does not help: the placement estimate gives a clock net no wire at all
+# (5.7 fF on the clock entry net against 50.5 fF extracted on slice-route-10),
+# which put the whole tree 110 ps early in repair's view.
 if {[info exists eco_clock_changes]} {
   source $eco_clock_changes
   estimate_parasitics -placement
@@ -148,10 +165,22 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin [dict get $tech::setup_margin_ps eco] -repair_tns 100 \
   -skip_buffer_removal
 
+# Hold repair keeps a buffer while the design's worst setup slack stays
+# above its margin or does not fall. With scan_en free the worst setup path
+# can be the scan enable's own fanout, timed at the functional clock, and a
+# buffer on any other path then goes unchecked: on slice-route-10, 48 hold
+# buffers took setup in functional mode from +24.8 ps to -112.5 ps.
+# Hold is therefore repaired in functional mode first, where the scan hops
+# are timed as well, and then with scan_en free for the scan enable's own
+# paths.
 eco_step "hold repair"
+repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps eco]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin [dict get $tech::hold_margin_ps eco]
 eco_figures "after repair, estimated"
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+unset_case_analysis [get_ports scan_en]
 
 # legalization
 # Every cell that repair left as it was is locked, so only new and resized
@@ -246,6 +275,22 @@ dict for {name net} $changed_nets {
 set congestion_report $::env(BUILD_DIR)/eco_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -verbose -congestion_report_file $congestion_report
+set restored 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  set name [$net getName]
+  if {[dict exists $changed_nets $name] || ![dict exists $wires_before $name]} continue
+  if {[dict get $connections_before $name] ne [net_connections $net]} continue
+  [dict get $wires_before $name] attach $net
+  $net setWireOrdered 0
+  dict unset wires_before $name
+  incr restored
+}
+dict for {name copy} $wires_before {
+  odb::dbWire_destroy $copy
+}
+puts "eco: wires put back on $restored nets whose pins and cells did not change"
+
 set unguided {}
 dict for {name net} $changed_nets {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
@@ -271,38 +316,48 @@ puts "eco: $routed_nets nets keep their wires, $open_nets nets are routed again"
 
 # detailed route
 # The router runs until clean, at most twenty passes, as the detailed route
-# of both levels does.
+# of both levels does. In its first three passes it routes only the nets
+# that have no wire and keeps every other wire, so the ECO's nets start
+# among fixed neighbours and most of its work comes later: on slice-route-10
+# 1,183 nets left 17,812 violations after the first pass and 37 after
+# eighteen. A round that ends with violations is therefore followed by a
+# second one of up to twenty passes, which starts from the first one's wires.
 # A pin that the changed cells left without an access point stops the
 # router (DRT-1231), often on a net that the ECO did not touch. The wires of
 # every such pin's net are then removed and the route is run again.
 eco_step "detailed route"
 set route_passes 20
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
-      -output_maze $::env(BUILD_DIR)/eco_maze.log \
-      -droute_end_iter [expr {$route_passes - 1}] \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt > 3 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    if {$inst_name eq "PIN"} {
-      set net [[$block findBTerm $term_name] getNet]
-    } else {
-      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+set route_rounds 2
+for {set round 1} {$round <= $route_rounds} {incr round} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
+        -output_maze $::env(BUILD_DIR)/eco_maze.log \
+        -droute_end_iter [expr {$route_passes - 1}] \
+        -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || [llength $pins] == 0} {
+      error $message
     }
-    puts "eco: $pin has no access point, the wires of [$net getName] are removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach {line pin} $pins {
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      if {$inst_name eq "PIN"} {
+        set net [[$block findBTerm $term_name] getNet]
+      } else {
+        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      }
+      puts "eco: $pin has no access point, the wires of [$net getName] are removed"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  puts "eco: round $round of the detailed route leaves [drt::detailed_route_num_drvs] violations"
+  if {[drt::detailed_route_num_drvs] == 0} break
 }
 puts "eco: [drt::detailed_route_num_drvs] router violations left"
 check_antennas -report_file $::env(BUILD_DIR)/eco_antennas.rpt

@@ -8,6 +8,11 @@
 # registers, counting 0.25 ps for each um of new wire. A pin over 60 um away
 # would need a repeater and is not taken, a net takes at most four hung
 # buffers, and a buffer moves only for a gain of 10 ps.
+# A feeder behind a repeater is not taken out. On slice-route-10 four were,
+# so that their gates hung on the repeaters, and on the ECO stage's
+# extraction the registers below the repeater of feeder 9 came 85 ps after
+# the free ones at FF, not earlier, since the repeater then drove the whole
+# long wire and twelve gates; hold missed by 70.9 ps at FF.
 set clock_net [[$block findBTerm core_clk] getNet]
 set hung_pattern {^clkbuf_(gate|feed|macro)_}
 
@@ -99,7 +104,6 @@ proc rebalance_cost {points x y target} {
 }
 
 set moved 0
-set late {}
 foreach {unit sinks} $hung {
   set input [$unit findITerm A]
   set current [$input getNet]
@@ -121,43 +125,12 @@ foreach {unit sinks} $hung {
   }
   puts [format "rebalance: %s, %d clock pins at %.1f ps against %.1f ps, on %s" [$unit getName] \
     [llength $sinks] $sink_mean $free_mean [$current getName]]
-  if {$best eq "" || $current_cost - $best_cost < 10.0} {
-    if {$sink_mean - $free_mean > 30.0 && [string match *_repeat [$unit getName]]} {
-      lappend late $unit
-    }
-    continue
-  }
+  if {$best eq "" || $current_cost - $best_cost < 10.0} continue
   $input disconnect
   $input connect [$block findNet $best]
   dict incr taken [$current getName] -1
   dict incr taken $best
   incr moved
   puts [format "rebalance: %s moved to %s, cost %.1f ps against %.1f ps" [$unit getName] $best $best_cost $current_cost]
-  if {$best_lateness > 30.0 && [string match *_repeat [$unit getName]]} {
-    lappend late $unit
-  }
 }
 puts "rebalance: free registers at [format %.1f $free_mean] ps, $moved of [expr {[llength $hung] / 2}] hung buffers moved"
-
-# feeders taken out
-# Where a repeater stands ahead of a feeder and the registers below stay, or
-# are expected after the move to stay, over 30 ps after the free registers'
-# mean, the feeder is taken out and its gates hang on the repeater, one stage
-# less.
-set removed 0
-foreach repeater $late {
-  set feeder_name [regsub {_repeat$} [$repeater getName] ""]
-  set feeder [$block findInst $feeder_name]
-  set repeat_net [[$repeater findITerm Y] getNet]
-  set feed_net [[$feeder findITerm Y] getNet]
-  foreach load [$feed_net getITerms] {
-    if {[$load isOutputSignal]} continue
-    $load disconnect
-    $load connect $repeat_net
-  }
-  odb::dbInst_destroy $feeder
-  odb::dbNet_destroy $feed_net
-  incr removed
-  puts "rebalance: $feeder_name taken out, its gates hang on [$repeater getName]"
-}
-puts "rebalance: $removed feeders taken out"

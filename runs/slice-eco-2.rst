@@ -1,0 +1,79 @@
+ECO stage on the routed slice of slice-route-10
+==============================================
+
+These trials ran the ECO stage (``flow/common/eco.tcl``) on the routed
+slice of slice-route-10 (extracted setup -234.4 ps at SS, hold -3.9 ps at
+FF, 508 pins over the slew limit at SS), each from the same routed
+database. Six threads for the stage unless given.
+
+Cause of the slow detailed route
+--------------------------------
+
+In slice-route-10 the stage's repair changed 1,183 nets, but the router met
+4,342 nets without wires, and its first pass left 52,392 violations. Counts
+of unwired nets taken at each step of a trial showed that repair leaves
+none but its own 569 new nets, and that the incremental global route
+removes the wires of 3,231 nets, 3,159 of them with the same pins and cells
+as before: the nets that repair touched on its way, including moves that it
+took back. The stage now keeps a copy of every wire before repair and puts
+it back on each such net after the global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - nets routed again
+     - router violations by pass
+   * - slice-route-10
+     - none
+     - 4,342
+     - 52,392, 13,882, 10,682, 9,198 (stopped)
+   * - 1
+     - wires put back
+     - 1,183
+     - 17,812, 3,868, 3,097, 2,246, 1,961, 1,875, 1,815, 1,779, 1,764,
+       1,635, 1,069, 770, 474, 278, 195, 133, 88, 88, 52, 37 after the last
+       pass (89 minutes)
+   * - 2
+     - as 1, and the route stage's layer reserve and ``-allow_congestion``
+       in the global route
+     - 1,183
+     - 16,018 after the first pass (stopped for trial 3)
+
+Trial 2's global route without ``-allow_congestion`` would also have
+removed the wires of nets through congested cells; with it, 5 nets lost
+their wires. Its first pass differed little from trial 1's, so the stage
+keeps trial 1's settings. In the first three passes the router routes only
+the nets that have no wire and holds every other wire fixed, which is where
+the ECO's nets meet most of their violations; the later passes rip up
+round each violation. Since trial 1 ended at 37 violations after its
+twenty passes, a round that ends with violations is followed by a second
+one.
+
+Timing after the ECO stage
+--------------------------
+
+Trial 1 reached, on the extraction of its routed result, setup +2.9 ps at
+SS and 4 pins over the slew limit, but hold -24.0 ps at SS and -70.9 ps at
+FF. The worst hold paths end at registers below the repeater of feeder 9,
+whose feeder the rebalance had taken out: the repeater then drove the long
+wire and twelve gates, and its gates' clock pins came 120 ps after it at
+FF. The registers below it came about 85 ps after the free ones, not
+earlier. The repair had not seen this, since the extraction read again
+after the clock changes described the repeater's net with its old single
+load, so the gates had no wire at all in its estimate.
+
+The rebalance therefore no longer takes feeders out, and the nets whose
+pins the clock changes alter keep their placement estimate: their networks
+are left out of the extraction that the stage reads again.
+
+Two other trials were stopped before detailed route:
+
+- trial 3 routed the whole slice again, globally from scratch, after the
+  repair. The new global route gave setup -115.5 ps and 274 pins over the
+  slew limit at SS, so the repair made on the old route's extraction no
+  longer held.
+- trial 4 ran without the rebalance. Setup repair reached +24.8 ps, and
+  hold repair with 48 buffers then left setup at -112.5 ps on the
+  stage's estimate; the path was not read.
