@@ -455,7 +455,12 @@ the tree builder runs, so it builds the trees of the top's registers and clock
 gates alone. A root buffer at the clock pin then drives one branch buffer per
 slice, each branch runs to a buffer beside its slice's pin, with repeaters
 every 60 um, and branches that arrive early are padded with the smallest
-clock buffer until all eight arrive within one pad (about 20 ps).
+clock buffer until all eight arrive within one pad (about 20 ps). The
+branches' wires are estimated from placement there, and on the extraction of
+top-route-3 the eight pins came 297.7 to 395.2 ps after the edge at SS, so
+the ECO stage pads the early branches again, or takes pads off the late
+ones, toward the eight pins' mean on the extracted arrivals
+(``flow/top/rebalance.tcl``; run top-eco-1).
 
 Last, the register branch, which is every other load of the clock pin's net,
 is padded until the top's mean register arrival meets the trunk's arrival
@@ -515,9 +520,10 @@ the clock pin, and a gated register six to eight, the gate counted.
 
 The routed feeder nets are slower than their placement estimate, so the ECO
 stage hangs the feeders and macro leaf buffers again on the extracted
-arrivals, on nets within 60 um. A feeder whose registers stay more than
-30 ps after the free registers' mean behind a repeater is taken out, and its
-gates hang on the repeater, one stage less (``flow/slice/rebalance.tcl``).
+arrivals, on nets within 60 um (``flow/slice/rebalance.tcl``). Feeders are
+not taken out: where one was, so that its gates hung on its repeater, the
+repeater drove the whole long wire and twelve gates, and on the extraction
+its registers came about 85 ps after the free ones at FF (run slice-eco-2).
 
 The tree is built at the slow corner (SS, 0.63 V, 100 C) with estimated
 wires and checked at every corner by ``make clock-tree``. The figures below

@@ -89,7 +89,7 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/common/eco.tcl $(top_backend_common))
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
 $(top_backend)/final.odb: $(top_backend)/eco.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/common/finish.tcl $(top_backend_common))

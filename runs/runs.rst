@@ -318,3 +318,23 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router (nine passes)
      - 177,431 (detailed route)
      - ``top-route-3.rst``
+   * - slice-eco-2
+     - ``isu_slice``
+     - ECO stage on the routed slice of slice-route-10, five trials
+     - +12.3 (repair's estimate); +2.9 (extracted, trial 1)
+     - 0 (repair's estimate)
+     - +10.0 (repair's estimate, FF); -70.9 (extracted, FF, trial 1)
+     - not measured
+     - 37 router after twenty passes (trial 1); trial 5 not converged
+     - n/a
+     - ``slice-eco-2.rst``
+   * - top-eco-1
+     - ``isu_top``
+     - ECO stage on the routed top of top-route-3, stopped in detailed route
+     - -7.4 (repair's estimate; -26.1 extracted before)
+     - -0.0 (repair's estimate)
+     - +10.1 (repair's estimate, FF)
+     - not measured
+     - about 4,620 router, stalled
+     - n/a
+     - ``top-eco-1.rst``

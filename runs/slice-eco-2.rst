@@ -77,3 +77,52 @@ Two other trials were stopped before detailed route:
 - trial 4 ran without the rebalance. Setup repair reached +24.8 ps, and
   hold repair with 48 buffers then left setup at -112.5 ps on the
   stage's estimate; the path was not read.
+
+A trial between 4 and 5 read the extraction without the networks of the two
+clock nets that the rebalance changed, so that they would fall back on the
+placement estimate. That estimate gives a clock net no wire: the clock
+entry net read 5.7 fF against 50.5 fF extracted, the whole tree came about
+110 ps early in repair's view, and hold repair then took setup to
+-124.6 ps. It was stopped, and the stage reads the whole extraction again,
+as before.
+
+Trial 5: the stage as committed
+-------------------------------
+
+Trial 5 is the stage as the make flow runs it after the changes above
+(feeders not taken out, hold repaired in functional mode first, wires put
+back, a second round of detailed route). The rebalance moved one repeater
+(``clkbuf_feed_12_repeat`` to the clock entry net, 51.4 ps against 72.2 ps
+on its cost). Repair reached, on its estimate, setup +12.3 ps at SS, hold
++10.0 ps at FF and 4 pins over the slew limit, with 493 new cells (252 slew
+buffers, 241 hold buffers, the hold pass with scan_en free finding nothing
+left) and 1,027 nets to route again; 2,738 wires were put back.
+
+In the third pass the router stopped on a scan input with no access point
+(DRT-1231, ``u_issue.media_req_data[491]/SI``); the stage removed that
+net's wires and started the route again, from the database before the
+route, and lost the two passes' work:
+
+   16,667, 3,679, then after the restart 20,139, 7,170, 6,352, 5,367,
+   5,212, 5,092, 4,975, 4,940, 4,859, 4,718, 4,307, 3,982, 3,780, 3,754,
+   3,705, 3,676
+
+against trial 1's 2,246 to 37 over the same passes. The restart is the
+likely cause of the slower convergence, but it was not shown by a trial
+without it.
+
+The route stage with hold repaired in functional mode first
+------------------------------------------------------------
+
+A trial ran the slice's tree and route stages again from the placement of
+slice-route-10 with hold repaired in functional mode first, in both
+stages, outside the make flow (two threads for the tree, four for the
+route). The tree inserted 2,397 hold buffers and then 1 with scan_en free
+(2,398 in one pass in slice-route-10), and its figures matched
+slice-route-10's to the picosecond, but the first global route then came
+to -252.0 ps of setup and -70.8 ps of hold (-176.9 ps and -88.0 ps in
+slice-route-10), so the two runs do not compare pass for pass. After the
+route stage's repair, with 1,333 hold buffers in functional mode and 5
+with scan_en free, setup was -180.2 ps and hold -17.0 ps (-236.0 ps and
++1.1 ps with 4 hold buffers in slice-route-10). The route stage keeps its
+single hold pass until a trial from the same tree decides it.

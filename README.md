@@ -31,9 +31,16 @@ Since slice-route-9 and top-route-2 the layout has changed in these ways:
   116 ps to 68.9 ps against 62.5 ps (slice-route-10).
 - An ECO stage between detailed route and the finish repairs both levels on
   the routed layout's extraction and, in the slice, hangs the gate feeders
-  again on the extracted arrivals. Its repair reaches setup and hold on its
-  own estimate, but the detailed route of its changes has not yet converged
-  (slice-route-10), so no layout has come through it.
+  again on the extracted arrivals; in the top it pads the trunk's branches
+  again toward the eight slice pins' mean. On slice-route-10 its repair
+  reaches setup +12.3 ps and hold +10.0 ps on its own estimate. Putting back
+  the wires that the incremental global route removed from unchanged nets
+  brought its detailed route from 52,392 violations after the first pass to
+  17,812, and down to 37 after twenty passes (slice-eco-2), but no layout
+  has yet come through it clean: trial 1 took feeders out, which left hold
+  at -70.9 ps at FF on its extraction, and trial 5, as committed, lost its
+  first passes to a restart on a pin without access. On the top the
+  stage's route stalls at about 4,620 violations (top-eco-1).
 - The top is placed and routed in detail on the grid derived from the
   slices' current: the tree tracks the slices at SS, TT and FF with 3,959
   hold buffers (12,253 in top-cts-2), and detailed route is clean after nine
@@ -49,8 +56,12 @@ views without them (the hand-off views leave them out); and the flow's
 two-corner sessions read FF hold about 36 ps better than a session with the
 fast corner alone, as sign-off runs it (slice-cts-4). The tree stage's hold
 repair puts delay cells on shared input nets such as `cpl_ready`, whose
-setup paths then miss, and the ECO stage's detailed route has not converged
-on the slice's 570 new cells within a session (slice-route-10).
+setup paths then miss: hold repair keeps a buffer while the worst setup
+slack does not fall below its margin, and with scan_en free the worst path
+need not be the one that the buffer lengthens. The ECO stage repairs hold in
+functional mode first; the tree and route stages do not yet (slice-eco-2).
+The ECO stage's detailed route has not converged within a session on either
+level (slice-eco-2, top-eco-1).
 
 | target | specification | measured | run |
 |---|---|---|---|
