@@ -48,8 +48,8 @@ keeps trial 1's settings. In the first three passes the router routes only
 the nets that have no wire and holds every other wire fixed, which is where
 the ECO's nets meet most of their violations; the later passes rip up
 round each violation. Since trial 1 ended at 37 violations after its
-twenty passes, a round that ends with violations is followed by a second
-one.
+twenty passes, a round that ended with violations was followed by a second
+one in trial 5.
 
 Timing after the ECO stage
 --------------------------
@@ -105,11 +105,15 @@ route, and lost the two passes' work:
 
    16,667, 3,679, then after the restart 20,139, 7,170, 6,352, 5,367,
    5,212, 5,092, 4,975, 4,940, 4,859, 4,718, 4,307, 3,982, 3,780, 3,754,
-   3,705, 3,676
+   3,705, 3,676, 3,613
 
-against trial 1's 2,246 to 37 over the same passes. The restart is the
-likely cause of the slower convergence, but it was not shown by a trial
-without it.
+against trial 1's 2,246 to 37 over the same passes. A second round from
+that round's wires then stayed at 4,201, 3,731, 3,743, 3,741, 3,741 and
+3,731, each pass taking under a minute and touching little, and the run
+was stopped; the second round is taken out of the stage again. The restart
+is one likely cause of the slower convergence, but it was not shown by a
+trial without it, and the top's route stalled in the same way without one
+(top-eco-1).
 
 The route stage with hold repaired in functional mode first
 ------------------------------------------------------------

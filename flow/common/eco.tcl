@@ -319,45 +319,40 @@ puts "eco: $routed_nets nets keep their wires, $open_nets nets are routed again"
 # of both levels does. In its first three passes it routes only the nets
 # that have no wire and keeps every other wire, so the ECO's nets start
 # among fixed neighbours and most of its work comes later: on slice-route-10
-# 1,183 nets left 17,812 violations after the first pass and 37 after
-# eighteen. A round that ends with violations is therefore followed by a
-# second one of up to twenty passes, which starts from the first one's wires.
+# 1,183 nets left 17,812 violations after the first pass and 37 after the
+# twentieth. A second round from the first one's wires did not help: it
+# stayed between 3,731 and 4,201 for six passes (slice-eco-2).
 # A pin that the changed cells left without an access point stops the
 # router (DRT-1231), often on a net that the ECO did not touch. The wires of
 # every such pin's net are then removed and the route is run again.
 eco_step "detailed route"
 set route_passes 20
-set route_rounds 2
-for {set round 1} {$round <= $route_rounds} {incr round} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
-        -output_maze $::env(BUILD_DIR)/eco_maze.log \
-        -droute_end_iter [expr {$route_passes - 1}] \
-        -verbose 1
-    } message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt > 3 || [llength $pins] == 0} {
-      error $message
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
+      -output_maze $::env(BUILD_DIR)/eco_maze.log \
+      -droute_end_iter [expr {$route_passes - 1}] \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt > 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    if {$inst_name eq "PIN"} {
+      set net [[$block findBTerm $term_name] getNet]
+    } else {
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
     }
-    foreach {line pin} $pins {
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-      if {$inst_name eq "PIN"} {
-        set net [[$block findBTerm $term_name] getNet]
-      } else {
-        set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-      }
-      puts "eco: $pin has no access point, the wires of [$net getName] are removed"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    puts "eco: $pin has no access point, the wires of [$net getName] are removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: round $round of the detailed route leaves [drt::detailed_route_num_drvs] violations"
-  if {[drt::detailed_route_num_drvs] == 0} break
 }
 puts "eco: [drt::detailed_route_num_drvs] router violations left"
 check_antennas -report_file $::env(BUILD_DIR)/eco_antennas.rpt
