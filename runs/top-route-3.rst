@@ -57,6 +57,40 @@ Detailed route is clean after nine passes, where top-route-2 stopped at 292
 violations after four. The worst setup path after the second global route
 is 7.3 ps short, and hold is 20.4 ps short at the fast corner.
 
-Not run: the ECO stage, the finish and sign-off, which wait for the finished
-slice of slice-route-10 and its views. The drop on the new grid is still
-the prototype's figure (top-grid-1).
+Sign-off without the ECO stage
+------------------------------
+
+The routed top was finished without the ECO stage (the stage's own route
+did not converge, top-eco-1) and the whole ``signoff run`` of the top ran on
+it with ``--record``, on six jobs, timed through the views of the finished
+slice of slice-route-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-2
+     - top-route-3
+   * - IR drop, static, VDD / VSS
+     - 4.55% / 4.75%
+     - 0.66% / 0.64% (1.75% share), passes
+   * - LVS shorts
+     - 34
+     - 1 (``net35318``, which drives ``u_slice4/req_data[420]``, to the
+       inside of ``u_slice4``)
+   * - setup, SS
+     - -123 ps
+     - -26.1 ps (10 endpoints, ``media0_rsp_valid`` into ``u_slice0``)
+   * - hold, SS / TT / FF
+     - -4 / -29 / -61 ps
+     - -12.4 / -22.2 / -26.6 ps (scan hops in ``u_merge_lower_first``)
+   * - pins over the slew limit, SS
+     - 1,449
+     - 198 (worst 472 ps)
+
+The setup miss comes from the trunk: its eight slice pins spread from 279.7
+to 372.3 ps at SS on the extraction (within one pad, about 20 ps, on the
+tree stage's estimate), and ``u_slice0``'s pin is the earliest, while the
+top's registers meet the slices' registers within 4 ps on average. The ECO
+stage now pads the trunk again on the extracted arrivals (top-eco-1).
+

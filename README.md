@@ -77,9 +77,9 @@ level (slice-eco-2, top-eco-1).
 | slice hold slack | 0 at sign-off | -3.9 ps at FF (one scan hop), extracted | slice-route-10 sign-off |
 | slice routing | no overflow at global route | 0 tracks after 14 extra rip-up rounds, before and after repair; 0 router violations after fifteen passes | slice-route-10 |
 | slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.48% VSS, fed at the new top grid's vias | slice-route-10 sign-off |
-| top IR drop | 1.75% share of 2.5% | 4.55% VDD, 4.75% VSS in sign-off; 0.67% and 0.64% for the new grid in a prototype | top-route-2 sign-off, top-grid-1 |
+| top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS on the new grid, static, at the 1,500 and 1,470 feed points | top-route-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
-| top setup slack, SS | 0 at sign-off | -123 ps, extracted, through the slices' views (top-route-2); -7.3 ps at global route after repair on the new grid (top-route-3) | top-route-2 sign-off, top-route-3 |
+| top setup slack, SS | 0 at sign-off | -26.1 ps, extracted, through the slices' views, before the ECO stage (top-route-3); -7.4 ps on the ECO stage's estimate after the trunk is padded again (top-eco-1) | top-route-3 sign-off, top-eco-1 |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
