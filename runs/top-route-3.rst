@@ -87,6 +87,9 @@ slice of slice-route-10.
    * - pins over the slew limit, SS
      - 1,449
      - 198 (worst 472 ps)
+   * - DRC, in the windows that the deck read
+     - spine markers on M4, V4 and V5 (15)
+     - 56 V7.AUX.1 (V7 not inside M7 and M8) at (262.2, 355.9) um
 
 The setup miss comes from the trunk: its eight slice pins spread from 279.7
 to 372.3 ps at SS on the extraction (within one pad, about 20 ps, on the

@@ -14,8 +14,9 @@ The design is **not signed off**. The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
 the one change after freeze, with its reason in the plan. The last whole
 `signoff run` of each level is recorded in `runs/signoff.csv` (slice-route-10
-and top-route-2), and `signoff/pending` lists every open check with its
-figure. The slice's run passes 24 checks, among them bench, equivalence,
+and top-route-2); the whole run on top-route-3 had given every check but
+routing and clocks when its figures were taken into `signoff/pending`, which
+lists every open check with its figure. The slice's run passes 24 checks, among them bench, equivalence,
 gate-level simulation, mutants, coverage, crossings, routing, DRC, LVS, power
 and IR drop (0.48%), and leaves slack, clock port skew and electrical open.
 
@@ -44,8 +45,9 @@ Since slice-route-9 and top-route-2 the layout has changed in these ways:
 - The top is placed and routed in detail on the grid derived from the
   slices' current: the tree tracks the slices at SS, TT and FF with 3,959
   hold buffers (12,253 in top-cts-2), and detailed route is clean after nine
-  passes (top-route-3). Its ECO stage, finish and sign-off have not run on
-  it.
+  passes (top-route-3). Finished without the ECO stage, its sign-off run
+  gives IR drop 0.66% and 0.64% against the top's 1.75% share, 1 LVS short,
+  setup -26.1 ps and hold -26.6 ps at FF (top-route-3).
 - The technology set-up keeps the date of files whose content is unchanged,
   so a change of the generator no longer reruns synthesis.
 
