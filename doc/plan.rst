@@ -518,12 +518,14 @@ and a feeder more than 60 um from its tree net gets a repeater halfway, whose
 stage is counted when the net is chosen. A free register lies six cells below
 the clock pin, and a gated register six to eight, the gate counted.
 
-The routed feeder nets are slower than their placement estimate, so the ECO
-stage hangs the feeders and macro leaf buffers again on the extracted
-arrivals, on nets within 60 um (``flow/slice/rebalance.tcl``). Feeders are
-not taken out: where one was, so that its gates hung on its repeater, the
-repeater drove the whole long wire and twelve gates, and on the extraction
-its registers came about 85 ps after the free ones at FF (run slice-eco-2).
+The routed feeder nets are slower than their placement estimate. Hanging
+the feeders and macro leaf buffers again on the extracted arrivals in the
+ECO stage was tried and taken out again: taking a feeder out put its
+registers about 85 ps late at FF (run slice-eco-2), and moving only the
+repeater of feeder 12 to the clock entry net left 224 endpoints under the
+hold margin, whose 241 hold buffers crowded the completion buffer's corner
+so that the detailed route stalled (run slice-eco-3). The ECO stage moves
+no clock buffer of the slice.
 
 The tree is built at the slow corner (SS, 0.63 V, 100 C) with estimated
 wires and checked at every corner by ``make clock-tree``. The figures below

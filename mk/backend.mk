@@ -34,7 +34,7 @@ $(backend)/global_route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/sl
 $(backend)/route.odb: $(backend)/global_route.odb $(call stamp,slice-detail,flow/slice/detail.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/detail.tcl,$(backend)/detail.log)
 
-$(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/slice/rebalance.tcl flow/common/eco.tcl $(backend_common))
+$(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/common/eco.tcl flow/common/route_repair.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/eco.tcl,$(backend)/eco.log)
 
 $(backend)/final.odb: $(backend)/eco.odb $(call stamp,slice-finish,flow/slice/finish.tcl flow/common/finish.tcl $(backend_common))
@@ -42,15 +42,29 @@ $(backend)/final.odb: $(backend)/eco.odb $(call stamp,slice-finish,flow/slice/fi
 
 $(backend)/final.gds: $(backend)/final.odb
 
+# view constraints
+# write_timing_model counts a port's driving cell into every arc, which the
+# level above then counts again, so the views, the flow's and the hand-off's,
+# read the functional SDC without set_driving_cell. A command continued onto
+# a second line would leave its tail behind, so it stops the copy.
+view_sdc := $(BUILD)/view_sdc
+$(view_sdc)/%_view.sdc: $(PROJECT_ROOT)/constraints/%_func.sdc
+	mkdir -p $(@D)
+	if grep -n 'set_driving_cell.*\\$$' $<; then echo "views: $< continues a set_driving_cell command"; exit 1; fi
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	if grep -n 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; fi
+
 # views, one session a corner
 # The slow session also writes the abstract and the extracted parasitics.
+# The top's finish and sign-off read these; the top's tree and route read
+# the views of the global route below, which keep the driving cells.
 views := $(backend)/views
-$(views)/isu_slice_slow.lib: $(backend)/final.odb $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
+$(views)/isu_slice_slow.lib: $(backend)/final.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(views)
-	$(call backend_stage,$(backend_vars) VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=slow,flow/slice/views.tcl,$(views)/slow.log)
+	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=slow,flow/slice/views.tcl,$(views)/slow.log)
 
 $(views)/isu_slice_%.lib: $(views)/isu_slice_slow.lib
-	$(call backend_stage,$(backend_vars) VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=$*,flow/slice/views.tcl,$(views)/$*.log)
+	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=$*,flow/slice/views.tcl,$(views)/$*.log)
 
 # views of the global-route database for the top's tree and route
 route_views := $(backend)/route_views
@@ -89,10 +103,10 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl $(top_backend_common))
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl flow/common/route_repair.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
-$(top_backend)/final.odb: $(top_backend)/eco.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/common/finish.tcl $(top_backend_common))
+$(top_backend)/final.odb: $(top_backend)/eco.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/top/power_vias.tcl flow/common/finish.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars),flow/top/finish.tcl,$(top_backend)/finish.log)
 
 $(top_backend)/final.gds: $(top_backend)/final.odb

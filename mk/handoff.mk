@@ -39,25 +39,14 @@ if ! cmp -s <(grep -v '^\*DATE ' $(1)) <(grep -v '^\*DATE ' $(2)); then \
 fi
 endef
 
-# view constraints
-# write_timing_model counts a port's driving cell into every arc, which the
-# chip then counts again, so the views read the functional SDC without
-# set_driving_cell. A command continued onto a second line would leave its
-# tail behind, so it stops the copy.
-$(handoff_work)/%_view.sdc: $(PROJECT_ROOT)/constraints/%_func.sdc
-	mkdir -p $(@D)
-	if grep -n 'set_driving_cell.*\\$$' $<; then echo "handoff: $< continues a set_driving_cell command"; exit 1; fi
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
-	if grep -n 'set_driving_cell' $@; then echo "handoff: $@ still sets a driving cell"; rm -f $@; exit 1; fi
-
 # slice
 # flow/slice/views.tcl writes the abstract and the extraction in its slow
 # session, and the other corners read that extraction.
 slice_database := $(call handoff_input,$(HANDOFF_SLICE_DIR)/final.odb)
 slice_spef := $(call handoff_input,$(HANDOFF_SLICE_DIR)/final.spef)
-slice_view_inputs := $(slice_database) $(handoff_work)/isu_slice_view.sdc \
+slice_view_inputs := $(slice_database) $(view_sdc)/isu_slice_view.sdc \
   $(call stamp,handoff-slice,flow/slice/views.tcl flow/slice/corners.tcl)
-slice_view_vars = SDC=$(handoff_work)/isu_slice_view.sdc BUILD_DIR=$(HANDOFF_SLICE_DIR) \
+slice_view_vars = SDC=$(view_sdc)/isu_slice_view.sdc BUILD_DIR=$(HANDOFF_SLICE_DIR) \
   VIEW_STAGE=final VIEWS_DIR=$(handoff_slice)
 
 $(handoff_slice)/isu_slice_slow.lib $(handoff_slice)/isu_slice.lef $(handoff_slice)/isu_slice.spef &: $(slice_view_inputs) $(slice_spef)
@@ -72,9 +61,9 @@ $(handoff_slice)/isu_slice_%.lib: $(handoff_slice)/isu_slice.spef $(slice_view_i
 # The top is timed through the slice's hand-off views of the same corner.
 top_database := $(call handoff_input,$(HANDOFF_TOP_DIR)/final.odb)
 top_spef := $(call handoff_input,$(HANDOFF_TOP_DIR)/final.spef)
-top_view_inputs := $(top_database) $(handoff_work)/isu_top_view.sdc \
+top_view_inputs := $(top_database) $(view_sdc)/isu_top_view.sdc \
   $(call stamp,handoff-top,flow/top/views.tcl flow/top/corners.tcl flow/slice/corners.tcl)
-top_view_vars = SDC=$(handoff_work)/isu_top_view.sdc BUILD_DIR=$(HANDOFF_TOP_DIR) \
+top_view_vars = SDC=$(view_sdc)/isu_top_view.sdc BUILD_DIR=$(HANDOFF_TOP_DIR) \
   VIEWS_DIR=$(handoff_top) SLICE_VIEWS=$(handoff_slice)
 
 $(handoff_top)/isu_top_slow.lib $(handoff_top)/isu_top.lef $(handoff_top)/isu_top.spef &: $(top_view_inputs) $(top_spef) $(handoff_slice)/isu_slice_slow.lib

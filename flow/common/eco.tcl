@@ -84,6 +84,8 @@ eco_figures "before, extracted"
 # incremental global route
 # The route stage left its guides in the database. The router loads them as
 # its routes, so only the nets that the ECO changes are routed again.
+# Setting the route stage's layer reserve first changed nothing: the first
+# pass of the detailed route met 38,903 violations either way (slice-eco-3).
 eco_step "incremental global route"
 global_route -start_incremental
 
@@ -117,22 +119,10 @@ proc net_connections {net} {
   return [lsort $pins]
 }
 
-# Each net's wire is copied too. The incremental global route removes the
-# wires of every net that repair touched on its way, including moves that it
-# took back, and on slice-route-10 that left 3,159 nets without wires whose
-# pins and cells had not changed; the detailed route then had 4,342 nets to
-# route among the others instead of 1,183. Such wires are put back below.
 set connections_before {}
-set wires_before {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set connections_before [$net getName] [net_connections $net]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set copy [odb::dbWire_create $block]
-    $copy append $wire
-    dict set wires_before [$net getName] $copy
-  }
 }
 
 # clock changes of the level
@@ -275,84 +265,62 @@ dict for {name net} $changed_nets {
 set congestion_report $::env(BUILD_DIR)/eco_congestion.rpt
 file delete -force $congestion_report
 global_route -end_incremental -verbose -congestion_report_file $congestion_report
-set restored 0
+
+# Every signal wire is removed, and the detailed route starts again from the
+# guides: those of the route stage on the nets that the ECO left alone, and
+# the incremental global route's on the others. An incremental detailed
+# route among the old wires did not converge on either level: on
+# slice-route-10 it ended at 37 violations after twenty passes at best, and
+# at 3,613 once a pin without access point (DRT-1231, on a net that the ECO
+# had not touched) restarted it; at the top it stalled near 4,620
+# (slice-eco-2, top-eco-1). The full detailed route of the route stage
+# converges on both levels (slice-route-10, top-route-3).
+set removed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  set name [$net getName]
-  if {[dict exists $changed_nets $name] || ![dict exists $wires_before $name]} continue
-  if {[dict get $connections_before $name] ne [net_connections $net]} continue
-  [dict get $wires_before $name] attach $net
-  $net setWireOrdered 0
-  dict unset wires_before $name
-  incr restored
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
 }
-dict for {name copy} $wires_before {
-  odb::dbWire_destroy $copy
-}
-puts "eco: wires put back on $restored nets whose pins and cells did not change"
+puts "eco: wires of $removed nets removed"
 
 set unguided {}
-dict for {name net} $changed_nets {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
     lappend unguided $name
   }
 }
 if {[llength $unguided] > 0} {
-  puts stderr "eco: [llength $unguided] changed nets have no guide, first [lrange $unguided 0 9]"
+  puts stderr "eco: [llength $unguided] nets have no guide, first [lrange $unguided 0 9]"
   exit 1
 }
 
-set routed_nets 0
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
-  } elseif {[llength [$net getGuides]] > 0} {
-    incr open_nets
-  }
-}
-puts "eco: $routed_nets nets keep their wires, $open_nets nets are routed again"
+# The database before the detailed route lets a trial of the router start
+# here.
+write_db $::env(BUILD_DIR)/eco_global_route.odb
 
 # detailed route
-# The router runs until clean, at most twenty passes, as the detailed route
-# of both levels does. In its first three passes it routes only the nets
-# that have no wire and keeps every other wire, so the ECO's nets start
-# among fixed neighbours and most of its work comes later: on slice-route-10
-# 1,183 nets left 17,812 violations after the first pass and 37 after the
-# twentieth. A second round from the first one's wires did not help: it
-# stayed between 3,731 and 4,201 for six passes (slice-eco-2).
-# A pin that the changed cells left without an access point stops the
-# router (DRT-1231), often on a net that the ECO did not touch. The wires of
-# every such pin's net are then removed and the route is run again.
+# As in the route stage: at most twenty passes, and it stops once clean.
+# Every pass leaves its own report (eco_drc.rpt-N.rpt).
 eco_step "detailed route"
-set route_passes 20
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
-      -output_maze $::env(BUILD_DIR)/eco_maze.log \
-      -droute_end_iter [expr {$route_passes - 1}] \
-      -verbose 1
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt > 3 || [llength $pins] == 0} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-    if {$inst_name eq "PIN"} {
-      set net [[$block findBTerm $term_name] getNet]
-    } else {
-      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    }
-    puts "eco: $pin has no access point, the wires of [$net getName] are removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
+  -output_maze $::env(BUILD_DIR)/eco_maze.log \
+  -drc_report_iter_step 1 \
+  -droute_end_iter 20 \
+  -verbose 1
+
+# last violations
+# The nets that the router's report names are routed again among the
+# others, at most twice (flow/common/route_repair.tcl).
+source flow/common/route_repair.tcl
+for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
+  eco_step "route repair, round $round"
+  route_violating_nets $block $::env(BUILD_DIR)/eco_drc.rpt 20 \
+    -output_maze $::env(BUILD_DIR)/eco_maze.log
 }
 puts "eco: [drt::detailed_route_num_drvs] router violations left"
 check_antennas -report_file $::env(BUILD_DIR)/eco_antennas.rpt

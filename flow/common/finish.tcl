@@ -1,6 +1,12 @@
 read_db $::env(BUILD_DIR)/eco.odb
 source $tech_dir/rc.tcl
 
+# The top's partial power vias at the slices' edges (flow/top/power_vias.tcl).
+if {$level eq "isu_top"} {
+  source flow/top/power_vias.tcl
+  puts "finish: [remove_partial_power_vias [ord::get_db_block]] partial M7 to M8 power vias removed"
+}
+
 # fill
 # Decap cells placed after routing can break spacing to the wires, so the
 # rows are filled with plain fillers.
