@@ -338,3 +338,23 @@ memory macros rest on their typical-only views and are estimates.
      - about 4,620 router, stalled
      - n/a
      - ``top-eco-1.rst``
+   * - top-eco-2
+     - ``isu_top``
+     - ECO stage on top-route-3 with the full detailed route, a trial outside the make flow
+     - -8.4 (extracted)
+     - -0.016
+     - +8.8 (extracted, FF)
+     - not measured
+     - 9 router after twenty passes; 0 after the nets named were routed again
+     - n/a
+     - ``top-eco-2.rst``
+   * - slice-eco-3
+     - ``isu_slice``
+     - ECO stage on slice-route-10 with the full detailed route, without the feeder rebalance
+     - +7.0 (extracted)
+     - 0
+     - +1.3 (extracted, FF)
+     - 0 tracks
+     - 14 router after twenty-one passes and two rounds of route repair
+     - n/a
+     - ``slice-eco-3.rst``

@@ -31,17 +31,17 @@ Since slice-route-9 and top-route-2 the layout has changed in these ways:
   on the tree's estimate, against 43 ps. Port register skew at SS went from
   116 ps to 68.9 ps against 62.5 ps (slice-route-10).
 - An ECO stage between detailed route and the finish repairs both levels on
-  the routed layout's extraction and, in the slice, hangs the gate feeders
-  again on the extracted arrivals; in the top it pads the trunk's branches
-  again toward the eight slice pins' mean. On slice-route-10 its repair
-  reaches setup +12.3 ps and hold +10.0 ps on its own estimate. Putting back
-  the wires that the incremental global route removed from unchanged nets
-  brought its detailed route from 52,392 violations after the first pass to
-  17,812, and down to 37 after twenty passes (slice-eco-2), but no layout
-  has yet come through it clean: trial 1 took feeders out, which left hold
-  at -70.9 ps at FF on its extraction, and trial 5, as committed, lost its
-  first passes to a restart on a pin without access. On the top the
-  stage's route stalls at about 4,620 violations (top-eco-1).
+  the routed layout's extraction and, in the top, pads the trunk's branches
+  again toward the eight slice pins' mean. Its detailed route now starts
+  again from the guides with every signal wire removed, and then routes
+  again the nets that the router's last report names. On the top of
+  top-route-3 that took the route from a stall at about 4,620 violations
+  (top-eco-1) to 9 after twenty passes and 0 after the nets were routed
+  again (top-eco-2, a trial outside the make flow). On the slice of
+  slice-route-10 repair reaches setup +24.8 ps, hold +10.0 ps and 4 slew
+  pins on its own estimate; the slice's feeder rebalance is taken out, since
+  its clock move left 224 hold endpoints whose buffers crowded the
+  completion buffer's corner and stalled the route (slice-eco-3).
 - The top is placed and routed in detail on the grid derived from the
   slices' current: the tree tracks the slices at SS, TT and FF with 3,959
   hold buffers (12,253 in top-cts-2), and detailed route is clean after nine
@@ -51,19 +51,18 @@ Since slice-route-9 and top-route-2 the layout has changed in these ways:
 - The technology set-up keeps the date of files whose content is unchanged,
   so a change of the generator no longer reruns synthesis.
 
-Known weaknesses, not yet fixed: the slice views that the top's finish and
-sign-off read are written with the data inputs' driving cells in their arcs,
-which reads the top's FF hold at `media_rsp_data` about 3 ps better than
-views without them (the hand-off views leave them out); and the flow's
-two-corner sessions read FF hold about 36 ps better than a session with the
+The slice views that the top's ECO stage, finish and sign-off read are now
+written from the functional SDC without driving cells, as the hand-off
+views are. Known weaknesses, not yet fixed: the flow's two-corner sessions read FF hold about 36 ps better than a session with the
 fast corner alone, as sign-off runs it (slice-cts-4). The tree stage's hold
 repair puts delay cells on shared input nets such as `cpl_ready`, whose
 setup paths then miss: hold repair keeps a buffer while the worst setup
 slack does not fall below its margin, and with scan_en free the worst path
 need not be the one that the buffer lengthens. The ECO stage repairs hold in
 functional mode first; the tree and route stages do not yet (slice-eco-2).
-The ECO stage's detailed route has not converged within a session on either
-level (slice-eco-2, top-eco-1).
+The ECO stage's route repair sends the same nets back to the router in
+its second round, and on the slice both rounds ended where they began, with 14 violations left
+(slice-eco-3).
 
 | target | specification | measured | run |
 |---|---|---|---|
