@@ -131,3 +131,26 @@ alone does not clear them; the repair should take the nets round each
 violation as well, or stop a round that stalls. The stage's route takes
 about three times the route stage's, since its passes from the third to
 the ninth cleared the age matrix slowly.
+
+Sign-off
+--------
+
+``signoff run`` on the finished slice of run 2, with ``--record``:
+``SIGNOFF FAIL isu_slice (not signed off): 25 passed; failed: routing,
+slack; open: clocks, electrical``. Slack failed only on its pending row,
+which nothing under it fails any more; the row is removed.
+
+- slack: setup +18.1 ps at SS, hold +1.3 ps at FF, every mode and corner
+  met.
+- routing: 1 violation, ``Metal_Spacing/M3`` between
+  ``u_completion.u_buffer_low.u_macro`` and ``net16368`` at
+  (157.8, 62.5) um.
+- clocks: core_clk port register skew 73.2 ps at SS (296 of 2,499 over,
+  ``u_completion.cpl_data[391]`` at 419.2 ps against a mean of 346.0 ps)
+  and 67.1 ps at TT (116), against 62.5 ps; clock pin slew 50.3 ps at TT.
+  Slice-route-10 read 68.9 ps at SS; the stage moved no clock buffer, but
+  its detailed route routed the clock nets again.
+- electrical: 64 pins over the slew limit at SS (worst 0.67 ns at
+  ``wire13908/A``), 36 at TT, 35 at FF.
+- IR drop 0.47% on VDD and 0.49% on VSS; DRC, LVS, bench, gate-level
+  simulation, mutants, coverage, equivalence and power pass.

@@ -5,8 +5,8 @@
 # the slice's edge, and where an M8 strap crosses that edge pdngen still puts
 # a via array on the 28 nm that the two straps share. The array is 32 nm
 # tall and stands 4 nm outside the M8 strap, which the deck reports as
-# V7.AUX.1 (V7 must be inside M7 and M8): 273 such arrays on VSS along the
-# edges of the top row of slices in top-route-3. Each carries a sliver of
+# V7.AUX.1 (V7 must be inside M7 and M8): 49 such arrays on VSS in
+# top-route-3, those listed at y = 355.9 um. Each carries a sliver of
 # current beside the full arrays along the same M7 strap, so the arrays are
 # removed rather than the straps changed.
 proc remove_partial_power_vias {block {bottom_layer M7} {top_layer M8}} {

@@ -13,12 +13,16 @@ the request broadcast and the completion merge.
 The design is **not signed off**. The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
 the one change after freeze, with its reason in the plan. The last whole
-`signoff run` of each level is recorded in `runs/signoff.csv` (slice-route-10
-and top-route-2); the whole run on top-route-3 had given every check but
-routing and clocks when its figures were taken into `signoff/pending`, which
-lists every open check with its figure. The slice's run passes 24 checks, among them bench, equivalence,
-gate-level simulation, mutants, coverage, crossings, routing, DRC, LVS, power
-and IR drop (0.48%), and leaves slack, clock port skew and electrical open.
+`signoff run` of each level is recorded in `runs/signoff.csv`: the slice
+after its ECO stage (slice-eco-3) and the top of top-route-2; the whole run
+on top-route-3 had given every check but routing and clocks when its figures
+were taken into `signoff/pending`, which lists every open check with its
+figure. The slice's run passes 25 checks, among them slack (setup +18.1 ps
+at SS, hold +1.3 ps at FF), bench, equivalence, gate-level simulation,
+mutants, coverage, crossings, DRC, LVS, power and IR drop (0.49%), and
+leaves routing (1 spacing violation at a macro), clock port skew (73.2 ps
+against 62.5 ps) and slew (64 pins at SS) open. The top has not yet been
+through its ECO stage on the views of this slice.
 
 Since slice-route-9 and top-route-2 the layout has changed in these ways:
 
@@ -74,10 +78,10 @@ its second round, and on the slice both rounds ended where they began, with 14 v
 | slice cells (size check) | at most 1.5 x 50,000 | 18,540 | slice-route-7 sign-off |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
 | slice utilization | 54% | 54% after detailed route (11,033 um2) | slice-route-10 |
-| slice setup slack, SS | 0 at sign-off | -235 ps, extracted, before the ECO stage | slice-route-10 sign-off |
-| slice hold slack | 0 at sign-off | -3.9 ps at FF (one scan hop), extracted | slice-route-10 sign-off |
+| slice setup slack, SS | 0 at sign-off | +18.1 ps, extracted, after the ECO stage (-235 ps before it, slice-route-10) | slice-eco-3 sign-off |
+| slice hold slack | 0 at sign-off | +1.3 ps at FF, extracted | slice-eco-3 sign-off |
 | slice routing | no overflow at global route | 0 tracks after 14 extra rip-up rounds, before and after repair; 0 router violations after fifteen passes | slice-route-10 |
-| slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.48% VSS, fed at the new top grid's vias | slice-route-10 sign-off |
+| slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.49% VSS, fed at the new top grid's vias | slice-eco-3 sign-off |
 | top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS on the new grid, static, at the 1,500 and 1,470 feed points | top-route-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
 | top setup slack, SS | 0 at sign-off | -26.1 ps, extracted, through the slices' views, before the ECO stage (top-route-3); -7.4 ps on the ECO stage's estimate after the trunk is padded again (top-eco-1) | top-route-3 sign-off, top-eco-1 |
