@@ -34,7 +34,7 @@ $(backend)/global_route.odb: $(backend)/cts.odb $(call stamp,slice-route,flow/sl
 $(backend)/route.odb: $(backend)/global_route.odb $(call stamp,slice-detail,flow/slice/detail.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/detail.tcl,$(backend)/detail.log)
 
-$(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/route_repair.tcl $(backend_common))
+$(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/eco.tcl,$(backend)/eco.log)
 
 $(backend)/fix.odb: $(backend)/eco.odb $(call stamp,slice-fix,flow/slice/fix.tcl flow/common/fix.tcl flow/common/eco_procs.tcl $(backend_common))
@@ -106,7 +106,7 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/route_repair.tcl $(top_backend_common))
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
 $(top_backend)/fix.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/eco_procs.tcl $(top_backend_common))

@@ -186,15 +186,11 @@ detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
   -droute_end_iter 20 \
   -verbose 1
 
-# last violations
-# The nets that the router's report names are routed again among the
-# others, at most twice (flow/common/route_repair.tcl).
-source flow/common/route_repair.tcl
-for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-  eco_step "route repair, round $round"
-  route_violating_nets $block $::env(BUILD_DIR)/eco_drc.rpt 20 \
-    -output_maze $::env(BUILD_DIR)/eco_maze.log
-}
+# No repair of the last violations follows. Routing again the nets that the
+# router's report names, among the others held fixed, did not lower them:
+# on the slice, 12 violations after the twentieth pass became 14 after two
+# such rounds, which took 47 minutes (slice-fix-1), and the 162 nets round
+# the age matrix gave 946 after eight passes in a trial (slice-fix-1).
 puts "eco: [drt::detailed_route_num_drvs] router violations left"
 check_antennas -report_file $::env(BUILD_DIR)/eco_antennas.rpt
 report_design_area
