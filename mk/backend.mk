@@ -106,7 +106,7 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/rebalance.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
 $(top_backend)/fix.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/eco_procs.tcl $(top_backend_common))

@@ -1,5 +1,5 @@
 set level isu_top
 set corners {slow fast}
 source flow/top/corners.tcl
-set eco_clock_changes flow/top/rebalance.tcl
+set eco_clock_changes flow/top/clock_changes.tcl
 source flow/common/eco.tcl
