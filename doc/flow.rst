@@ -152,6 +152,27 @@ Hold is repaired with ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67`` and
      - 186
      - not a buffer
 
+ECO stage
+~~~~~~~~~
+
+The ECO stage of each level, between its route stage and the fix stage,
+repairs on the extraction of the routed layout (``flow/common/eco.tcl``):
+``repair_design`` for slew and capacitance 10% inside their limits, setup
+repair to the ECO margin, hold repair first in functional mode and then with
+``scan_en`` free, legalization of the new and resized cells alone, and a
+global route of the nets that changed. The incremental global route also
+moves nets that repair left alone, down to M2 to M4 with detours (slice-fix-1),
+so slew and capacitance are repaired a second time, net by net, on the
+global route's estimate, and the nets that this changes are routed
+globally again. Every signal wire is then removed and the detailed route
+starts again from the guides. The routing of the nets that the router's
+last report names, among the others held fixed, is no longer run: on the
+slice it raised 12 violations to 14 in 47 minutes, and 162 nets round the
+age matrix gave 946 violations after eight passes (slice-fix-1). At the
+top, the stage also pads the trunk's branches toward the slice pins' mean
+and joins the branches of late port registers higher up the register tree
+(Lewisia-ISU design plan, Clocking).
+
 Fix stage
 ~~~~~~~~~
 

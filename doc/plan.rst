@@ -462,6 +462,22 @@ the ECO stage pads the early branches again, or takes pads off the late
 ones, toward the eight pins' mean on the extracted arrivals
 (``flow/top/rebalance.tcl``; run top-eco-1).
 
+A port register far from the top's others hangs on a long branch of the
+register tree, which starts after the root's pads. On top-eco-3,
+``u_dispatch.req_valid[0]`` and ``[1]``, beside the pins of ``u_slice0``
+and ``u_slice1`` about 200 um from the clock pin, shared one leaf buffer at
+the end of a chain of six buffers that the tree's wire repair had added,
+and the sign-off read them 154.9 ps after the port registers' mean at SS and
+their clock pins at 73.1 ps of slew at TT. The ECO stage therefore joins the
+chain of such a branch to the ancestor in the tree whose output arrives
+nearest the time that brings its late registers to the mean, and gives
+each register more than 20 um from that leaf buffer a leaf of its own
+(``flow/top/clock_branches.tcl``). On the extraction of top-route-3 it joins
+two branches higher up and adds three leaf buffers; on the stage's own
+estimate the worst port register then lies 49.4 ps from the mean at SS,
+and ``req_valid[1]``'s clock pin sees 11.9 ps of slew (a trial with the
+slice views of slice-fix-1, before the detailed route).
+
 Last, the register branch, which is every other load of the clock pin's net,
 is padded until the top's mean register arrival meets the trunk's arrival
 plus the slice's insertion delay. The gap to be filled grows by a factor of
