@@ -378,3 +378,13 @@ memory macros rest on their typical-only views and are estimates.
      - 14 router, as slice-eco-3
      - n/a
      - ``slice-fix-1.rst``
+   * - slice-eco-4
+     - ``isu_slice``
+     - ECO stage with the second repair, fix stage, finish and sign-off through the make flow
+     - +20.8 (sign-off)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0 tracks
+     - 16 router after twenty passes, in the age matrix; sign-off 4 shorts, 5 DRC markers
+     - n/a
+     - ``slice-eco-4.rst``

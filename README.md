@@ -14,13 +14,16 @@ The design is **not signed off**. The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
 the one change after freeze, with its reason in the plan. The last whole
 `signoff run` of the slice is recorded in `runs/signoff.csv`: the slice
-after its fix stage (slice-fix-1, commit bd61939). It passes 26 checks,
-among them slack (setup +18.9 ps at SS, hold +1.2 ps at FF), clocks (port
-register skew 53.7 ps at SS against 62.5 ps), bench, equivalence,
-gate-level simulation, mutants, coverage, crossings, DRC, LVS, power and IR
-drop (0.49%), and leaves routing (1 spacing violation at a macro) and slew
-(42 pins at SS) open. The top's run on its layout after the ECO stage
-(top-eco-3) is recorded there too: it passes 23 checks, among them
+after its ECO stage with the second repair, its fix stage and finish
+through the make flow (slice-eco-4, commit 7fc60af). It passes 25 checks,
+among them slack (setup +20.8 ps at SS, hold +1.8 ps at FF), clocks (port
+register skew 55.7 ps at SS, 57.6 ps at TT and 59.1 ps at FF against
+62.5 ps), bench, equivalence, gate-level simulation, mutants, coverage,
+crossings, power and IR drop (0.49%). It leaves routing (16 violations in
+the age matrix), LVS (4 shorts there), DRC (5 markers there) and slew
+(22 pins at SS, against 42 on slice-fix-1) open; LVS and DRC passed on
+slice-fix-1, whose sign-off found 1 routing violation. The top's run on its
+layout after the ECO stage (top-eco-3) is recorded there too: it passes 23 checks, among them
 routing, DRC and LVS for the first time, hold at every corner and IR drop
 (0.66%), and leaves setup (-5.1 ps at SS on one media response path into a
 slice), port register skew (154.9 ps at SS on one register), clock pin
@@ -84,14 +87,17 @@ setup paths then miss: hold repair keeps a buffer while the worst setup
 slack does not fall below its margin, and with scan_en free the worst path
 need not be the one that the buffer lengthens. The ECO stage repairs hold in
 functional mode first; the tree and route stages do not yet (slice-eco-2).
-The ECO stage's route repair sends the same nets back to the router in
-its second round, and on the slice both rounds ended where they began, with 14 violations left
-(slice-eco-3). The slice's ECO stage takes about three and a half hours (143 minutes
-of detailed route and 47 of route repair on six threads), so a clean
-`make signoff` does not yet fit in five hours. The fix stage's
-threshold changes move no wire, but routing again after the detailed route
-did not converge in the age matrix, so the slice's last routing violation
-needs a change before its detailed route (slice-fix-1).
+The ECO stage no longer routes the nets of the router's last report again,
+since on the slice that raised 12 violations to 14 in 47 minutes
+(slice-eco-3, slice-fix-1). The slice's ECO stage still takes about two
+and a quarter hours (122 minutes of detailed route on six threads), and
+the top's sign-off run alone took 4 h 44 min (top-eco-3), so a clean
+`make signoff` does not yet fit in five hours. The ECO stage's detailed
+route does not converge in the slice's age matrix where the route stage's
+does, since its incremental global route reroutes about 500 nets beyond
+the changed ones, 205 of them in the matrix, and its second repair judges
+slew on the global route's estimate, which reads 9 to 51% less than the
+extraction on nets across the matrix (slice-eco-4).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -103,15 +109,15 @@ needs a change before its detailed route (slice-fix-1).
 | slice cells (size check) | at most 1.5 x 50,000 | 18,540 | slice-route-7 sign-off |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
 | slice utilization | 54% | 54% after detailed route (11,033 um2) | slice-route-10 |
-| slice setup slack, SS | 0 at sign-off | +18.9 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-fix-1 sign-off |
-| slice hold slack | 0 at sign-off | +1.2 ps at FF, extracted | slice-fix-1 sign-off |
+| slice setup slack, SS | 0 at sign-off | +20.8 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-eco-4 sign-off |
+| slice hold slack | 0 at sign-off | +1.8 ps at FF, extracted | slice-eco-4 sign-off |
 | slice routing | no overflow at global route | 0 tracks after 14 extra rip-up rounds, before and after repair; 0 router violations after fifteen passes | slice-route-10 |
-| slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.49% VSS, fed at the new top grid's vias | slice-fix-1 sign-off |
+| slice IR drop | 0.75% share of 2.5% | 0.48% VDD, 0.49% VSS, fed at the new top grid's vias | slice-eco-4 sign-off |
 | top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS, static, at the 1,500 and 1,470 feed points; with the slice's, 1.13% on each rail (`make ir-share`, passed) | top-eco-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
 | top setup slack, SS | 0 at sign-off | -5.1 ps, extracted, through the slices' views, after the ECO stage (-26.1 ps before it, top-route-3) | top-eco-3 sign-off |
 | top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted | top-eco-3 sign-off |
-| port register skew | within 5% of the period (62.5 ps) | slice 53.7 ps at SS, 52.1 ps at TT, 53.4 ps at FF; top 154.9 ps at SS on one register | slice-fix-1 and top-eco-3 sign-off |
+| port register skew | within 5% of the period (62.5 ps) | slice 55.7 ps at SS, 57.6 ps at TT, 59.1 ps at FF; top 154.9 ps at SS on one register | slice-eco-4 and top-eco-3 sign-off |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
