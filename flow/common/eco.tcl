@@ -8,6 +8,9 @@ set block [ord::get_db_block]
 
 source flow/common/eco_procs.tcl
 
+# the route stage's guides, for the nets that the ECO leaves alone
+set route_guides [eco_guides_snapshot]
+
 # extraction
 eco_step extraction
 define_process_corner -ext_model_index 0 X
@@ -113,31 +116,52 @@ eco_end_global_route $changed_nets $::env(BUILD_DIR)/eco_congestion.rpt
 # starts after the repair, since started before it, it loads every route
 # from the guides again; the guides of the nets that the repair changed are
 # cleared first, as the router takes a net with guides as routed.
+# The nets that this repair changes are routed globally again, and on
+# slice-eco-4 two of them were over the limit on the estimate after that
+# route, which the stage had not judged; a further round of the same repair
+# took them to 0 in a trial. The repair therefore runs in rounds, each judged
+# on the estimate after the previous round's route, until no net is over a
+# limit there or three rounds have run.
 eco_step "repair on the global route's estimate"
 estimate_parasitics -global_routing
 eco_figures "before the second repair, global route's estimate"
-set state_global [eco_state]
-set unjudged {}
-set judged 0
-dict for {name net} [eco_violating_nets] {
-  if {[catch {rsz::repair_net_cmd $net 0 10 10} message]} {
-    if {![string match *RSZ-0074* $message]} {
-      error $message
+for {set round 1} {$round <= 3} {incr round} {
+  set state_global [eco_state]
+  set unjudged {}
+  set judged 0
+  dict for {name net} [eco_violating_nets] {
+    if {[catch {rsz::repair_net_cmd $net 0 10 10} message]} {
+      if {![string match *RSZ-0074* $message]} {
+        error $message
+      }
+      lappend unjudged $name
+      continue
     }
-    lappend unjudged $name
-    continue
+    incr judged
   }
-  incr judged
+  puts "eco: second repair, round $round: $judged nets over a limit repaired, [llength $unjudged] without a whole route left as they are: [lrange $unjudged 0 9]"
+  if {$judged == 0} break
+  eco_legalize $state_global
+  set changed_again [eco_changed_nets $state_global]
+  dict for {name net} $changed_again {
+    $net clearGuides
+  }
+  global_route -start_incremental
+  eco_end_global_route $changed_again $::env(BUILD_DIR)/eco_congestion_2.rpt
+  estimate_parasitics -global_routing
+  eco_figures "after round $round of the second repair, global route's estimate"
 }
-puts "eco: second repair: $judged nets over a limit repaired, [llength $unjudged] without a whole route left as they are: [lrange $unjudged 0 9]"
-eco_figures "after the second repair, global route's estimate"
-eco_legalize $state_global
-set changed_again [eco_changed_nets $state_global]
-dict for {name net} $changed_again {
-  $net clearGuides
-}
-global_route -start_incremental
-eco_end_global_route $changed_again $::env(BUILD_DIR)/eco_congestion_2.rpt
+
+# the route stage's guides again on the nets that the ECO left alone
+# The incremental global route reroutes nets round the ones that changed, to
+# make room, and the detailed route then did not converge where they
+# crowd: on slice-eco-4, 841 nets that the ECO had not changed had new guides,
+# 205 of them in the age matrix, and the detailed route left 16 violations
+# there after twenty passes, where the route stage's own had converged.
+# Those nets go back to the route stage's guides, which its detailed route
+# routed clean, and only the changed nets keep the new ones.
+puts "eco: the route stage's guides put back on [eco_restore_guides $route_guides] nets that the ECO left alone"
+unset route_guides
 
 # Every signal wire is removed, and the detailed route starts again from the
 # guides: those of the route stage on the nets that the ECO left alone, and

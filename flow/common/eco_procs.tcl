@@ -238,3 +238,68 @@ proc eco_violating_nets {} {
   }
   return $nets
 }
+
+# The route stage's guides, to put back on the nets that the ECO leaves
+# alone: a dict from each signal net's name to its connections (cell,
+# master, pin, place and orientation of each, and its ports) and its guides.
+proc eco_net_key {net} {
+  set connections {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend connections "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[join [$inst getLocation] ,]/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend connections "port/[$bterm getName]"
+  }
+  return [lsort $connections]
+}
+
+proc eco_net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend guides [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return [lsort $guides]
+}
+
+proc eco_guides_snapshot {} {
+  global block
+  set snapshot {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set snapshot [$net getName] [list [eco_net_key $net] [eco_net_guides $net]]
+  }
+  return $snapshot
+}
+
+# Puts the snapshot's guides back on every net whose connections, cells,
+# masters and places are those of the snapshot but whose guides are not.
+# Returns the count of nets so restored.
+proc eco_restore_guides {snapshot} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set restored 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $snapshot $name]} continue
+    lassign [dict get $snapshot $name] key guides
+    if {[eco_net_key $net] ne $key} continue
+    if {[eco_net_guides $net] eq $guides} continue
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x1 y1 x2 y2 congested jumper term
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+        [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      if {$jumper} { $new setIsJumper 1 }
+      if {$term} { $new setIsConnectedToTerm 1 }
+    }
+    incr restored
+  }
+  return $restored
+}
