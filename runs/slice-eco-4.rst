@@ -144,6 +144,28 @@ matrix, which the route stage routes with little room to spare, then does
 not converge. Of the 333 new cells few stand in the matrix (23 in x = 100 to
 140 um, y = 20 to 50 um), so the cells themselves are not the cause.
 
+Trial: the route stage's guides put back
+----------------------------------------
+
+A trial loaded the database before this stage's detailed route
+(``eco_global_route.odb``), put the route stage's guides back on the 544
+nets whose connections, cells and masters the ECO had not changed but
+whose guides the incremental global route had changed (29,707 others had
+kept them, and 660 were the ECO's own), and ran the same detailed route on
+six threads. Its violations by pass::
+
+   26,688  9,017  8,394  2,787  1,957  1,571  1,422  1,256  918  727
+   276  121  110  103  31  26  26  26  17  16  14
+
+It took 50 minutes against 122, and of its 14 violations 3 lie in the age
+matrix (against 15: a short between two ``u_age_pick.elder`` nets and two
+M3 spacings to VDD). The other 11 lie at x = 251 to 256 um by the
+top-facing port: 7 end-of-line rules on M2 at the pins of
+``u_ring_node.ring_out_data[4]`` and ``u_request.allocated_dpa[1]``, and
+four M3 spacings or shorts of signal wires against the VDD and VSS
+straps. The ECO stage now puts the guides back
+before its detailed route (commit be369f0).
+
 Next
 ----
 
