@@ -163,9 +163,11 @@ repair to the ECO margin, hold repair first in functional mode and then with
 global route of the nets that changed. The incremental global route also
 moves nets that repair left alone, down to M2 to M4 with detours (slice-fix-1),
 so slew and capacitance are repaired a second time, net by net, on the
-global route's estimate, and the nets that this changes are routed
-globally again. Every signal wire is then removed and the detailed route
-starts again from the guides. The routing of the nets that the router's
+global route's estimate, in rounds each judged after the previous round's
+global route. The nets that the ECO left alone then get the route stage's
+guides back (544 on the slice in a trial on slice-eco-4, which halved the
+detailed route's time there), every signal wire is removed, and the
+detailed route starts again from the guides. The routing of the nets that the router's
 last report names, among the others held fixed, is no longer run: on the
 slice it raised 12 violations to 14 in 47 minutes, and 162 nets round the
 age matrix gave 946 violations after eight passes (slice-fix-1). At the

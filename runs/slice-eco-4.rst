@@ -162,8 +162,8 @@ matrix (against 15: a short between two ``u_age_pick.elder`` nets and two
 M3 spacings to VDD). The other 11 lie at x = 251 to 256 um by the
 top-facing port: 7 end-of-line rules on M2 at the pins of
 ``u_ring_node.ring_out_data[4]`` and ``u_request.allocated_dpa[1]``, and
-four M3 spacings or shorts of signal wires against the VDD and VSS
-straps. The ECO stage now puts the guides back
+four M3 spacings or shorts of signal wires against VDD and VSS
+wires. The ECO stage now puts the guides back
 before its detailed route (commit be369f0).
 
 Next
