@@ -37,7 +37,7 @@ $(backend)/route.odb: $(backend)/global_route.odb $(call stamp,slice-detail,flow
 $(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/eco.tcl,$(backend)/eco.log)
 
-$(backend)/fix.odb: $(backend)/eco.odb $(call stamp,slice-fix,flow/slice/fix.tcl flow/common/fix.tcl flow/common/eco_procs.tcl $(backend_common))
+$(backend)/fix.odb: $(backend)/eco.odb $(call stamp,slice-fix,flow/slice/fix.tcl flow/common/fix.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/fix.tcl,$(backend)/fix.log)
 
 $(backend)/final.odb: $(backend)/fix.odb $(call stamp,slice-finish,flow/slice/finish.tcl flow/common/finish.tcl $(backend_common))
@@ -106,10 +106,10 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/port_registers.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
-$(top_backend)/fix.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/eco_procs.tcl $(top_backend_common))
+$(top_backend)/fix.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix.tcl,$(top_backend)/fix.log)
 
 $(top_backend)/final.odb: $(top_backend)/fix.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/top/power_vias.tcl flow/common/finish.tcl $(top_backend_common))

@@ -27,46 +27,7 @@ set eco_label fix
 source flow/common/eco_procs.tcl
 
 # clock tree
-# Port registers are the registers that a path from an input port ends at
-# or a path to an output port starts from, in the mode that the SDC sets.
-# A register is a cell with a CLK pin and a Q or QN pin.
-proc fix_is_register {inst} {
-  set names {}
-  foreach mterm [[$inst getMaster] getMTerms] {
-    lappend names [$mterm getName]
-  }
-  return [expr {"CLK" in $names && ("Q" in $names || "QN" in $names)}]
-}
-
-proc fix_port_registers {clock_name} {
-  set registers {}
-  # The paths of one search are gone once the next search runs, so each
-  # search is read before the next.
-  foreach side {from to} {
-    if {$side eq "from"} {
-      set paths [sta::find_timing_paths -from [get_ports -filter "direction==input"] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    } else {
-      set paths [sta::find_timing_paths -to [get_ports -filter "direction==output"] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    }
-    # Any timing query would also end the search's paths: the instances
-    # are taken first.
-    set insts {}
-    foreach path $paths {
-      set pin [expr {$side eq "from" ? [$path pin] : [[[$path path] start_path] pin]}]
-      if {[$pin is_top_level_port]} continue
-      lappend insts [sta::sta_to_db_inst [$pin instance]]
-    }
-    foreach inst $insts {
-      if {![fix_is_register $inst]} continue
-      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
-      if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] full_name] ne $clock_name} continue
-      dict set registers [$inst getName] $inst
-    }
-  }
-  return $registers
-}
+source flow/common/port_registers.tcl
 
 # The clock cells of a tree, each with the cells that its output drives.
 proc fix_clock_children {root_net} {
@@ -119,7 +80,7 @@ proc fix_faster_master {master} {
 # target, or no such cell is left.
 proc fix_port_skew {clock_name root_net target_ps guard_ps rounds} {
   global block
-  set registers [fix_port_registers $clock_name]
+  set registers [port_registers $clock_name]
   puts "fix: $clock_name: [dict size $registers] port registers"
   set children [fix_clock_children $root_net]
   set parent {}

@@ -21,42 +21,7 @@
 #
 # The caller has read the routed database and its extraction and the SDC.
 
-proc branch_is_register {inst} {
-  set names {}
-  foreach mterm [[$inst getMaster] getMTerms] {
-    lappend names [$mterm getName]
-  }
-  return [expr {"CLK" in $names && ("Q" in $names || "QN" in $names)}]
-}
-
-# registers at the end of a path from an input port or at the start of one
-# to an output port, clocked by the clock, in the mode that the SDC sets
-proc branch_port_registers {clock_name} {
-  global block
-  set registers {}
-  foreach side {from to} {
-    if {$side eq "from"} {
-      set paths [sta::find_timing_paths -from [get_ports -filter "direction==input"] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    } else {
-      set paths [sta::find_timing_paths -to [get_ports -filter "direction==output"] -path_delay max \
-        -group_path_count 1000000 -endpoint_path_count 1]
-    }
-    set insts {}
-    foreach path $paths {
-      set pin [expr {$side eq "from" ? [$path pin] : [[[$path path] start_path] pin]}]
-      if {[$pin is_top_level_port]} continue
-      lappend insts [sta::sta_to_db_inst [$pin instance]]
-    }
-    foreach inst $insts {
-      if {![branch_is_register $inst]} continue
-      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
-      if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] full_name] ne $clock_name} continue
-      dict set registers [$inst getName] $inst
-    }
-  }
-  return $registers
-}
+source flow/common/port_registers.tcl
 
 proc branch_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -91,7 +56,7 @@ proc branch_distance_um {a b} {
 
 proc late_port_branches {clock_name target_ps leaf_distance_um reach_um} {
   global block
-  set registers [branch_port_registers $clock_name]
+  set registers [port_registers $clock_name]
   if {[dict size $registers] == 0} {
     error "clock_branches: no port registers on $clock_name"
   }
@@ -174,7 +139,7 @@ proc late_port_branches {clock_name target_ps leaf_distance_um reach_um} {
       set leaf [$block findInst $leaf_name]
       set sinks {}
       foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [branch_is_register [$iterm getInst]]} {
+        if {[$iterm isInputSignal] && [port_is_register [$iterm getInst]]} {
           lappend sinks [$iterm getInst]
         }
       }
