@@ -388,3 +388,23 @@ memory macros rest on their typical-only views and are estimates.
      - 16 router after twenty passes, in the age matrix; sign-off 4 shorts, 5 DRC markers
      - n/a
      - ``slice-eco-4.rst``
+   * - top-eco-4
+     - ``isu_top``
+     - ECO stage with late port register branches, fix stage and finish through the make flow, on the slice views of slice-eco-4
+     - -3.2 (extracted); +1.9 in a partial sign-off run
+     - -0.005
+     - +0.6 (extracted and partial sign-off, FF)
+     - not measured
+     - 0 router after ten passes
+     - n/a
+     - ``top-eco-4.rst``
+   * - slice-eco-5
+     - ``isu_slice``
+     - ECO stage with the route stage's guides put back, fix stage, finish and sign-off through the make flow
+     - +21.4 (sign-off)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0 tracks
+     - 14 router after twenty passes; sign-off 2 shorts, DRC clean
+     - n/a
+     - ``slice-eco-5.rst``

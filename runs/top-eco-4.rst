@@ -71,5 +71,16 @@ Sign-off
 --------
 
 A partial run (``signoff run signoff/isu_top.toml -j 6 --only
-slack,clocks,electrical``), which is no sign-off, was started on this
-layout; its figures go here once it ends.
+slack,clocks,electrical --out build/signoff/isu_top.s11``), which is no
+sign-off, on this layout with the slice of slice-eco-4:
+
+- slack passes: setup +1.9 ps at SS (``media5_rsp_valid`` into
+  ``u_slice5``, then ``media1_rsp_valid`` into ``u_slice1`` at +3.2 ps),
+  hold +0.6 ps at FF (``u_dispatch.g_branch[2].branch_data[226]``), both
+  modes; the tool asks for the pending row ``isu_top:slack`` to go;
+- electrical passes (no pin over the slew or capacitance limit at any
+  corner), and the tool asks for the row ``isu_top:electrical`` to go;
+- clocks had not ended when this record was written.
+
+Routing, DRC, LVS, IR drop and the rest were not run on this layout; on
+top-eco-3 they passed, and the ECO stage's detailed route here ended clean.

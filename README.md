@@ -14,23 +14,37 @@ The design is **not signed off**. The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
 the one change after freeze, with its reason in the plan. The last whole
 `signoff run` of the slice is recorded in `runs/signoff.csv`: the slice
-after its ECO stage with the second repair, its fix stage and finish
-through the make flow (slice-eco-4, commit 7fc60af). It passes 25 checks,
-among them slack (setup +20.8 ps at SS, hold +1.8 ps at FF), clocks (port
-register skew 55.7 ps at SS, 57.6 ps at TT and 59.1 ps at FF against
-62.5 ps), bench, equivalence, gate-level simulation, mutants, coverage,
-crossings, power and IR drop (0.49%). It leaves routing (16 violations in
-the age matrix), LVS (4 shorts there), DRC (5 markers there) and slew
-(22 pins at SS, against 42 on slice-fix-1) open; LVS and DRC passed on
-slice-fix-1, whose sign-off found 1 routing violation. The top's run on its
-layout after the ECO stage (top-eco-3) is recorded there too: it passes 23 checks, among them
-routing, DRC and LVS for the first time, hold at every corner and IR drop
-(0.66%), and leaves setup (-5.1 ps at SS on one media response path into a
-slice), port register skew (154.9 ps at SS on one register), clock pin
-slew (73.1 ps at TT on 2 pins) and slew (34 pins at SS) open. `signoff/pending` lists
+after its ECO stage, which now puts the route stage's guides back on the
+nets that it leaves alone, its fix stage and finish through the make flow
+(slice-eco-5, commit be369f0). It passes 25 checks, among them slack
+(setup +21.4 ps at SS, hold +7.2 ps at FF), clocks (port register skew
+53.9 ps at SS, 51.4 ps at TT and 52.6 ps at FF against 62.5 ps), DRC,
+bench, equivalence, gate-level simulation, mutants, coverage, crossings,
+power and IR drop (0.49%). It leaves routing (14 router violations, 3 in
+the age matrix and 11 by the top-facing port), LVS (2 shorts among them)
+and slew (3 pins on two nets that the ECO's repair made) open. The top's
+last whole run is that of top-eco-3, recorded there too: 23 checks pass,
+among them routing, DRC, LVS, hold and IR drop (0.66%). On the top after
+its new ECO stage (top-eco-4, with the slice of slice-eco-4), a partial run
+of slack, clocks and electrical, which is no sign-off, passes setup
+(+1.9 ps at SS), hold (+0.6 ps at FF) and slew; its clocks had not ended
+when this was written. `signoff/pending` lists
 every open check with its figure.
 
 Since slice-route-9 and top-route-2 the layout has changed in these ways:
+
+- The ECO stage puts the route stage's guides back on the nets that it
+  leaves alone before its detailed route, and runs its second repair in
+  rounds. On the slice the detailed route then took 48 minutes against
+  122, the slew pins after it fell from 37 to 4, and the router's
+  violations in the age matrix from 15 to 3 (slice-eco-4, slice-eco-5).
+- At the top, the ECO stage joins the branches of late port registers
+  higher up the register tree and gives far registers leaf buffers of
+  their own: `u_dispatch.req_valid[0]`, 189 ps after the port registers'
+  mean, and two others. The fix stage then measures the worst port
+  register 48.5 ps from the mean against its 52.5 ps target, and gives 41
+  slew drivers a faster threshold voltage, after which no pin is over
+  (top-eco-4).
 
 - A fix stage between the ECO stage and the finish gives cells the next
   faster threshold voltage of the same layout, so that no wire moves: the
@@ -89,15 +103,13 @@ need not be the one that the buffer lengthens. The ECO stage repairs hold in
 functional mode first; the tree and route stages do not yet (slice-eco-2).
 The ECO stage no longer routes the nets of the router's last report again,
 since on the slice that raised 12 violations to 14 in 47 minutes
-(slice-eco-3, slice-fix-1). The slice's ECO stage still takes about two
-and a quarter hours (122 minutes of detailed route on six threads), and
-the top's sign-off run alone took 4 h 44 min (top-eco-3), so a clean
-`make signoff` does not yet fit in five hours. The ECO stage's detailed
-route does not converge in the slice's age matrix where the route stage's
-does, since its incremental global route reroutes about 500 nets beyond
-the changed ones, 205 of them in the matrix, and its second repair judges
-slew on the global route's estimate, which reads 9 to 51% less than the
-extraction on nets across the matrix (slice-eco-4).
+(slice-eco-3, slice-fix-1). It now puts the route stage's guides back on
+the nets that it leaves alone, which its incremental global route had
+rerouted to make room (544 on the slice), and the slice's ECO stage then
+takes about an hour (48 minutes of detailed route on six threads, against
+122) and leaves 4 slew pins where it left 37 (slice-eco-5). The top's
+sign-off run alone took 4 h 44 min (top-eco-3), so a clean `make signoff`
+does not yet fit in five hours.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -109,15 +121,15 @@ extraction on nets across the matrix (slice-eco-4).
 | slice cells (size check) | at most 1.5 x 50,000 | 18,540 | slice-route-7 sign-off |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
 | slice utilization | 54% | 54% after detailed route (11,033 um2) | slice-route-10 |
-| slice setup slack, SS | 0 at sign-off | +20.8 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-eco-4 sign-off |
-| slice hold slack | 0 at sign-off | +1.8 ps at FF, extracted | slice-eco-4 sign-off |
+| slice setup slack, SS | 0 at sign-off | +21.4 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-eco-5 sign-off |
+| slice hold slack | 0 at sign-off | +7.2 ps at FF, extracted | slice-eco-5 sign-off |
 | slice routing | no overflow at global route | 0 tracks after 14 extra rip-up rounds, before and after repair; 0 router violations after fifteen passes | slice-route-10 |
-| slice IR drop | 0.75% share of 2.5% | 0.48% VDD, 0.49% VSS, fed at the new top grid's vias | slice-eco-4 sign-off |
+| slice IR drop | 0.75% share of 2.5% | 0.48% VDD, 0.49% VSS, fed at the new top grid's vias | slice-eco-5 sign-off |
 | top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS, static, at the 1,500 and 1,470 feed points; with the slice's, 1.13% on each rail (`make ir-share`, passed) | top-eco-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
-| top setup slack, SS | 0 at sign-off | -5.1 ps, extracted, through the slices' views, after the ECO stage (-26.1 ps before it, top-route-3) | top-eco-3 sign-off |
-| top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted | top-eco-3 sign-off |
-| port register skew | within 5% of the period (62.5 ps) | slice 55.7 ps at SS, 57.6 ps at TT, 59.1 ps at FF; top 154.9 ps at SS on one register | slice-eco-4 and top-eco-3 sign-off |
+| top setup slack, SS | 0 at sign-off | +1.9 ps, extracted, through the slices' views, after the ECO and fix stages, in a partial run (-5.1 ps on top-eco-3) | top-eco-4, partial run |
+| top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted; +0.6 ps at FF | top-eco-3 sign-off; top-eco-4, partial run |
+| port register skew | within 5% of the period (62.5 ps) | slice 53.9 ps at SS, 51.4 ps at TT, 52.6 ps at FF; top 154.9 ps at SS on one register (top-eco-3), 48.5 ps on the fix stage's own timing after the ECO stage's branch changes (top-eco-4) | slice-eco-5 sign-off, top-eco-3 sign-off, top-eco-4 fix stage |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
