@@ -80,7 +80,11 @@ sign-off, on this layout with the slice of slice-eco-4:
   modes; the tool asks for the pending row ``isu_top:slack`` to go;
 - electrical passes (no pin over the slew or capacitance limit at any
   corner), and the tool asks for the row ``isu_top:electrical`` to go;
-- clocks had not ended when this record was written.
+- clocks passes: core_clk port register skew 55.3 ps at SS, 37.7 ps at TT
+  and 30.8 ps at FF against 62.5 ps (0 of 2,393 port registers over; the
+  worst is ``u_rwd_skid.out_data[178]``, 55.3 ps before the mean at SS),
+  and clock pin slew 50.7 ps at TT against 60 ps (0 of 11,662 pins over);
+  the tool asks for the row ``isu_top:clocks`` to go.
 
 Routing, DRC, LVS, IR drop and the rest were not run on this layout; on
 top-eco-3 they passed, and the ECO stage's detailed route here ended clean.

@@ -27,8 +27,8 @@ last whole run is that of top-eco-3, recorded there too: 23 checks pass,
 among them routing, DRC, LVS, hold and IR drop (0.66%). On the top after
 its new ECO stage (top-eco-4, with the slice of slice-eco-4), a partial run
 of slack, clocks and electrical, which is no sign-off, passes setup
-(+1.9 ps at SS), hold (+0.6 ps at FF) and slew; its clocks had not ended
-when this was written. `signoff/pending` lists
+(+1.9 ps at SS), hold (+0.6 ps at FF), slew and clocks (port register
+skew 55.3 ps at SS, clock pin slew 50.7 ps at TT). `signoff/pending` lists
 every open check with its figure.
 
 Since slice-route-9 and top-route-2 the layout has changed in these ways:
@@ -129,7 +129,7 @@ does not yet fit in five hours.
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
 | top setup slack, SS | 0 at sign-off | +1.9 ps, extracted, through the slices' views, after the ECO and fix stages, in a partial run (-5.1 ps on top-eco-3) | top-eco-4, partial run |
 | top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted; +0.6 ps at FF | top-eco-3 sign-off; top-eco-4, partial run |
-| port register skew | within 5% of the period (62.5 ps) | slice 53.9 ps at SS, 51.4 ps at TT, 52.6 ps at FF; top 154.9 ps at SS on one register (top-eco-3), 48.5 ps on the fix stage's own timing after the ECO stage's branch changes (top-eco-4) | slice-eco-5 sign-off, top-eco-3 sign-off, top-eco-4 fix stage |
+| port register skew | within 5% of the period (62.5 ps) | slice 53.9 ps at SS, 51.4 ps at TT, 52.6 ps at FF; top 55.3 ps at SS, 37.7 ps at TT, 30.8 ps at FF after the ECO stage's branch changes (154.9 ps at SS on top-eco-3) | slice-eco-5 sign-off, top-eco-4 partial run |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
