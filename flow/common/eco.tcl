@@ -65,6 +65,24 @@ if {[info exists eco_clock_changes]} {
 eco_step repair_design
 repair_design -slew_margin 10 -cap_margin 10
 
+# Nets that repair_design leaves over the slew limit
+# repair_design places a net's repeaters by its Steiner tree and judges them
+# on the placement estimate, so a net whose route detours keeps its slew. On
+# slice-eco-5, net13902 (two pins 99 um apart, driven by a BUFx16f of an
+# earlier stage's repair) had been routed over about 280 um, mostly on M2
+# and M3, since the route stage (53.9 fF and 9.6 kohm extracted before and
+# after the ECO), and its far pin read 655 ps against the 320 ps limit after
+# every stage; net13833 (a span of 103 um, 481 ps) likewise. Such a net is
+# repaired again with repeaters spaced by its span and its slew
+# (eco_repair_by_span).
+eco_step "repair of detoured nets"
+set detoured 0
+dict for {name ratio} [eco_slew_ratios] {
+  eco_repair_by_span $name $ratio
+  incr detoured
+}
+puts "eco: $detoured nets over the slew limit after repair_design repaired again by their span"
+
 # Buffers are not removed. The router merges the routes of the two nets, and
 # the routes loaded from the guides do not reach every pin (GRT-0703).
 eco_step "setup repair"
@@ -107,46 +125,45 @@ eco_end_global_route $changed_nets $::env(BUILD_DIR)/eco_congestion.rpt
 # extracted load from 38.9 to 57.8 fF. Of the 25 nets over the slew limit
 # after the detailed route, the global route's estimate puts 16 over it and
 # 6 more within 10% of it (slice-fix-1), where repair had judged them on
-# the extraction or their placement estimate. Slew and capacitance are
-# therefore repaired again on that estimate, net by net: repair_design
-# stops on the first net whose route the router loaded from the guides in
-# the database, since those stop short of pins (RSZ-0074 on _12166_ of
-# slice-fix-1). A net that the resizer cannot judge so is counted and left
-# to the extraction after the detailed route. The router's incremental mode
-# starts after the repair, since started before it, it loads every route
-# from the guides again; the guides of the nets that the repair changed are
-# cleared first, as the router takes a net with guides as routed.
-# The nets that this repair changes are routed globally again, and on
-# slice-eco-4 two of them were over the limit on the estimate after that
-# route, which the stage had not judged; a further round of the same repair
-# took them to 0 in a trial. The repair therefore runs in rounds, each judged
-# on the estimate after the previous round's route, until no net is over a
-# limit there or three rounds have run.
+# the extraction or their placement estimate. The nets over a limit on
+# that estimate are therefore repaired again, in rounds, each judged on the
+# estimate after the previous round's route, until no net is over a limit
+# there or three rounds have run.
+# Each round judges first and repairs then on the placement estimate: the
+# router's incremental mode must start before the repair, so that the
+# router sees what the repair changes, and once started it loads every
+# route from the guides in the database, which stop short of pins, and
+# repair_design and the resizer cannot build a buffer tree on such a route
+# (RSZ-0074 on _12166_ of slice-fix-1). A net over the slew limit gets
+# repeaters spaced by its span and its slew on the global route's estimate
+# (eco_repair_by_span), since the placement estimate misses its detour.
+# Started after the repair, as in slice-eco-5, the router routed nothing
+# again: the nets that the first round changed had no route to their new
+# buffers (EST-0026), the estimate then saw no pin over a limit, and on the
+# next trial a net whose cell the round had resized was left with no guide
+# at all.
 eco_step "repair on the global route's estimate"
 estimate_parasitics -global_routing
 eco_figures "before the second repair, global route's estimate"
 for {set round 1} {$round <= 3} {incr round} {
+  set over [eco_violating_nets]
+  if {[dict size $over] == 0} break
+  set ratios [eco_slew_ratios]
   set state_global [eco_state]
-  set unjudged {}
-  set judged 0
-  dict for {name net} [eco_violating_nets] {
-    if {[catch {rsz::repair_net_cmd $net 0 10 10} message]} {
-      if {![string match *RSZ-0074* $message]} {
-        error $message
-      }
-      lappend unjudged $name
-      continue
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set by_span 0
+  dict for {name net} $over {
+    if {[dict exists $ratios $name]} {
+      eco_repair_by_span $name [dict get $ratios $name]
+      incr by_span
+    } else {
+      rsz::repair_net_cmd $net 0 10 10
     }
-    incr judged
   }
-  puts "eco: second repair, round $round: $judged nets over a limit repaired, [llength $unjudged] without a whole route left as they are: [lrange $unjudged 0 9]"
-  if {$judged == 0} break
+  puts "eco: second repair, round $round: [dict size $over] nets over a limit repaired, $by_span of them over the slew limit by their span"
   eco_legalize $state_global
   set changed_again [eco_changed_nets $state_global]
-  dict for {name net} $changed_again {
-    $net clearGuides
-  }
-  global_route -start_incremental
   eco_end_global_route $changed_again $::env(BUILD_DIR)/eco_congestion_2.rpt
   estimate_parasitics -global_routing
   eco_figures "after round $round of the second repair, global route's estimate"
@@ -201,13 +218,16 @@ if {[llength $unguided] > 0} {
 write_db $::env(BUILD_DIR)/eco_global_route.odb
 
 # detailed route
-# As in the route stage: at most twenty passes, and it stops once clean.
+# At most 64 passes, the router's default, and it stops once clean. With the
+# route stage's limit of twenty, slice-eco-5 stopped at 14 violations while
+# its last passes still lowered the count (26, 26, 17, 16, 14), where the
+# route stage's own had gone from 41 to 1 and 0 in its last two.
 # Every pass leaves its own report (eco_drc.rpt-N.rpt).
 eco_step "detailed route"
 detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
   -output_maze $::env(BUILD_DIR)/eco_maze.log \
   -drc_report_iter_step 1 \
-  -droute_end_iter 20 \
+  -droute_end_iter 64 \
   -verbose 1
 
 # No repair of the last violations follows. Routing again the nets that the

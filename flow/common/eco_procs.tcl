@@ -227,6 +227,76 @@ proc eco_violating_pins {} {
   return $pins
 }
 
+# The nets with a pin over its slew limit in any corner, each with the
+# largest ratio of a pin's slew to its limit.
+proc eco_slew_ratios {} {
+  global eco_label
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set ratios {}
+  foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $text] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq "" || $limit <= 0} {
+      error "$eco_label: the slew report names $name with limit $limit, which this stage cannot judge"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    set ratio [expr {$slew / $limit}]
+    if {![dict exists $ratios $net_name] || [dict get $ratios $net_name] < $ratio} {
+      dict set ratios $net_name $ratio
+    }
+  }
+  if {[dict size $ratios] == 0 && [regexp -line {\(VIOLATED\)$} $text]} {
+    error "$eco_label: the slew report has violations in a form that this stage does not read"
+  }
+  return $ratios
+}
+
+# Half the perimeter of the box round a net's pins, in microns.
+proc eco_net_span_um {net} {
+  global block
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [$block getDbUnitsPerMicron]}]
+}
+
+# Repairs a net over the slew limit with repeaters at most a length apart
+# that is its span scaled by the square root of 0.8 of the limit over its
+# slew (ratio), since a wire's own slew grows with the square of its length.
+# The repair reads the current parasitics' source for the new nets.
+proc eco_repair_by_span {name ratio} {
+  global block eco_label
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "$eco_label: the slew report names net $name, which the database does not hold"
+  }
+  set span [eco_net_span_um $net]
+  if {$span <= 0.0} {
+    error "$eco_label: net $name is over the slew limit but has no span"
+  }
+  set length [expr {$span * sqrt(0.8 / $ratio)}]
+  puts [format "%s:   %s: slew %.2f times its limit, span %.1f um, repeaters at most %.1f um apart" \
+    $eco_label $name $ratio $span $length]
+  rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $length] 10 10
+}
+
 # The nets of those pins, by name.
 proc eco_violating_nets {} {
   set nets {}
