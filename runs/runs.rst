@@ -408,3 +408,13 @@ memory macros rest on their typical-only views and are estimates.
      - 14 router after twenty passes; sign-off 2 shorts, DRC clean
      - n/a
      - ``slice-eco-5.rst``
+   * - slice-eco-6
+     - ``isu_slice``
+     - ECO stage with repeaters by span, second repair rounds routed again and up to 64 detailed-route passes, fix stage, finish and sign-off through the make flow
+     - +24.6 (sign-off)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0 tracks
+     - 0 router after 28 passes; sign-off routing and LVS clean, DRC clean; 1 slew pin
+     - n/a
+     - ``slice-eco-6.rst``

@@ -12,6 +12,11 @@
 # route did not converge in the age matrix: 162 nets routed again after
 # repair_design on the extraction left 946 violations there after eight
 # passes (slice-fix-1).
+# 3. A driver whose net is still over a limit once it has the fastest
+#    threshold voltage gets a larger drive of the same function, and only
+#    its nets are routed again: on slice-eco-6, BUFx3 to BUFx5 on the one
+#    net left (net7985, 145 um, 325 ps against 320) routed clean in two
+#    passes of the detailed route, in 8 minutes.
 #
 # The caller sets level, corners and fix_clocks (pairs of a clock's name and
 # the net at its root; empty where no port register skew is to be fixed),
@@ -202,6 +207,85 @@ proc fix_violation_drivers {rounds} {
   return $swapped
 }
 
+# The next larger drive of a buffer or inverter master in the same
+# threshold voltage, at least one and a half times its drive, or "".
+proc fix_larger_master {master} {
+  set name [$master getName]
+  if {![regexp {^(BUF|INV)x(p?)([0-9]+)f?_ASAP7_75t_(R|L|SL)$} $name -> kind fraction drive flavor]} {
+    return ""
+  }
+  set current [expr {$fraction eq "p" ? double("0.$drive") : double($drive)}]
+  set pattern [format {^%sx([0-9]+)f?_ASAP7_75t_%s$} $kind $flavor]
+  set best ""
+  set best_drive 0.0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp $pattern $other_name -> other_drive]} continue
+      if {[lsearch -exact $tech::dont_use $other_name] >= 0} continue
+      if {$other_drive < 1.5 * $current} continue
+      if {$best eq "" || $other_drive < $best_drive} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+# Gives the drivers of the nets still over a limit a larger drive, routes
+# their nets again, globally and in detail, and reads a new extraction.
+# Returns the count of drivers so changed.
+proc fix_upsize_drivers {} {
+  global block corners level
+  set pins [eco_violating_pins]
+  if {[llength $pins] == 0} { return 0 }
+  set state [eco_state]
+  set_routing_layers -signal [join [dict get $tech::signal_layers $level] -] \
+    -clock [join [dict get $tech::clock_layers $level] -]
+  global_route -start_incremental
+  set changed 0
+  set left {}
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst $name]
+      if {[dict get $state masters $name] ne [[$inst getMaster] getName]} continue
+      set larger [fix_larger_master [$inst getMaster]]
+      if {$larger eq ""} {
+        lappend left $name
+        continue
+      }
+      puts "fix:   $name [[$inst getMaster] getName] -> [$larger getName]"
+      replace_cell $name [$larger getName]
+      incr changed
+    }
+  }
+  if {[llength $left] > 0} {
+    puts "fix: [llength $left] drivers of nets over a limit have no larger drive here: [lrange $left 0 9]"
+  }
+  if {$changed == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  eco_legalize $state
+  eco_end_global_route [eco_changed_nets $state] $::env(BUILD_DIR)/fix_congestion.rpt
+  detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter 64 \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "fix: $violations router violations left"
+  if {$violations > 0} {
+    error "fix: the detailed route of the upsized drivers' nets left $violations violations"
+  }
+  define_process_corner -ext_model_index 0 X
+  eco_extract $::env(BUILD_DIR)/fix.spef
+  return $changed
+}
+
 # extraction of the ECO's routed database, in every corner
 eco_step extraction
 foreach corner $corners {
@@ -232,7 +316,15 @@ puts "fix: $clock_cells clock cells given a faster threshold voltage"
 # slew and capacitance
 eco_step "slew and capacitance"
 puts "fix: [fix_violation_drivers 2] drivers given a faster threshold voltage"
-eco_figures "after, extracted"
+eco_figures "after the threshold voltages, extracted"
+
+# larger drives
+eco_step "larger drives"
+set upsized [fix_upsize_drivers]
+puts "fix: $upsized drivers given a larger drive"
+if {$upsized > 0} {
+  eco_figures "after the larger drives, extracted again"
+}
 
 write_db $::env(BUILD_DIR)/fix.odb
 eco_step done
