@@ -157,17 +157,28 @@ ECO stage
 
 The ECO stage of each level, between its route stage and the fix stage,
 repairs on the extraction of the routed layout (``flow/common/eco.tcl``):
-``repair_design`` for slew and capacitance 10% inside their limits, setup
+``repair_design`` for slew and capacitance 10% inside their limits, then a
+repair by span of each net that it leaves over the slew limit (repeaters at
+most the net's span times the square root of 0.8 of the limit over its slew
+apart, since ``repair_design`` places repeaters by the Steiner tree and a
+detoured route keeps its slew: ``net13902`` on the slice, 99 um between its
+pins and about 280 um of route since the route stage, slice-eco-6), setup
 repair to the ECO margin, hold repair first in functional mode and then with
 ``scan_en`` free, legalization of the new and resized cells alone, and a
 global route of the nets that changed. The incremental global route also
 moves nets that repair left alone, down to M2 to M4 with detours (slice-fix-1),
-so slew and capacitance are repaired a second time, net by net, on the
-global route's estimate, in rounds each judged after the previous round's
-global route. The nets that the ECO left alone then get the route stage's
+so slew and capacitance are repaired a second time on the global route's
+estimate, in rounds each judged after the previous round's global route;
+each round starts the router's incremental mode before it repairs, since
+started after the repair the router routed nothing again (slice-eco-6). The
+stage's own estimate after its global routes gives no wire to some nets that
+it did not route again, so its figures there cover the changed nets only
+(slice-eco-6). The nets that the ECO left alone then get the route stage's
 guides back (544 on the slice in a trial on slice-eco-4, which halved the
 detailed route's time there), every signal wire is removed, and the
-detailed route starts again from the guides. The routing of the nets that the router's
+detailed route starts again from the guides, for up to 64 passes: on the
+slice it was clean after 28 (slice-eco-6), where the earlier limit of twenty
+had left 14 violations. The routing of the nets that the router's
 last report names, among the others held fixed, is no longer run: on the
 slice it raised 12 violations to 14 in 47 minutes, and 162 nets round the
 age matrix gave 946 violations after eight passes (slice-fix-1). At the
@@ -179,7 +190,7 @@ Fix stage
 ~~~~~~~~~
 
 The fix stage of each level, between its ECO stage and the finish,
-changes no cell list: it gives a cell the next faster threshold voltage of
+changes no cell list. It first gives a cell the next faster threshold voltage of
 the same master (RVT to LVT, LVT to SLVT), whose size and pin shapes are
 the same, so that no wire moves. In the slice it does so to the clock
 cells above the port registers that arrive late (on slice-fix-1,
@@ -187,7 +198,12 @@ cells above the port registers that arrive late (on slice-fix-1,
 ``BUFx12_ASAP7_75t_SL``), and at both levels to the drivers of nets over
 their slew or capacitance limit (29 cells of the slice on slice-fix-1, 33
 of the top in a trial on top-eco-3). The clock buffers of the slice's tree
-are thus not all LVT in the finished slice.
+are thus not all LVT in the finished slice. A driver whose net is still over
+a limit with the fastest threshold voltage then gets a larger drive of the
+same function (a buffer or inverter of at least one and a half times the
+drive), and only the nets of the changed cells are routed again, globally
+and in detail, and extracted again: on the slice one net, ``BUFx3`` to
+``BUFx5``, clean after two passes in 8 minutes (slice-eco-6).
 
 
 Layers

@@ -1,5 +1,6 @@
 # Fix stage: the last misses of the routed ECO database, judged on its
-# extraction, by changes that move no wire.
+# extraction, by changes that move no wire first, and by larger drives on
+# the few nets that those leave.
 #
 # 1. Port register skew. The clock cells above late port registers are
 #    given a faster threshold voltage of the same layout.
@@ -7,11 +8,10 @@
 #    a faster threshold voltage of the same layout.
 #
 # A master of another threshold voltage has the same size and pin shapes,
-# so the routing stays as it is and only the GDS changes. Resizing or
-# buffering would route nets again among the others, and such a detailed
-# route did not converge in the age matrix: 162 nets routed again after
-# repair_design on the extraction left 946 violations there after eight
-# passes (slice-fix-1).
+# so the routing stays as it is and only the GDS changes. Buffering would
+# route many nets again among the others, and such a detailed route did not
+# converge in the age matrix: 162 nets routed again after repair_design on
+# the extraction left 946 violations there after eight passes (slice-fix-1).
 # 3. A driver whose net is still over a limit once it has the fastest
 #    threshold voltage gets a larger drive of the same function, and only
 #    its nets are routed again: on slice-eco-6, BUFx3 to BUFx5 on the one
