@@ -77,8 +77,9 @@ repair_design -slew_margin 10 -cap_margin 10
 # (eco_repair_by_span).
 eco_step "repair of detoured nets"
 set detoured 0
-dict for {name ratio} [eco_slew_ratios] {
-  eco_repair_by_span $name $ratio
+dict for {name over} [eco_slew_ratios] {
+  lassign $over ratio net
+  eco_repair_by_span $net $ratio
   incr detoured
 }
 puts "eco: $detoured nets over the slew limit after repair_design repaired again by their span"
@@ -155,7 +156,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set by_span 0
   dict for {name net} $over {
     if {[dict exists $ratios $name]} {
-      eco_repair_by_span $name [dict get $ratios $name]
+      eco_repair_by_span $net [lindex [dict get $ratios $name] 0]
       incr by_span
     } else {
       rsz::repair_net_cmd $net 0 10 10

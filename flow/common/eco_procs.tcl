@@ -227,8 +227,8 @@ proc eco_violating_pins {} {
   return $pins
 }
 
-# The nets with a pin over its slew limit in any corner, each with the
-# largest ratio of a pin's slew to its limit.
+# The nets with a pin over its slew limit in any corner, by name, each as
+# the largest ratio of a pin's slew to its limit and the net's timing object.
 proc eco_slew_ratios {} {
   global eco_label
   sta::redirect_string_begin
@@ -247,8 +247,8 @@ proc eco_slew_ratios {} {
     if {$net eq ""} continue
     set net_name [get_full_name $net]
     set ratio [expr {$slew / $limit}]
-    if {![dict exists $ratios $net_name] || [dict get $ratios $net_name] < $ratio} {
-      dict set ratios $net_name $ratio
+    if {![dict exists $ratios $net_name] || [lindex [dict get $ratios $net_name] 0] < $ratio} {
+      dict set ratios $net_name [list $ratio $net]
     }
   }
   if {[dict size $ratios] == 0 && [regexp -line {\(VIOLATED\)$} $text]} {
@@ -277,24 +277,25 @@ proc eco_net_span_um {net} {
   return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / [$block getDbUnitsPerMicron]}]
 }
 
-# Repairs a net over the slew limit with repeaters at most a length apart
+# Repairs a net (a timing object) over the slew limit with repeaters at most a length apart
 # that is its span scaled by the square root of 0.8 of the limit over its
 # slew (ratio), since a wire's own slew grows with the square of its length.
 # The repair reads the current parasitics' source for the new nets.
-proc eco_repair_by_span {name ratio} {
-  global block eco_label
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+proc eco_repair_by_span {net ratio} {
+  global eco_label
+  set name [get_full_name $net]
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || $db_net eq ""} {
     error "$eco_label: the slew report names net $name, which the database does not hold"
   }
-  set span [eco_net_span_um $net]
+  set span [eco_net_span_um $db_net]
   if {$span <= 0.0} {
     error "$eco_label: net $name is over the slew limit but has no span"
   }
   set length [expr {$span * sqrt(0.8 / $ratio)}]
   puts [format "%s:   %s: slew %.2f times its limit, span %.1f um, repeaters at most %.1f um apart" \
     $eco_label $name $ratio $span $length]
-  rsz::repair_net_cmd [get_nets $name] [sta::distance_ui_sta $length] 10 10
+  rsz::repair_net_cmd $net [sta::distance_ui_sta $length] 10 10
 }
 
 # The nets of those pins, by name.
