@@ -415,6 +415,6 @@ memory macros rest on their typical-only views and are estimates.
      - 0
      - +8.0 (sign-off, FF)
      - 0 tracks
-     - 0 router after 28 passes; sign-off routing and LVS clean, DRC clean; 1 slew pin
+     - 0 router after 28 passes; sign-off routing and LVS clean, DRC clean; 1 slew pin, then none after the fix stage's larger drive: SIGNOFF PASS
      - n/a
      - ``slice-eco-6.rst``

@@ -4,7 +4,7 @@ isu_slice,bench_read_gbps,51.2
 isu_slice,bench_request_latency_cycles,8
 isu_slice,bench_unmapped_share_percent,4.76
 isu_slice,bench_write_gbps,51.2
-isu_slice,cell_area_um2,4331.78
+isu_slice,cell_area_um2,4331.81
 isu_slice,core_area_um2,20248
 isu_slice,die_area_um2,20891.5
 isu_slice,excepted_endpoints,528
@@ -16,7 +16,7 @@ isu_slice,power_mw,22.0281
 isu_slice,setup_slack_ns,0.024562
 isu_slice,synth_cells,18540
 isu_slice,timed_endpoints,26610
-isu_slice,wire_length_um,642218
+isu_slice,wire_length_um,642216
 isu_top,bench_completion_latency_cycles,9
 isu_top,bench_read_gbps,51.2
 isu_top,bench_request_latency_cycles,8

@@ -120,7 +120,7 @@ which nothing fails any more:
 - IR drop 0.474% on VDD and 0.481% on VSS against 0.75%; DRC, bench,
   mutants, coverage, gate-level simulation, equivalence and power pass.
 
-The miss: slew, 1 pin over the limit at SS (``_15197_/A``, 0.3252 ns
+The miss of that first run: slew, 1 pin over the limit at SS (``_15197_/A``, 0.3252 ns
 against 0.32), none at TT or FF, none over capacitance.
 
 The rows ``isu_slice:routing`` and ``isu_slice:lvs`` are removed from
@@ -133,5 +133,41 @@ From the fix stage's database, ``place7986`` went from ``BUFx3`` to
 ``BUFx5_ASAP7_75t_SL`` with the incremental global route started before
 the change; legalization moved no cell, the two nets of the cell were
 routed again globally, and the detailed route on the routed database was
-clean after two passes (13 violations, then 0) in 468 s. The fix stage takes
-that step next (slice-fix-2).
+clean after two passes (13 violations, then 0) in 468 s.
+
+Fix stage with larger drives, and the sign-off
+----------------------------------------------
+
+``make gds-slice views-slice`` at commit b37e1a7 (the fix stage's larger
+drives; its header comment changed at commit ff55a0f before the make that
+built the final databases) reran the fix stage, the finish and the views on
+the ECO database above. The fix stage's log::
+
+   after the threshold voltages, extracted   setup +24.2 ps SS   hold +8.2 ps FF   1 slew pin SS
+   place7986 BUFx3_ASAP7_75t_SL -> BUFx5_ASAP7_75t_SL; 0 moved by legalization, 2 nets routed again
+   detailed route: 13, then 0 violations
+   after the larger drives, extracted again  setup +24.2 ps SS   hold +8.2 ps FF   0 slew pins
+
+``signoff run signoff/isu_slice.toml -j 6 --record`` on the result, in
+about 25 minutes: ``SIGNOFF PASS isu_slice: 29 passed; not applicable:
+frozen, antenna, levels, faults, record``. Its figures:
+
+- slack: setup +24.6 ps at SS (``media_rsp_valid`` to
+  ``u_response.u_data_gate.u_icg_copy5/ENA``), hold +15.2 ps at SS and
+  +8.0 ps at FF (``media_rsp_data[220]`` to ``u_response.response_data[220]``);
+- electrical: no pin over the slew limit, the worst ``_16212_/B`` at
+  0.314 ns at SS, against 0.32;
+- clocks: core_clk port register skew 54.1 ps at SS, 50.0 ps at TT and
+  51.2 ps at FF against 62.5 ps; clock pin slew 49.2 ps at TT against 60;
+- routing: 0 violations, 0 opens and 0 shorts in 30,901 signal nets; LVS 0
+  shorts and 0 opens; DRC clean on the rules that it judges;
+- IR drop 0.474% on VDD and 0.481% on VSS against 0.75%.
+
+The PASS is that of the slice's ECO, fix and later stages rebuilt by make on
+the route stage's database of slice-route-10, which the cache kept; it is
+not a clean ``make signoff``.
+
+``make tech-fit`` on the final database (run slice-eco-6) misses on one
+layer: M2 capacitance +5.40% in the set-up against the extraction, where
+5% is allowed; M3 +2.27%, M5 +3.75%, M6 +3.32%, every resistance within
+0.52%.
