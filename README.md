@@ -10,28 +10,37 @@ the request broadcast and the completion merge.
 
 ![isu_top after its ECO stage and finish, with its eight slices (top-eco-3)](runs/top-eco-3.png)
 
-The design is **not signed off**. The RTL was frozen at commit 90a0924
+The design is **not signed off**: the slice passes, and the top has not yet
+had a whole run on that slice. The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
-the one change after freeze, with its reason in the plan. The last whole
-`signoff run` of the slice is recorded in `runs/signoff.csv`: the slice
-after its ECO stage, which now puts the route stage's guides back on the
-nets that it leaves alone, its fix stage and finish through the make flow
-(slice-eco-5, commit be369f0). It passes 25 checks, among them slack
-(setup +21.4 ps at SS, hold +7.2 ps at FF), clocks (port register skew
-53.9 ps at SS, 51.4 ps at TT and 52.6 ps at FF against 62.5 ps), DRC,
-bench, equivalence, gate-level simulation, mutants, coverage, crossings,
-power and IR drop (0.49%). It leaves routing (14 router violations, 3 in
-the age matrix and 11 by the top-facing port), LVS (2 shorts among them)
-and slew (3 pins on two nets that the ECO's repair made) open. The top's
-last whole run is that of top-eco-3, recorded there too: 23 checks pass,
-among them routing, DRC, LVS, hold and IR drop (0.66%). On the top after
-its new ECO stage (top-eco-4, with the slice of slice-eco-4), a partial run
-of slack, clocks and electrical, which is no sign-off, passes setup
-(+1.9 ps at SS), hold (+0.6 ps at FF), slew and clocks (port register
-skew 55.3 ps at SS, clock pin slew 50.7 ps at TT). `signoff/pending` lists
-every open check with its figure.
+the one change after freeze, with its reason in the plan.
+
+The slice gives **SIGNOFF PASS** (29 checks, recorded in
+`runs/signoff.csv`): the slice after its ECO stage, fix stage and finish,
+rebuilt by make on the cached route stage of slice-route-10 (slice-eco-6,
+commits 83ac261 to ff55a0f), with setup +24.6 ps at SS, hold +8.0 ps at
+FF, no pin over the slew limit, port register skew 54.1 ps at SS, 50.0 ps
+at TT and 51.2 ps at FF against 62.5 ps, clock pin slew 49.2 ps at TT,
+routing, LVS and DRC clean and IR drop 0.47% on VDD and 0.48% on VSS. It
+is not yet the verdict of a clean `make signoff`. The top's last whole run
+is that of top-eco-3, recorded there too: 23 checks pass, among them
+routing, DRC, LVS, hold and IR drop (0.66%). On the top after its new ECO
+stage (top-eco-4, with the slice of slice-eco-4), a partial run of slack,
+clocks and electrical, which is no sign-off, passes setup (+1.9 ps at SS),
+hold (+0.6 ps at FF), slew and clocks (port register skew 55.3 ps at SS,
+clock pin slew 50.7 ps at TT). `signoff/pending` lists every open check
+with its figure.
 
 Since slice-route-9 and top-route-2 the layout has changed in these ways:
+
+- The ECO stage repairs each net that `repair_design` leaves over the slew
+  limit with repeaters spaced by its span and slew, routes again what its
+  second repair's rounds change (they had routed nothing), and runs the
+  detailed route for up to 64 passes: the slice's detailed route is clean
+  after 28, where twenty had left 14 violations. The fix stage gives the
+  last driver over a limit a larger drive and routes its nets again (one
+  net on the slice, clean in two passes). The slice then passes sign-off
+  (slice-eco-6).
 
 - The ECO stage puts the route stage's guides back on the nets that it
   leaves alone before its detailed route, and runs its second repair in
@@ -106,10 +115,11 @@ since on the slice that raised 12 violations to 14 in 47 minutes
 (slice-eco-3, slice-fix-1). It now puts the route stage's guides back on
 the nets that it leaves alone, which its incremental global route had
 rerouted to make room (544 on the slice), and the slice's ECO stage then
-takes about an hour (48 minutes of detailed route on six threads, against
-122) and leaves 4 slew pins where it left 37 (slice-eco-5). The top's
-sign-off run alone took 4 h 44 min (top-eco-3), so a clean `make signoff`
-does not yet fit in five hours.
+took about an hour (48 minutes of detailed route on six threads, against
+122) and left 4 slew pins where it left 37 (slice-eco-5). With up to 64
+passes its detailed route took 78 minutes to reach 0 violations
+(slice-eco-6). The top's sign-off run alone took 4 h 44 min (top-eco-3),
+so a clean `make signoff` does not yet fit in five hours.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -121,19 +131,19 @@ does not yet fit in five hours.
 | slice cells (size check) | at most 1.5 x 50,000 | 18,540 | slice-route-7 sign-off |
 | top cells (size check) | at most 1.5 x 34,000 | 36,665 logic cells | synth-1c |
 | slice utilization | 54% | 54% after detailed route (11,033 um2) | slice-route-10 |
-| slice setup slack, SS | 0 at sign-off | +21.4 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-eco-5 sign-off |
-| slice hold slack | 0 at sign-off | +7.2 ps at FF, extracted | slice-eco-5 sign-off |
-| slice routing | no overflow at global route | 0 tracks after 14 extra rip-up rounds, before and after repair; 0 router violations after fifteen passes | slice-route-10 |
-| slice IR drop | 0.75% share of 2.5% | 0.48% VDD, 0.49% VSS, fed at the new top grid's vias | slice-eco-5 sign-off |
+| slice setup slack, SS | 0 at sign-off | +24.6 ps, extracted, after the ECO and fix stages (-235 ps before the ECO stage, slice-route-10) | slice-eco-6 sign-off |
+| slice hold slack | 0 at sign-off | +8.0 ps at FF, extracted | slice-eco-6 sign-off |
+| slice routing | no overflow at global route; detailed route clean | 0 tracks after 14 extra rip-up rounds, before and after repair (slice-route-10); 0 router violations after the ECO stage's 28 passes, sign-off routing and LVS clean | slice-route-10, slice-eco-6 sign-off |
+| slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.48% VSS, fed at the top grid's vias | slice-eco-6 sign-off |
 | top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS, static, at the 1,500 and 1,470 feed points; with the slice's, 1.13% on each rail (`make ir-share`, passed) | top-eco-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
 | top setup slack, SS | 0 at sign-off | +1.9 ps, extracted, through the slices' views, after the ECO and fix stages, in a partial run (-5.1 ps on top-eco-3) | top-eco-4, partial run |
 | top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted; +0.6 ps at FF | top-eco-3 sign-off; top-eco-4, partial run |
-| port register skew | within 5% of the period (62.5 ps) | slice 53.9 ps at SS, 51.4 ps at TT, 52.6 ps at FF; top 55.3 ps at SS, 37.7 ps at TT, 30.8 ps at FF after the ECO stage's branch changes (154.9 ps at SS on top-eco-3) | slice-eco-5 sign-off, top-eco-4 partial run |
+| port register skew | within 5% of the period (62.5 ps) | slice 54.1 ps at SS, 50.0 ps at TT, 51.2 ps at FF; top 55.3 ps at SS, 37.7 ps at TT, 30.8 ps at FF after the ECO stage's branch changes (154.9 ps at SS on top-eco-3) | slice-eco-6 sign-off, top-eco-4 partial run |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
-| fitted RC against extraction | within 5% | within 0.01% on the layouts that the set-up was fitted to (slice-route-7, top-route-2), by construction; to be judged on the next final layouts | `make tech-fit` |
+| fitted RC against extraction | within 5% | slice's final layout: M2 capacitance +5.40% (missed), every other layer within 3.75%, resistances within 0.52%; top not yet measured on its final layout | `make tech-fit`, slice-eco-6 |
 | slack correlation | at most 25 ps optimistic | slice 57 to 81 ps optimistic, top passes placement and tree and is 43 ps optimistic at global route, with the derived margins | `make slack-correlation`, slice-route-7 and top-route-2 |
 | slice clock insertion, SS | plan: well under 300 ps | 283 ps mean after the tree, 365 ps at global route | slice-cts-4 |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
