@@ -493,6 +493,14 @@ the detours that their new routes can take, and its hold margin the few
 picoseconds by which a slice's hold reads worse in flat timing across the
 hierarchy than on its own. Neither is derived from the correlation yet.
 
+On the final slice of slice-eco-6, ``make slack-correlation LEVEL=isu_slice``
+passes at every stage with these margins: at the 200 worst endpoints the
+stage's slack less its margin is at worst 27.5 ps (placement), 47.5 ps (tree)
+and 161.6 ps (global route) below the routed slack for setup, and 10.8 ps
+(tree) and 9.7 ps (global route) below it for hold; the 95th percentiles of
+the stage's slack less the routed slack there are 148.3, 79.7 and -163.8 ps
+for setup. The top is to be measured on its final layout.
+
 The tree's hold margin is 10 ps rather than the 45 ps that the rule gives.
 The slice's placement and tree stages were run again from the floorplan of
 slice-route-7 with this set-up. Placement met its 205 ps setup margin with 15
