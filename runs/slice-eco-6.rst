@@ -69,7 +69,7 @@ passes to the twentieth (14 violations) and goes on::
    13  13  12  12  13  13  2  2  2  2  2  0
 
 It was clean after the 33rd pass, in 50 minutes in all, the thirteen passes
-after the twentieth taking about two.
+after the twentieth taking about five.
 
 ECO stage
 ---------
