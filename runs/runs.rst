@@ -418,3 +418,13 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after 28 passes; sign-off routing and LVS clean, DRC clean; 1 slew pin, then none after the fix stage's larger drive: SIGNOFF PASS
      - n/a
      - ``slice-eco-6.rst``
+   * - top-eco-5
+     - ``isu_top``
+     - ECO stage with repair by span, rounds routed again and up to 64 detailed-route passes, fix stage and finish through the make flow, on the slice views of slice-eco-6
+     - +5.7 (extracted, ECO stage)
+     - 0
+     - -1.6 (extracted, FF, one scan hop)
+     - not measured
+     - 0 router after thirteen passes
+     - n/a
+     - ``top-eco-5.rst``
