@@ -499,7 +499,10 @@ stage's slack less its margin is at worst 27.5 ps (placement), 47.5 ps (tree)
 and 161.6 ps (global route) below the routed slack for setup, and 10.8 ps
 (tree) and 9.7 ps (global route) below it for hold; the 95th percentiles of
 the stage's slack less the routed slack there are 148.3, 79.7 and -163.8 ps
-for setup. The top is to be measured on its final layout.
+for setup. On the top of top-eco-5 it passes too: setup 31.3 ps and
+112.8 ps pessimistic after placement and the tree and 19.0 ps optimistic at
+global route, hold 19.8 ps and 10.8 ps pessimistic after the tree and at
+global route.
 
 The tree's hold margin is 10 ps rather than the 45 ps that the rule gives.
 The slice's placement and tree stages were run again from the floorplan of

@@ -9,7 +9,7 @@ sign-off only in how they find a net's database object (commit 5eb5fa6).
 The ECO stage now repairs by span, routes its second repair's rounds again
 and runs the detailed route for up to 64 passes (slice-eco-6).
 
-The first make of this stage, at commit 093e2bf's predecessor 819ae2d, stopped
+The first make of this stage, at commit ff55a0f, stopped
 in the repair by span: ``the slew report names net broadcast_data[1336],
 which the database does not hold``. The database holds the net as
 ``broadcast_data\[1336\]``; the procedures now take the net's timing object

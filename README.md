@@ -144,7 +144,7 @@ so a clean `make signoff` does not yet fit in five hours.
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
 | fitted RC against extraction | within 5% | slice's final layout: M2 capacitance +5.40% (missed), every other layer within 3.75%, resistances within 0.52%; top not yet measured on its final layout | `make tech-fit`, slice-eco-6 |
-| slack correlation | at most 25 ps optimistic | slice passes on its final layout: setup at placement, tree and global route at worst 27.5, 47.5 and 161.6 ps pessimistic, hold at tree and global route 10.8 and 9.7 ps pessimistic, at the 200 worst endpoints; top not yet measured on its final layout (43 ps optimistic at global route on top-route-2) | `make slack-correlation`, slice-eco-6 |
+| slack correlation | at most 25 ps optimistic | passes on both final layouts at the 200 worst endpoints: slice setup at placement, tree and global route at worst 27.5, 47.5 and 161.6 ps pessimistic, hold 10.8 and 9.7 ps pessimistic; top setup 31.3 and 112.8 ps pessimistic and 19.0 ps optimistic, hold 19.8 and 10.8 ps pessimistic; not yet on a clean `make signoff` | `make slack-correlation`, slice-eco-6 and top-eco-5 |
 | slice clock insertion, SS | plan: well under 300 ps | 283 ps mean after the tree, 365 ps at global route | slice-cts-4 |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
 | surviving mutants | each killed, or argued equivalent | slice 16, 19 and top 28 killed by `+test=ordering`; slice 13 and 15 argued equivalent in the testbench | landing checks |
