@@ -59,3 +59,29 @@ RVT), keeping a change while the worst setup slack stays above 0 and within
 found the two endpoints under 3 ps, and then made no change in 10 minutes,
 where each trial swap retimes the whole top; it was stopped, and the step
 is not in the flow. The hold miss stays open.
+
+Partial sign-off and the project's own measures
+-----------------------------------------------
+
+``signoff run signoff/isu_top.toml -j 8 --only slack,electrical --out
+build/signoff/isu_top.s12`` (24 minutes), which is no sign-off:
+
+- electrical passes: no pin over the slew or capacitance limit;
+- slack fails on hold at FF in both modes, -1.63 ps, the scan hop above,
+  1 of 32,336 endpoints; setup +5.8 ps at SS.
+
+On the final databases of both levels (slice-eco-6, top-eco-5):
+
+- ``make flat-timing``: functional setup at SS -10.8 ps (6 endpoints, the
+  worst from ``media5_rsp_valid`` into ``u_slice5``'s
+  ``u_response.u_data_gate.u_icg_copy5``), functional hold at FF -8.8 ps
+  (10 endpoints, from ``u_slice4``'s ``u_completion.cpl_data`` registers
+  into ``u_merge_lower_first``'s FIFO entries), shift setup +286.6 ps,
+  shift hold at FF +0.8 ps; -153.2 and -84.6 ps on top-route-2.
+- ``make slack-correlation LEVEL=isu_top`` passes: setup after placement and
+  the tree 31.3 and 112.8 ps pessimistic, 19.0 ps optimistic at global
+  route; hold 19.8 and 10.8 ps pessimistic.
+- ``make tech-fit`` on the top passes: every layer within 4.71% (M6
+  capacitance), resistances within 0.16%. Its first run stopped when a
+  second make generated the technology set-up at the same time (a missing
+  ``staging/cells.tsv``); it was run again alone.

@@ -24,12 +24,13 @@ at TT and 51.2 ps at FF against 62.5 ps, clock pin slew 49.2 ps at TT,
 routing, LVS and DRC clean and IR drop 0.47% on VDD and 0.48% on VSS. It
 is not yet the verdict of a clean `make signoff`. The top's last whole run
 is that of top-eco-3, recorded there too: 23 checks pass, among them
-routing, DRC, LVS, hold and IR drop (0.66%). On the top after its new ECO
-stage (top-eco-4, with the slice of slice-eco-4), a partial run of slack,
-clocks and electrical, which is no sign-off, passes setup (+1.9 ps at SS),
-hold (+0.6 ps at FF), slew and clocks (port register skew 55.3 ps at SS,
-clock pin slew 50.7 ps at TT). `signoff/pending` lists every open check
-with its figure.
+routing, DRC, LVS, hold and IR drop (0.66%). The top rebuilt on the slice
+that passes (top-eco-5) routes clean in thirteen passes; a partial run of
+slack and electrical, which is no sign-off, passes electrical and setup
+(+5.8 ps at SS) and misses hold at FF by 1.63 ps on one scan hop. Flat
+timing across the hierarchy on those layouts reads -10.8 ps setup and
+-8.8 ps hold (from -153.2 and -84.6 ps). `signoff/pending` lists every open
+check with its figure.
 
 Since slice-route-9 and top-route-2 the layout has changed in these ways:
 
@@ -137,13 +138,13 @@ so a clean `make signoff` does not yet fit in five hours.
 | slice IR drop | 0.75% share of 2.5% | 0.47% VDD, 0.48% VSS, fed at the top grid's vias | slice-eco-6 sign-off |
 | top IR drop | 1.75% share of 2.5% | 0.66% VDD, 0.64% VSS, static, at the 1,500 and 1,470 feed points; with the slice's, 1.13% on each rail (`make ir-share`, passed) | top-eco-3 sign-off |
 | slice channels at the top | at most 12 um | 11.968 um (final top) | top-route-2, `make check-floorplan-final` |
-| top setup slack, SS | 0 at sign-off | +1.9 ps, extracted, through the slices' views, after the ECO and fix stages, in a partial run (-5.1 ps on top-eco-3) | top-eco-4, partial run |
-| top hold slack | 0 at sign-off | met at SS, TT and FF in both modes, extracted; +0.6 ps at FF | top-eco-3 sign-off; top-eco-4, partial run |
+| top setup slack, SS | 0 at sign-off | +5.8 ps, extracted, through the slices' views, after the ECO and fix stages, in a partial run | top-eco-5, partial run |
+| top hold slack | 0 at sign-off | -1.63 ps at FF in both modes on one scan hop, 1 of 32,336 endpoints (missed) | top-eco-5, partial run |
 | port register skew | within 5% of the period (62.5 ps) | slice 54.1 ps at SS, 50.0 ps at TT, 51.2 ps at FF; top 55.3 ps at SS, 37.7 ps at TT, 30.8 ps at FF after the ECO stage's branch changes (154.9 ps at SS on top-eco-3) | slice-eco-6 sign-off, top-eco-4 partial run |
 | SLVT share | at most 35% of cells | 7.7% slice, 5.1% top (final databases) | `make slvt-share`, slice-route-7 and top-route-2 |
 | scan chains flushed | every chain | 5 slice chains of 1,397 bits and 12 top chains of 10,728 bits, on the final netlists (slice-route-7, top-route-2) | `make scan-flush-slice`, `make scan-flush-top` |
 | control outputs known after reset | none unknown | none unknown on the final netlists (6 slice, 22 top outputs) | `make four-state-slice`, `make four-state-top` |
-| fitted RC against extraction | within 5% | slice's final layout: M2 capacitance +5.40% (missed), every other layer within 3.75%, resistances within 0.52%; top not yet measured on its final layout | `make tech-fit`, slice-eco-6 |
+| fitted RC against extraction | within 5% | top passes (every layer within 4.71%); slice misses on M2 capacitance (+5.40%), every other layer within 3.75% | `make tech-fit`, top-eco-5 and slice-eco-6 |
 | slack correlation | at most 25 ps optimistic | passes on both final layouts at the 200 worst endpoints: slice setup at placement, tree and global route at worst 27.5, 47.5 and 161.6 ps pessimistic, hold 10.8 and 9.7 ps pessimistic; top setup 31.3 and 112.8 ps pessimistic and 19.0 ps optimistic, hold 19.8 and 10.8 ps pessimistic; not yet on a clean `make signoff` | `make slack-correlation`, slice-eco-6 and top-eco-5 |
 | slice clock insertion, SS | plan: well under 300 ps | 283 ps mean after the tree, 365 ps at global route | slice-cts-4 |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
