@@ -37,7 +37,8 @@ module isu_slice (
   input  logic [15:0]  ring_in_data,
   output logic         ring_out_valid,
   output logic [15:0]  ring_out_data,
-  output logic         ring_active
+  output logic         ring_active,
+  output logic         write_hold
 );
 
   localparam int ENTRIES = isu_pkg::ENTRIES;
@@ -65,6 +66,7 @@ module isu_slice (
   logic               response_accept;
   logic               response_drop;
   logic [ENTRIES-1:0] slot_ready;
+  logic               direct;
   logic [ENTRIES-1:0] slot_write;
   logic [ENTRIES-1:0] slot_error;
   logic [ENTRIES-1:0] pick;
@@ -145,7 +147,8 @@ module isu_slice (
     .media_req_id(media_req_id),
     .media_req_addr(media_req_addr),
     .media_req_data(media_req_data),
-    .media_req_poison(media_req_poison)
+    .media_req_poison(media_req_poison),
+    .write_hold(write_hold)
   );
 
   // slot state
@@ -164,6 +167,7 @@ module isu_slice (
     .response_slot(response_slot),
     .response_accept(response_accept),
     .response_drop(response_drop),
+    .direct(direct),
     .take(take),
     .release_valid(release_valid),
     .release_slot(release_slot),
@@ -208,10 +212,15 @@ module isu_slice (
     .allocated_write(allocated_write),
     .allocated_tag(allocated_tag),
     .allocated_dpa(allocated_dpa),
-    .response_read(response_valid & ~response_write),
-    .store(response_accept & ~response_write),
-    .store_slot(response_slot),
-    .store_data(response_data),
+    .media_rsp_valid(media_rsp_valid),
+    .media_rsp_id(media_rsp_id),
+    .response_accept(response_accept),
+    .response_write(response_write),
+    .response_error(response_error),
+    .response_slot(response_slot),
+    .response_data(response_data),
+    .slot_ready(slot_ready),
+    .direct(direct),
     .pick_any(pick_any),
     .pick(pick),
     .pick_slot(pick_slot),

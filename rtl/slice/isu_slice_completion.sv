@@ -7,10 +7,15 @@ module isu_slice_completion (
   input  logic                        allocated_write,
   input  logic [15:0]                 allocated_tag,
   input  logic [45:0]                 allocated_dpa,
-  input  logic                        response_read,
-  input  logic                        store,
-  input  logic [isu_pkg::SLOT_W-1:0]  store_slot,
-  input  logic [511:0]                store_data,
+  input  logic                        media_rsp_valid,
+  input  logic [isu_pkg::SLOT_W-1:0]  media_rsp_id,
+  input  logic                        response_accept,
+  input  logic                        response_write,
+  input  logic                        response_error,
+  input  logic [isu_pkg::SLOT_W-1:0]  response_slot,
+  input  logic [511:0]                response_data,
+  input  logic [isu_pkg::ENTRIES-1:0] slot_ready,
+  output logic                        direct,
   input  logic                        pick_any,
   input  logic [isu_pkg::ENTRIES-1:0] pick,
   input  logic [isu_pkg::SLOT_W-1:0]  pick_slot,
@@ -35,6 +40,9 @@ module isu_slice_completion (
   logic                       picked_write;
   logic                       picked_error;
   logic                       read_fire;
+  logic                       early_read;
+  logic                       early_done;
+  logic                       store;
   logic                       buffer_read;
   logic [isu_pkg::SLOT_W-1:0] buffer_addr;
   logic [511:0]               buffer_rdata;
@@ -44,6 +52,8 @@ module isu_slice_completion (
   logic                       read_valid;
   logic                       read_error;
   logic                       read_move;
+  logic                       tag_read;
+  logic [isu_pkg::SLOT_W-1:0] tag_addr;
   logic                       meta_clk;
   logic                       data_clk;
 
@@ -69,24 +79,43 @@ module isu_slice_completion (
     end
   end
 
-  // read gating
-  // a read response in the ingress register writes the buffer at the next edge, so no read goes beside it
-  // the read stage may hold, because the macro outputs keep their word until the next read
+  // direct completion
+  // A response whose slot would be the only one ready leaves straight from the
+  // ingress register, so it needs neither the buffer port nor the pick, and
+  // responses on consecutive cycles leave one a cycle. Its tag entry is read
+  // in the cycle before, from the media port, whenever the read stage neither
+  // loads nor holds the tag table's output.
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
-  assign read_fire = picked_valid & (~read_valid | read_move) & ~response_read;
-  assign release_valid = read_fire;
-  assign release_slot = picked_slot;
+  assign early_read = media_rsp_valid & ~read_fire & (~read_valid | read_move);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      early_done <= 1'b0;
+    end else begin
+      early_done <= early_read;
+    end
+  end
+
+  assign direct = early_done & response_accept & ~(|slot_ready) & ~picked_valid & (~cpl_valid | cpl_ready);
+  assign store = response_accept & ~response_write & ~direct;
+
+  // read gating
+  // a stored response takes the buffer port at the next edge, so no read goes beside it
+  // the read stage may hold, because the macro outputs keep their word until the next read
+  assign read_fire = picked_valid & (~read_valid | read_move) & ~store;
+  assign release_valid = read_fire | direct;
+  assign release_slot = direct ? response_slot : picked_slot;
 
   // completion buffer
   assign buffer_read = read_fire & ~picked_write;
-  assign buffer_addr = response_read ? store_slot : picked_slot;
+  assign buffer_addr = store ? response_slot : picked_slot;
 
   isu_sram_64x256 u_buffer_low (
     .clk(clk),
     .ce(store | buffer_read),
     .we(store),
     .addr(buffer_addr),
-    .wdata(store_data[255:0]),
+    .wdata(response_data[255:0]),
     .rdata(buffer_rdata[255:0])
   );
 
@@ -95,15 +124,18 @@ module isu_slice_completion (
     .ce(store | buffer_read),
     .we(store),
     .addr(buffer_addr),
-    .wdata(store_data[511:256]),
+    .wdata(response_data[511:256]),
     .rdata(buffer_rdata[511:256])
   );
 
   // tag table
+  assign tag_read = read_fire | early_read;
+  assign tag_addr = read_fire ? picked_slot : media_rsp_id;
+
   isu_regfile_64x64 u_tag_table (
     .clk(clk),
-    .read(read_fire),
-    .read_addr(picked_slot),
+    .read(tag_read),
+    .read_addr(tag_addr),
     .rdata(tag_rdata),
     .write(allocated_valid),
     .write_addr(allocated_slot),
@@ -128,7 +160,7 @@ module isu_slice_completion (
     end
   end
 
-  assign write_error = read_move & entry_write & read_error;
+  assign write_error = entry_write & ((read_move & read_error) | (direct & response_error));
   assign write_error_dpa = tag_rdata[61:16];
 
   // output register
@@ -136,14 +168,14 @@ module isu_slice_completion (
     if (!reset_n) begin
       cpl_valid <= 1'b0;
     end else begin
-      cpl_valid <= read_move | (cpl_valid & ~cpl_ready);
+      cpl_valid <= read_move | direct | (cpl_valid & ~cpl_ready);
     end
   end
 
   // the gate opens in reset so the control fields leave it known
   isu_clock_gate u_meta_gate (
     .clk(clk),
-    .enable(read_move | ~reset_n),
+    .enable(read_move | direct | ~reset_n),
     .scan_en(scan_en),
     .gated_clk(meta_clk)
   );
@@ -154,7 +186,7 @@ module isu_slice_completion (
       cpl_poison <= 1'b0;
     end else begin
       cpl_write <= entry_write;
-      cpl_poison <= read_error & ~entry_write;
+      cpl_poison <= (read_valid ? read_error : response_error) & ~entry_write;
     end
   end
 
@@ -164,13 +196,14 @@ module isu_slice_completion (
 
   isu_clock_gate u_data_gate (
     .clk(clk),
-    .enable(read_move & ~entry_write),
+    .enable((read_move | direct) & ~entry_write),
     .scan_en(scan_en),
     .gated_clk(data_clk)
   );
 
+  // the read stage is empty whenever a direct completion loads
   always_ff @(posedge data_clk) begin
-    cpl_data <= buffer_rdata;
+    cpl_data <= read_valid ? buffer_rdata : response_data;
   end
 
 endmodule

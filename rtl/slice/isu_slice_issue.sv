@@ -16,10 +16,12 @@ module isu_slice_issue (
   output logic [5:0]                 media_req_id,
   output logic [45:0]                media_req_addr,
   output logic [511:0]               media_req_data,
-  output logic                       media_req_poison
+  output logic                       media_req_poison,
+  output logic                       write_hold
 );
 
   localparam int SLOT_W = isu_pkg::SLOT_W;
+  localparam int HOLD_RELEASE = 3;
 
   logic [SLOT_W-1:0]  queue_head;
   logic [SLOT_W-1:0]  queue_tail;
@@ -51,6 +53,9 @@ module isu_slice_issue (
   logic               buffer_read;
   logic [SLOT_W-1:0]  buffer_addr;
   logic [511:0]       buffer_rdata;
+  logic               conflict;
+  logic [6:0]         write_backlog;
+  logic [6:0]         write_backlog_next;
   logic               media_load;
   logic               media_meta_clk;
   logic               media_data_clk;
@@ -135,6 +140,26 @@ module isu_slice_issue (
     line_poison <= descriptor_poison;
     line_slot <= descriptor_slot;
     line_dpa <= descriptor_dpa;
+  end
+
+  // write hold
+  // A write that waits in the queue needs the single buffer port twice, so
+  // while host writes keep coming the queue never drains and the bypass never
+  // returns. Once a popped write loses the port to a host write, the top is
+  // asked to hold writes for this slice until the queued writes are nearly
+  // out. The release comes HOLD_RELEASE writes early, since the next host
+  // write reaches the allocation stage four cycles after the hold drops.
+  assign conflict = descriptor_valid & descriptor_write & host_write & (~line_valid | output_free);
+  assign write_backlog_next = write_backlog + 7'(enqueue & allocated_write) - 7'(descriptor_move & descriptor_write);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_backlog <= '0;
+      write_hold <= 1'b0;
+    end else begin
+      write_backlog <= write_backlog_next;
+      write_hold <= conflict | (write_hold & credit_free & output_free & (write_backlog_next > 7'(HOLD_RELEASE)));
+    end
   end
 
   // write buffer

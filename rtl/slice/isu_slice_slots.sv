@@ -13,6 +13,7 @@ module isu_slice_slots (
   input  logic [isu_pkg::SLOT_W-1:0]  response_slot,
   output logic                        response_accept,
   output logic                        response_drop,
+  input  logic                        direct,
   input  logic [isu_pkg::ENTRIES-1:0] take,
   input  logic                        release_valid,
   input  logic [isu_pkg::SLOT_W-1:0]  release_slot,
@@ -68,7 +69,7 @@ module isu_slice_slots (
     end else begin
       slot_free <= (slot_free & ~allocate) | released;
       slot_waiting <= (slot_waiting | issued) & ~responded;
-      slot_ready <= (slot_ready | responded) & ~take;
+      slot_ready <= (slot_ready | (responded & ~{ENTRIES{direct}})) & ~take;
     end
   end
 

@@ -14,6 +14,7 @@ module isu_dispatch (
   output logic              advance,
 
   input  logic [7:0]        credit_return,
+  input  logic [7:0]        write_hold,
   input  logic              unmapped_full,
   output logic              unmapped_push,
 
@@ -31,8 +32,10 @@ module isu_dispatch (
   logic [7:0][CREDIT_W-1:0] credit;
   logic                     send;
   logic [7:0]               send_select;
+  logic [7:0]               write_held;
 
-  assign send = c_valid & !c_unmapped & credit_available[c_target];
+  // a write to a slice whose write hold is set waits like one without a credit
+  assign send = c_valid & !c_unmapped & credit_available[c_target] & !(c_write & write_held[c_target]);
   assign unmapped_push = c_valid & c_unmapped & !unmapped_full;
   assign advance = !c_valid | send | unmapped_push;
 
@@ -54,6 +57,16 @@ module isu_dispatch (
         credit[s] <= credit_next;
         credit_available[s] <= credit_next != '0;
       end
+    end
+  end
+
+  // write holds
+  // registered here, since they cross the top from every slice
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_held <= 8'd0;
+    end else begin
+      write_held <= write_hold;
     end
   end
 

@@ -263,6 +263,7 @@ module isu_top (
   logic [1:0][5:0]  weight_lower_second;
   logic [3:0][5:0]  weight_hub;
   logic [7:0]       slice_cfg_tier;
+  logic [7:0]       slice_cpl_valid;
 
   isu_top_registers u_registers (
     .core_clk(core_clk),
@@ -276,6 +277,7 @@ module isu_top (
     .unmapped_push(unmapped_push),
     .unmapped_addr(c_addr),
     .cfg_tier(slice_cfg_tier),
+    .slice_busy(slice_cpl_valid),
     .dec_enable(dec_enable),
     .dec_ways(dec_ways),
     .dec_granularity(dec_granularity),
@@ -332,6 +334,7 @@ module isu_top (
 
   // credits and broadcast
   logic [7:0]        credit_return;
+  logic [7:0]        slice_write_hold;
   logic              unmapped_full;
   logic [7:0]        broadcast_valid;
   logic [2:0]        broadcast_write;
@@ -354,6 +357,7 @@ module isu_top (
     .c_dpa(c_dpa),
     .advance(advance),
     .credit_return(credit_return),
+    .write_hold(slice_write_hold),
     .unmapped_full(unmapped_full),
     .unmapped_push(unmapped_push),
     .req_valid(broadcast_valid),
@@ -384,7 +388,6 @@ module isu_top (
   );
 
   // slices
-  logic [7:0]                   slice_cpl_valid;
   logic [7:0]                   slice_cpl_ready;
   logic [7:0]                   slice_cpl_write;
   logic [7:0]                   slice_cpl_poison;
@@ -438,7 +441,8 @@ module isu_top (
     .ring_in_data(top_ring_data),
     .ring_out_valid(slice_ring_valid[0]),
     .ring_out_data(slice_ring_data[0]),
-    .ring_active(slice_ring_active[0])
+    .ring_active(slice_ring_active[0]),
+    .write_hold(slice_write_hold[0])
   );
 
   isu_slice u_slice1 (
@@ -480,7 +484,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[0]),
     .ring_out_valid(slice_ring_valid[1]),
     .ring_out_data(slice_ring_data[1]),
-    .ring_active(slice_ring_active[1])
+    .ring_active(slice_ring_active[1]),
+    .write_hold(slice_write_hold[1])
   );
 
   isu_slice u_slice2 (
@@ -522,7 +527,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[1]),
     .ring_out_valid(slice_ring_valid[2]),
     .ring_out_data(slice_ring_data[2]),
-    .ring_active(slice_ring_active[2])
+    .ring_active(slice_ring_active[2]),
+    .write_hold(slice_write_hold[2])
   );
 
   isu_slice u_slice3 (
@@ -564,7 +570,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[2]),
     .ring_out_valid(slice_ring_valid[3]),
     .ring_out_data(slice_ring_data[3]),
-    .ring_active(slice_ring_active[3])
+    .ring_active(slice_ring_active[3]),
+    .write_hold(slice_write_hold[3])
   );
 
   isu_slice u_slice4 (
@@ -606,7 +613,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[3]),
     .ring_out_valid(slice_ring_valid[4]),
     .ring_out_data(slice_ring_data[4]),
-    .ring_active(slice_ring_active[4])
+    .ring_active(slice_ring_active[4]),
+    .write_hold(slice_write_hold[4])
   );
 
   isu_slice u_slice5 (
@@ -648,7 +656,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[4]),
     .ring_out_valid(slice_ring_valid[5]),
     .ring_out_data(slice_ring_data[5]),
-    .ring_active(slice_ring_active[5])
+    .ring_active(slice_ring_active[5]),
+    .write_hold(slice_write_hold[5])
   );
 
   isu_slice u_slice6 (
@@ -690,7 +699,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[5]),
     .ring_out_valid(slice_ring_valid[6]),
     .ring_out_data(slice_ring_data[6]),
-    .ring_active(slice_ring_active[6])
+    .ring_active(slice_ring_active[6]),
+    .write_hold(slice_write_hold[6])
   );
 
   isu_slice u_slice7 (
@@ -732,7 +742,8 @@ module isu_top (
     .ring_in_data(slice_ring_data[6]),
     .ring_out_valid(slice_ring_valid[7]),
     .ring_out_data(slice_ring_data[7]),
-    .ring_active(slice_ring_active[7])
+    .ring_active(slice_ring_active[7]),
+    .write_hold(slice_write_hold[7])
   );
 
   // completion merge

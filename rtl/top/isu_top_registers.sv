@@ -12,6 +12,7 @@ module isu_top_registers (
   input  logic              unmapped_push,
   input  logic [45:0]       unmapped_addr,
   input  logic [7:0]        cfg_tier,
+  input  logic [7:0]        slice_busy,
 
   output logic [7:0]        dec_enable,
   output logic [7:0][2:0]   dec_ways,
@@ -143,21 +144,27 @@ module isu_top_registers (
   end
 
   // merge weights
-  // slice tiers and weight sums are registered once more to keep the slice
-  // port and the adders out of the arbitration paths
+  // A merged stream weighs the slices behind it that have a completion
+  // waiting, so an idle slice's weight goes to no one. Tiers, busy flags and
+  // sums are registered to keep the slice ports and the adders out of the
+  // arbitration paths.
   logic [7:0][5:0] slice_weight;
+  logic [7:0][5:0] busy_weight;
+  logic [7:0]      busy;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic [3:0] tier_weight;
       tier_weight = slice_tier[s] ? weight_nv : weight_dram;
       slice_weight[s] = (tier_weight == 4'd0) ? 6'd1 : {2'b00, tier_weight};
+      busy_weight[s] = busy[s] ? slice_weight[s] : 6'd0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       slice_tier <= '0;
+      busy <= '0;
       weight_upper_first <= '0;
       weight_upper_second <= '0;
       weight_lower_first <= '0;
@@ -165,11 +172,12 @@ module isu_top_registers (
       weight_hub <= '0;
     end else begin
       slice_tier <= cfg_tier;
+      busy <= slice_busy;
       weight_upper_first <= {slice_weight[1], slice_weight[0]};
-      weight_upper_second <= {slice_weight[2], slice_weight[0] + slice_weight[1]};
+      weight_upper_second <= {slice_weight[2], busy_weight[0] + busy_weight[1]};
       weight_lower_first <= {slice_weight[4], slice_weight[5]};
-      weight_lower_second <= {slice_weight[3], slice_weight[5] + slice_weight[4]};
-      weight_hub <= {slice_weight[7], slice_weight[6], slice_weight[5] + slice_weight[4] + slice_weight[3], slice_weight[0] + slice_weight[1] + slice_weight[2]};
+      weight_lower_second <= {slice_weight[3], busy_weight[5] + busy_weight[4]};
+      weight_hub <= {slice_weight[7], slice_weight[6], busy_weight[5] + busy_weight[4] + busy_weight[3], busy_weight[0] + busy_weight[1] + busy_weight[2]};
     end
   end
 
