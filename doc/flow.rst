@@ -560,10 +560,12 @@ Slack correlation
 -----------------
 
 The specification requires that, at the 200 worst endpoints of each level,
-placement and post-tree setup slack less the stage's margin is never more
+placement and post-tree slack less the stage's margin is never more
 than 25 ps optimistic against the extracted slack after routing. ``make
-slack-correlation`` also judges global route against its margin, and reports
-hold without judging it. It reads the placement, tree, global-route and final
+slack-correlation`` judges setup and hold on the same terms, hold after the
+tree and at global route with the hold margins of the technology set-up, and
+also judges setup at global route. Hold is not compared at placement, whose
+clocks are ideal and whose hold margin is 0. It reads the placement, tree, global-route and final
 databases of each level and the final extraction, and fails a level when one
 of them is missing.
 

@@ -22,6 +22,38 @@ proc parse {text pattern what} {
   return $value
 }
 
+# Pins that one category of check_setup lists. The heading's count must
+# match the pins under it and check_setup's own result must agree with the
+# text, so a report that cannot be read stops the run.
+proc setup_findings {flag heading} {
+  sta::redirect_string_begin
+  set code [catch {check_setup -verbose $flag} clean]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    fail "check_setup $flag: $clean"
+  }
+  if {![string is boolean -strict $clean]} {
+    fail "check_setup $flag returned '$clean'"
+  }
+  set count ""
+  set pins {}
+  foreach line [split [string trimright $text "\n"] "\n"] {
+    if {$count eq "" && [regexp "^Warning: There (?:is|are) (\\d+) ${heading}s?\\.\$" $line -> count]} continue
+    if {$count ne "" && [regexp {^  (\S+)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    fail "cannot read line '$line' of check_setup $flag"
+  }
+  if {$clean != ($count eq "")} {
+    fail "check_setup $flag returned $clean, and its report has [expr {$count eq "" ? "no" : "a"}] $heading heading"
+  }
+  if {$count ne "" && $count != [llength $pins]} {
+    fail "check_setup $flag counts $count, and lists [llength $pins] pins"
+  }
+  return $pins
+}
+
 proc report_text {command} {
   sta::redirect_string_begin
   set code [catch {uplevel #0 $command} message]
@@ -74,7 +106,7 @@ set top_netlist [setting TOP_NETLIST build/isu_top/final.v]
 set slice_netlist [setting SLICE_NETLIST build/isu_slice/final.v]
 set top_spef [setting TOP_SPEF build/isu_top/final.spef]
 set slice_spef [setting SLICE_SPEF build/isu_slice/final.spef]
-set sdc constraints/isu_top_$mode.sdc
+set sdc [setting SDC constraints/isu_top_$mode.sdc]
 set unannotated_limit [setting UNANNOTATED_LIMIT 10]
 set path_count 20
 set out [setting OUT_DIR]/${mode}_$corner
@@ -185,6 +217,14 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Shift mode is timed with scan_en free, as the flow's hold repair times it.
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, so the shift constraints' case value would leave every register
+# behind an isu_clock_gate without a clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The macros have a typical view only. The slice's constraints derate them by
 # 10% and the top's own do not name them, so the same derate is set here.
 set macro_cells [get_lib_cells -quiet {*/fakeram7_64x256 */fakeregfile_64x64}]
@@ -193,6 +233,37 @@ if {[llength $macro_cells] != 2} {
 }
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# unclocked registers and unconstrained endpoints
+# check_setup counts a register as clocked once the clock network reaches its
+# clock pin, whether or not an edge gets through, so a register behind a
+# clock gate held open by a case value passes it. Each register clock pin is
+# also asked for its rising-edge arrival, which every register and macro of
+# the design takes. A pin without one fails.
+set no_clock [setup_findings -no_clock "unclocked register/latch pin"]
+set unconstrained [setup_findings -unconstrained_endpoints "unconstrained endpoint"]
+set clock_pins [all_registers -clock_pins]
+if {[llength $clock_pins] == 0} {
+  fail "no register clock pins found"
+}
+set no_edge {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_${path_delay}_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    lappend no_edge [get_full_name $pin]
+  }
+}
+set channel [open $out/setup.rpt w]
+foreach {pins title} [list $no_clock "unclocked register pins (check_setup)" \
+    $no_edge "register clock pins without a rising clock edge, of [llength $clock_pins]" \
+    $unconstrained "unconstrained endpoints (check_setup)"] {
+  puts $channel "$mode $corner: [llength $pins] $title"
+  foreach pin $pins {
+    puts $channel "  $pin"
+  }
+  puts $channel ""
+}
+close $channel
 
 # worst slack and its total
 set worst [parse [report_text "report_worst_slack -$path_delay -digits 1"] \
@@ -223,8 +294,9 @@ set crossing_worst [get_property [lindex $crossing 0] slack]
 
 # figures
 set violations [sta::endpoint_violation_count $path_delay]
-set line [format "%-5s %-4s %-5s worst %8.1f ps  tns %10.1f ps  failing endpoints %5d  across slices %8.1f ps  unannotated drivers %d  partly annotated %d" \
-  $mode $corner $check $worst $total $violations $crossing_worst [llength $unannotated] [llength $partial]]
+set line [format "%-5s %-4s %-5s worst %8.1f ps  tns %10.1f ps  failing endpoints %5d  across slices %8.1f ps  unannotated drivers %d  partly annotated %d  unclocked %d  no rising clock %d  unconstrained %d" \
+  $mode $corner $check $worst $total $violations $crossing_worst [llength $unannotated] [llength $partial] \
+  [llength $no_clock] [llength $no_edge] [llength $unconstrained]]
 set channel [open $out/figures.txt w]
 puts $channel $line
 close $channel
@@ -234,6 +306,15 @@ puts $line
 set failures {}
 if {$worst < 0} {
   lappend failures "worst $check slack $worst ps"
+}
+if {[llength $no_clock] > 0} {
+  lappend failures "[llength $no_clock] unclocked register pins, first [lindex $no_clock 0]"
+}
+if {[llength $no_edge] > 0} {
+  lappend failures "[llength $no_edge] register clock pins without a rising clock edge, first [lindex $no_edge 0]"
+}
+if {[llength $unconstrained] > 0} {
+  lappend failures "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
 }
 set missing_count [expr {[llength $unannotated] + [llength $partial]}]
 if {$missing_count > $unannotated_limit} {

@@ -204,7 +204,6 @@ if {$stage in $stages} {
 }
 
 # optimism against the routed slack
-# Setup decides the verdict. Hold is reported beside it, for its margins.
 source $margins
 set report ""
 set failures {}
@@ -262,14 +261,13 @@ foreach {delay earlier margin_key} {
   }
   append report "\n"
 
-  if {$check eq "hold"} continue
   if {[llength $missing] * 10 > [dict size $slacks]} {
-    lappend failures "$earlier: [llength $missing] of [dict size $slacks] endpoints not found after routing"
+    lappend failures "$earlier $check: [llength $missing] of [dict size $slacks] endpoints not found after routing"
   }
   if {[llength $rows] == 0} {
-    lappend failures "$earlier: no endpoint to compare"
+    lappend failures "$earlier $check: no endpoint to compare"
   } elseif {$worst > $limit_ps} {
-    lappend failures [format "%s: %d endpoints over %s ps optimistic, worst %.1f ps" $earlier $over $limit_ps $worst]
+    lappend failures [format "%s %s: %d endpoints over %s ps optimistic, worst %.1f ps" $earlier $check $over $limit_ps $worst]
   }
 }
 set channel [open $out/correlation.rpt w]
