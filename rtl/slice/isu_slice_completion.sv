@@ -42,6 +42,7 @@ module isu_slice_completion (
   logic                       read_fire;
   logic                       early_read;
   logic                       early_done;
+  logic                       response_read;
   logic                       store;
   logic                       buffer_read;
   logic [isu_pkg::SLOT_W-1:0] buffer_addr;
@@ -83,10 +84,10 @@ module isu_slice_completion (
   // A response whose slot would be the only one ready leaves straight from the
   // ingress register, so it needs neither the buffer port nor the pick, and
   // responses on consecutive cycles leave one a cycle. Its tag entry is read
-  // in the cycle before, from the media port, whenever the read stage neither
-  // loads nor holds the tag table's output.
+  // in the cycle before, from the media port, whenever the pick register is
+  // empty and the read stage neither loads nor holds the tag table's output.
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
-  assign early_read = media_rsp_valid & ~read_fire & (~read_valid | read_move);
+  assign early_read = media_rsp_valid & ~picked_valid & (~read_valid | read_move);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -97,23 +98,26 @@ module isu_slice_completion (
   end
 
   assign direct = early_done & response_accept & ~(|slot_ready) & ~picked_valid & (~cpl_valid | cpl_ready);
-  assign store = response_accept & ~response_write & ~direct;
+  assign response_read = response_accept & ~response_write;
+  assign store = response_read & ~direct;
 
   // read gating
   // a stored response takes the buffer port at the next edge, so no read goes beside it
   // the read stage may hold, because the macro outputs keep their word until the next read
-  assign read_fire = picked_valid & (~read_valid | read_move) & ~store;
+  // With a slot picked no response goes direct, so the port's select, address
+  // and write enable need not wait for cpl_ready.
+  assign read_fire = picked_valid & (~read_valid | read_move) & ~response_read;
   assign release_valid = read_fire | direct;
-  assign release_slot = direct ? response_slot : picked_slot;
+  assign release_slot = picked_valid ? picked_slot : response_slot;
 
   // completion buffer
   assign buffer_read = read_fire & ~picked_write;
-  assign buffer_addr = store ? response_slot : picked_slot;
+  assign buffer_addr = response_read ? response_slot : picked_slot;
 
   isu_sram_64x256 u_buffer_low (
     .clk(clk),
     .ce(store | buffer_read),
-    .we(store),
+    .we(response_read),
     .addr(buffer_addr),
     .wdata(response_data[255:0]),
     .rdata(buffer_rdata[255:0])
@@ -122,7 +126,7 @@ module isu_slice_completion (
   isu_sram_64x256 u_buffer_high (
     .clk(clk),
     .ce(store | buffer_read),
-    .we(store),
+    .we(response_read),
     .addr(buffer_addr),
     .wdata(response_data[511:256]),
     .rdata(buffer_rdata[511:256])
@@ -130,7 +134,7 @@ module isu_slice_completion (
 
   // tag table
   assign tag_read = read_fire | early_read;
-  assign tag_addr = read_fire ? picked_slot : media_rsp_id;
+  assign tag_addr = picked_valid ? picked_slot : media_rsp_id;
 
   isu_regfile_64x64 u_tag_table (
     .clk(clk),
