@@ -38,7 +38,8 @@ module isu_slice (
   output logic         ring_out_valid,
   output logic [15:0]  ring_out_data,
   output logic         ring_active,
-  output logic         write_hold
+  output logic         write_hold,
+  output logic         read_hold
 );
 
   localparam int ENTRIES = isu_pkg::ENTRIES;
@@ -236,7 +237,8 @@ module isu_slice (
     .cpl_tag(cpl_tag),
     .cpl_data(cpl_data),
     .write_error(write_error),
-    .write_error_dpa(write_error_dpa)
+    .write_error_dpa(write_error_dpa),
+    .read_hold(read_hold)
   );
 
   // registers

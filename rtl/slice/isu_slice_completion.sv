@@ -31,7 +31,8 @@ module isu_slice_completion (
   output logic [15:0]                 cpl_tag,
   output logic [511:0]                cpl_data,
   output logic                        write_error,
-  output logic [45:0]                 write_error_dpa
+  output logic [45:0]                 write_error_dpa,
+  output logic                        read_hold
 );
 
   logic                       pick_load;
@@ -43,6 +44,7 @@ module isu_slice_completion (
   logic                       early_read;
   logic                       early_done;
   logic                       response_read;
+  logic                       read_conflict;
   logic                       store;
   logic                       buffer_read;
   logic [isu_pkg::SLOT_W-1:0] buffer_addr;
@@ -131,6 +133,22 @@ module isu_slice_completion (
     .wdata(response_data[511:256]),
     .rdata(buffer_rdata[511:256])
   );
+
+  // read hold
+  // Once a pick's read loses the port to a stored response, every read
+  // completion of the slice takes the port twice, and with responses on
+  // consecutive cycles the buffer never drains, so no response can go direct
+  // again. The top is then asked to send no reads to this slice until no slot
+  // is ready. The responses already asked for are stored and then read out.
+  assign read_conflict = picked_valid & (~read_valid | read_move) & response_read;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_hold <= 1'b0;
+    end else begin
+      read_hold <= read_conflict | (read_hold & |slot_ready);
+    end
+  end
 
   // tag table
   assign tag_read = read_fire | early_read;

@@ -21,7 +21,7 @@ module isu_slice_issue (
 );
 
   localparam int SLOT_W = isu_pkg::SLOT_W;
-  localparam int HOLD_RELEASE = 3;
+  localparam int HOLD_RELEASE = 2;
 
   logic [SLOT_W-1:0]  queue_head;
   logic [SLOT_W-1:0]  queue_tail;
@@ -147,8 +147,10 @@ module isu_slice_issue (
   // while host writes keep coming the queue never drains and the bypass never
   // returns. Once a popped write loses the port to a host write, the top is
   // asked to hold writes for this slice until the queued writes are nearly
-  // out. The release comes HOLD_RELEASE writes early, since the next host
-  // write reaches the allocation stage four cycles after the hold drops.
+  // out. The release comes while HOLD_RELEASE writes remain in the queue and
+  // the descriptor stage, since the next host write reaches the allocation
+  // stage four cycles after the hold drops, when those two have just left the
+  // line stage and the bypass is open again.
   assign conflict = descriptor_valid & descriptor_write & host_write & (~line_valid | output_free);
   assign write_backlog_next = write_backlog + 7'(enqueue & allocated_write) - 7'(descriptor_move & descriptor_write);
 

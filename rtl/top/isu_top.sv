@@ -335,6 +335,7 @@ module isu_top (
   // credits and broadcast
   logic [7:0]        credit_return;
   logic [7:0]        slice_write_hold;
+  logic [7:0]        slice_read_hold;
   logic              unmapped_full;
   logic [7:0]        broadcast_valid;
   logic [2:0]        broadcast_write;
@@ -358,6 +359,7 @@ module isu_top (
     .advance(advance),
     .credit_return(credit_return),
     .write_hold(slice_write_hold),
+    .read_hold(slice_read_hold),
     .unmapped_full(unmapped_full),
     .unmapped_push(unmapped_push),
     .req_valid(broadcast_valid),
@@ -442,7 +444,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[0]),
     .ring_out_data(slice_ring_data[0]),
     .ring_active(slice_ring_active[0]),
-    .write_hold(slice_write_hold[0])
+    .write_hold(slice_write_hold[0]),
+    .read_hold(slice_read_hold[0])
   );
 
   isu_slice u_slice1 (
@@ -485,7 +488,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[1]),
     .ring_out_data(slice_ring_data[1]),
     .ring_active(slice_ring_active[1]),
-    .write_hold(slice_write_hold[1])
+    .write_hold(slice_write_hold[1]),
+    .read_hold(slice_read_hold[1])
   );
 
   isu_slice u_slice2 (
@@ -528,7 +532,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[2]),
     .ring_out_data(slice_ring_data[2]),
     .ring_active(slice_ring_active[2]),
-    .write_hold(slice_write_hold[2])
+    .write_hold(slice_write_hold[2]),
+    .read_hold(slice_read_hold[2])
   );
 
   isu_slice u_slice3 (
@@ -571,7 +576,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[3]),
     .ring_out_data(slice_ring_data[3]),
     .ring_active(slice_ring_active[3]),
-    .write_hold(slice_write_hold[3])
+    .write_hold(slice_write_hold[3]),
+    .read_hold(slice_read_hold[3])
   );
 
   isu_slice u_slice4 (
@@ -614,7 +620,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[4]),
     .ring_out_data(slice_ring_data[4]),
     .ring_active(slice_ring_active[4]),
-    .write_hold(slice_write_hold[4])
+    .write_hold(slice_write_hold[4]),
+    .read_hold(slice_read_hold[4])
   );
 
   isu_slice u_slice5 (
@@ -657,7 +664,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[5]),
     .ring_out_data(slice_ring_data[5]),
     .ring_active(slice_ring_active[5]),
-    .write_hold(slice_write_hold[5])
+    .write_hold(slice_write_hold[5]),
+    .read_hold(slice_read_hold[5])
   );
 
   isu_slice u_slice6 (
@@ -700,7 +708,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[6]),
     .ring_out_data(slice_ring_data[6]),
     .ring_active(slice_ring_active[6]),
-    .write_hold(slice_write_hold[6])
+    .write_hold(slice_write_hold[6]),
+    .read_hold(slice_read_hold[6])
   );
 
   isu_slice u_slice7 (
@@ -743,7 +752,8 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[7]),
     .ring_out_data(slice_ring_data[7]),
     .ring_active(slice_ring_active[7]),
-    .write_hold(slice_write_hold[7])
+    .write_hold(slice_write_hold[7]),
+    .read_hold(slice_read_hold[7])
   );
 
   // completion merge
