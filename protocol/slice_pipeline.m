@@ -3,6 +3,8 @@ const
   LINES : 1;
   VALUES : 3;
   STALE_RESPONSES : 1;
+  -- the RTL releases at 2 writes, and with three slots only 0 keeps a hold past its first cycle
+  HOLD_RELEASE : 0;
 
   FAULT : 0;
   BYPASS_DATA_FROM_INGRESS : 1;
@@ -11,6 +13,14 @@ const
   READ_IGNORES_PORT : 4;
   POP_CHECKED_AHEAD_ONLY : 5;
   FREE_AT_PICK : 6;
+  NO_EARLY_READ : 7;
+  EARLY_READ_PAST_HOLD : 8;
+  DIRECT_BESIDE_PICK : 9;
+  DIRECT_SETS_READY : 10;
+  DIRECT_PAST_FULL_OUTPUT : 11;
+  WRITE_HOLD_NEVER_RELEASED : 12;
+  DIRECT_PAST_READY : 13;
+  READ_HOLD_NEVER_RELEASED : 14;
 
 type
   Slot : 0..ENTRIES-1;
@@ -105,8 +115,13 @@ type
     tag_table : array [Slot] of Entry;
     response : Response;
     completion_buffer : array [Slot] of Value;
+    tag_output : Entry;
+    early_done : boolean;
     read : Completion;
     completion : Completion;
+    write_backlog : Count;
+    write_hold : boolean;
+    read_hold : boolean;
   end;
 
   Host : record
@@ -131,6 +146,10 @@ var
   held : array [Slot] of Held;
   stale_left : 0..STALE_RESPONSES;
   draining : boolean;
+  top_hold : boolean;
+  broadcast_hold : boolean;
+  top_read_hold : boolean;
+  broadcast_read_hold : boolean;
 
 function Elder(j : Slot; i : Slot) : boolean;
 begin
@@ -236,13 +255,41 @@ begin
   return count;
 end;
 
+function QueuedWrites() : Count;
+var count : Count;
+begin
+  count := 0;
+  for k : Slot do
+    if k < slice.queue_count & slice.queue[k].write then count := count + 1; end;
+  end;
+  if slice.descriptor.valid & slice.descriptor.entry.write then count := count + 1; end;
+  return count;
+end;
+
+procedure Release(var next : Slice; slot : Slot);
+begin
+  next.free[slot] := true;
+  undefine next.completion_buffer[slot];
+  undefine next.write_flag[slot];
+  undefine next.tag_table[slot];
+  for j : Slot do
+    if slot < j then undefine next.row_first[slot][j]; end;
+    if j < slot then undefine next.row_first[j][slot]; end;
+  end;
+end;
+
 procedure Cycle(kind : 0..2; line : Line; value : Value;
                 media_ready : boolean; answer : 0..2; id : Id; answer_write : boolean;
                 cpl_ready : boolean);
 var
   next : Slice;
   accept : boolean;
+  output_open : boolean;
   response_read : boolean;
+  direct : boolean;
+  store : boolean;
+  early_read : boolean;
+  read_conflict : boolean;
   output_free : boolean;
   credit_free : boolean;
   host_write : boolean;
@@ -253,12 +300,47 @@ var
   read_move : boolean;
   read_fire : boolean;
   pick_load : boolean;
+  conflict : boolean;
+  backlog : 0..2*ENTRIES;
   picked : Slot;
   slot : Slot;
   tag : Tag;
   c : Completion;
 begin
   next := slice;
+
+  -- completion side decisions
+  accept := slice.response.valid & slice.response.id < ENTRIES & slice.waiting[slice.response.id]
+    & slice.write_flag[slice.response.id] = slice.response.write;
+  output_open := !slice.completion.valid | cpl_ready;
+  read_move := slice.read.valid & output_open;
+  direct := accept & slice.early_done
+    & (!AnyReady() | FAULT = DIRECT_PAST_READY)
+    & (!slice.picked.valid | FAULT = DIRECT_BESIDE_PICK)
+    & (output_open | FAULT = DIRECT_PAST_FULL_OUTPUT);
+  response_read := accept & !slice.response.write;
+  store := response_read & !direct;
+  read_fire := slice.picked.valid & (!slice.read.valid | read_move)
+    & (!response_read | FAULT = READ_IGNORES_PORT);
+  read_conflict := slice.picked.valid & (!slice.read.valid | read_move) & response_read;
+  early_read := answer > 0 & !slice.picked.valid
+    & (!slice.read.valid | read_move | FAULT = EARLY_READ_PAST_HOLD);
+  pick_load := AnyReady() & (!slice.picked.valid | read_fire);
+
+  -- issue side decisions
+  output_free := !slice.media.valid | media_ready;
+  credit_free := slice.credits_used < slice.credit_limit;
+  host_write := slice.allocated.valid & slice.allocated.write;
+  line_move := slice.line.valid & output_free;
+  descriptor_move := slice.descriptor.valid & (!slice.line.valid | output_free)
+    & (!(slice.descriptor.entry.write & host_write) | FAULT = POP_IGNORES_PORT
+       | FAULT = POP_CHECKED_AHEAD_ONLY);
+  pop := slice.queue_count > 0 & credit_free & (!slice.descriptor.valid | descriptor_move)
+    & (FAULT != POP_CHECKED_AHEAD_ONLY | !(slice.ingress.valid & slice.ingress.write));
+  bypass := slice.allocated.valid & slice.queue_count = 0 & credit_free & output_free
+    & ((!slice.descriptor.valid & !slice.line.valid) | FAULT = BYPASS_PAST_POPPED);
+  conflict := slice.descriptor.valid & slice.descriptor.entry.write & host_write
+    & (!slice.line.valid | output_free);
 
   -- completion register to the top
   if slice.completion.valid & cpl_ready then
@@ -327,66 +409,98 @@ begin
     next.response.valid := false;
   end;
 
-  -- response check
-  accept := false;
+  -- response check, and the completion buffer write of a stored read response
   if slice.response.valid then
-    accept := slice.response.id < ENTRIES & slice.waiting[slice.response.id]
-      & slice.write_flag[slice.response.id] = slice.response.write;
     if slice.response.stale then
       assert !accept "made-up response taken as the awaited one";
     else
       assert accept "awaited response dropped";
     end;
-    if accept then
-      slot := slice.response.id;
-      next.waiting[slot] := false;
+  end;
+  if accept then
+    slot := slice.response.id;
+    next.waiting[slot] := false;
+    next.credits_used := next.credits_used - 1;
+    if !direct | FAULT = DIRECT_SETS_READY then
       next.ready[slot] := true;
-      next.credits_used := next.credits_used - 1;
-      if !slice.response.write then
-        next.completion_buffer[slot] := slice.response.data;
-      end;
+    end;
+    if store then
+      next.completion_buffer[slot] := slice.response.data;
     end;
   end;
-  response_read := slice.response.valid & !slice.response.write;
 
-  -- read stage into the completion register
-  read_move := slice.read.valid & (!slice.completion.valid | cpl_ready);
+  -- read stage into the completion register, with the tag table's output
   if read_move then
+    assert !isundefined(slice.tag_output.tag) & slice.tag_output.tag = slice.read.tag
+      & slice.tag_output.write = slice.read.write "completion with the tag of another request";
     next.completion := slice.read;
     undefine next.read;
     next.read.valid := false;
   end;
 
+  -- direct completion from the media response register and the early tag read
+  if direct then
+    slot := slice.response.id;
+    assert !read_move "completion register loaded twice";
+    assert !isundefined(slice.tag_output.tag) & slice.tag_output.tag = slice.tag_table[slot].tag
+      & slice.tag_output.write = slice.tag_table[slot].write "completion with the tag of another request";
+    next.completion.valid := true;
+    next.completion.write := slice.tag_output.write;
+    next.completion.tag := slice.tag_output.tag;
+    if slice.tag_output.write then
+      undefine next.completion.data;
+    else
+      next.completion.data := slice.response.data;
+    end;
+  end;
+
   -- picked slot register into the read stage
-  read_fire := slice.picked.valid & (!slice.read.valid | read_move)
-    & (!response_read | FAULT = READ_IGNORES_PORT);
+  -- the read stage keeps a copy of the entry, to check the tag table's output against when it moves
   if read_fire then
     slot := slice.picked.slot;
     next.read.valid := true;
     next.read.write := slice.tag_table[slot].write;
     next.read.tag := slice.tag_table[slot].tag;
+    next.tag_output := slice.tag_table[slot];
     if slice.picked.write | response_read then
       undefine next.read.data;
     else
       next.read.data := slice.completion_buffer[slot];
     end;
-    -- with the slot freed at the pick it can belong to a new request by now, so its entries stay
-    if FAULT != FREE_AT_PICK then
-      next.free[slot] := true;
-      undefine next.completion_buffer[slot];
-      undefine next.write_flag[slot];
-      undefine next.tag_table[slot];
-      for j : Slot do
-        if slot < j then undefine next.row_first[slot][j]; end;
-        if j < slot then undefine next.row_first[j][slot]; end;
-      end;
-    end;
     undefine next.picked;
     next.picked.valid := false;
   end;
 
+  -- slot release, one port for the read of the picked slot and the direct completion
+  -- with the slot freed at the pick it can belong to a new request by now, so its entries stay
+  if direct | (read_fire & FAULT != FREE_AT_PICK) then
+    if slice.picked.valid then
+      Release(next, slice.picked.slot);
+    else
+      Release(next, slice.response.id);
+    end;
+  end;
+
+  -- read hold, on a read of the picked slot that lost the completion buffer port
+  next.read_hold := read_conflict
+    | (slice.read_hold & FAULT = READ_HOLD_NEVER_RELEASED)
+    | (slice.read_hold & AnyReady());
+
+  -- early tag read at the media response port
+  next.early_done := early_read;
+  if early_read & FAULT != NO_EARLY_READ then
+    if id < ENTRIES & !isundefined(slice.tag_table[id].tag) then
+      next.tag_output := slice.tag_table[id];
+    else
+      undefine next.tag_output;
+    end;
+  end;
+  -- nothing reads the output again before the next read
+  if !next.read.valid & !next.early_done then
+    undefine next.tag_output;
+  end;
+
   -- age pick into the picked slot register
-  pick_load := AnyReady() & (!slice.picked.valid | read_fire);
   if pick_load then
     picked := Oldest();
     next.ready[picked] := false;
@@ -402,19 +516,6 @@ begin
       end;
     end;
   end;
-
-  -- issue decisions
-  output_free := !slice.media.valid | media_ready;
-  credit_free := slice.credits_used < slice.credit_limit;
-  host_write := slice.allocated.valid & slice.allocated.write;
-  line_move := slice.line.valid & output_free;
-  descriptor_move := slice.descriptor.valid & (!slice.line.valid | output_free)
-    & (!(slice.descriptor.entry.write & host_write) | FAULT = POP_IGNORES_PORT
-       | FAULT = POP_CHECKED_AHEAD_ONLY);
-  pop := slice.queue_count > 0 & credit_free & (!slice.descriptor.valid | descriptor_move)
-    & (FAULT != POP_CHECKED_AHEAD_ONLY | !(slice.ingress.valid & slice.ingress.write));
-  bypass := slice.allocated.valid & slice.queue_count = 0 & credit_free & output_free
-    & ((!slice.descriptor.valid & !slice.line.valid) | FAULT = BYPASS_PAST_POPPED);
 
   -- line stage into the media request register
   if line_move then
@@ -494,6 +595,15 @@ begin
     next.allocated.valid := false;
   end;
 
+  -- write hold, on a popped write that lost the write buffer port
+  backlog := slice.write_backlog
+    + ((slice.allocated.valid & !bypass & slice.allocated.write) ? 1 : 0)
+    - ((descriptor_move & slice.descriptor.entry.write) ? 1 : 0);
+  next.write_backlog := backlog;
+  next.write_hold := conflict
+    | (slice.write_hold & FAULT = WRITE_HOLD_NEVER_RELEASED)
+    | (slice.write_hold & credit_free & output_free & backlog > HOLD_RELEASE);
+
   -- ingress register, slot allocation
   if slice.ingress.valid then
     assert exists i : Slot do slice.free[i] end "request with no free slot";
@@ -541,12 +651,20 @@ begin
     end;
   end;
 
+  -- the hold registers in the top and the ones under which the broadcast register was loaded
+  broadcast_hold := top_hold;
+  top_hold := slice.write_hold;
+  broadcast_read_hold := top_read_hold;
+  top_read_hold := slice.read_hold;
+
   slice := next;
 end;
 
 -- request encodes none, a read of each line, or a write of each line and value; answer
 -- encodes none, the response of each slot, or a made-up response of each id (one of them out
 -- of range) and kind
+-- a write or a read is sent only if the top's hold register of its kind was clear when the
+-- broadcast register was loaded
 -- draining stops new requests and made-up responses and holds both readies high, so a
 -- state in which nothing can move shows up as a deadlock
 ruleset request : 0..LINES*VALUES; media_ready : boolean; answer : 0..3*ENTRIES+2;
@@ -555,6 +673,8 @@ ruleset request : 0..LINES*VALUES; media_ready : boolean; answer : 0..3*ENTRIES+
     (media_ready -> slice.media.valid)
     & (cpl_ready -> slice.completion.valid)
     & (request > 0 -> credits > 0)
+    & (request > LINES -> !broadcast_hold)
+    & (request > 0 & request <= LINES -> !broadcast_read_hold)
     & (answer > 0 & answer <= ENTRIES -> held[answer - 1].valid)
     & (answer > ENTRIES -> (stale_left > 0
         & Distinguishable((answer - ENTRIES - 1) / 2, (answer - ENTRIES - 1) % 2 = 1, media_ready)))
@@ -605,8 +725,10 @@ rule "drain"
   draining := true;
 end;
 
+-- drained means idle with both kinds let through again, so a hold that stays set is a deadlock
 rule "resume"
-  draining & BusyTags() = 0
+  draining & BusyTags() = 0 & !slice.write_hold & !top_hold & !broadcast_hold
+  & !slice.read_hold & !top_read_hold & !broadcast_read_hold
 ==>
   draining := false;
 end;
@@ -626,8 +748,12 @@ ruleset limit : Limit do
     slice.credit_limit := limit;
     slice.response.valid := false;
     slice.picked.valid := false;
+    slice.early_done := false;
     slice.read.valid := false;
     slice.completion.valid := false;
+    slice.write_backlog := 0;
+    slice.write_hold := false;
+    slice.read_hold := false;
     for i : Slot do
       slice.free[i] := true;
       slice.waiting[i] := false;
@@ -644,6 +770,10 @@ ruleset limit : Limit do
     credits := ENTRIES;
     stale_left := STALE_RESPONSES;
     draining := false;
+    top_hold := false;
+    broadcast_hold := false;
+    top_read_hold := false;
+    broadcast_read_hold := false;
   end;
 end;
 
@@ -662,3 +792,6 @@ invariant "memory matches the reference when idle"
 invariant "media credits match the requests past the queue"
   slice.credits_used = HeldCount()
     + (slice.descriptor.valid ? 1 : 0) + (slice.line.valid ? 1 : 0) + (slice.media.valid ? 1 : 0);
+
+invariant "write backlog counts the writes in the queue and descriptor stage"
+  slice.write_backlog = QueuedWrites();
