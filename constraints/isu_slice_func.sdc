@@ -47,7 +47,7 @@ set ring [at_mean_arrival ring_clk]
 
 # core_clk: request broadcast and completion
 set request_inputs [get_ports {core_rst_n tier_strap req_* cpl_ready}]
-set completion_outputs [get_ports {cfg_tier cpl_valid cpl_write cpl_poison cpl_tag[*] cpl_data[*] write_hold read_hold}]
+set completion_outputs [get_ports {cfg_tier cpl_valid cpl_write cpl_poison cpl_tag[*] cpl_data[*] cpl_arriving write_hold}]
 set_input_delay {*}$core -max 500 $request_inputs
 set_input_delay {*}$core -min 0 $request_inputs
 set_output_delay {*}$core -max 500 $completion_outputs

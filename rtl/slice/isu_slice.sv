@@ -15,6 +15,7 @@ module isu_slice (
   input  logic [45:0]  req_dpa,
   input  logic [511:0] req_data,
   output logic         cpl_valid,
+  output logic         cpl_arriving,
   input  logic         cpl_ready,
   output logic         cpl_write,
   output logic         cpl_poison,
@@ -38,8 +39,7 @@ module isu_slice (
   output logic         ring_out_valid,
   output logic [15:0]  ring_out_data,
   output logic         ring_active,
-  output logic         write_hold,
-  output logic         read_hold
+  output logic         write_hold
 );
 
   localparam int ENTRIES = isu_pkg::ENTRIES;
@@ -231,14 +231,14 @@ module isu_slice (
     .release_valid(release_valid),
     .release_slot(release_slot),
     .cpl_valid(cpl_valid),
+    .cpl_arriving(cpl_arriving),
     .cpl_ready(cpl_ready),
     .cpl_write(cpl_write),
     .cpl_poison(cpl_poison),
     .cpl_tag(cpl_tag),
     .cpl_data(cpl_data),
     .write_error(write_error),
-    .write_error_dpa(write_error_dpa),
-    .read_hold(read_hold)
+    .write_error_dpa(write_error_dpa)
   );
 
   // registers

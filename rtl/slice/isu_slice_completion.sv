@@ -25,14 +25,14 @@ module isu_slice_completion (
   output logic                        release_valid,
   output logic [isu_pkg::SLOT_W-1:0]  release_slot,
   output logic                        cpl_valid,
+  output logic                        cpl_arriving,
   input  logic                        cpl_ready,
   output logic                        cpl_write,
   output logic                        cpl_poison,
   output logic [15:0]                 cpl_tag,
   output logic [511:0]                cpl_data,
   output logic                        write_error,
-  output logic [45:0]                 write_error_dpa,
-  output logic                        read_hold
+  output logic [45:0]                 write_error_dpa
 );
 
   logic                       pick_load;
@@ -44,7 +44,6 @@ module isu_slice_completion (
   logic                       early_read;
   logic                       early_done;
   logic                       response_read;
-  logic                       read_conflict;
   logic                       store;
   logic                       buffer_read;
   logic [isu_pkg::SLOT_W-1:0] buffer_addr;
@@ -91,11 +90,16 @@ module isu_slice_completion (
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
   assign early_read = media_rsp_valid & ~picked_valid & (~read_valid | read_move);
 
+  // The merge grants an input one edge ahead of an arriving completion, so
+  // the first of a run finds cpl_ready high and the next can go direct too.
+  // Either read may come to nothing, which costs the merge a grant at most.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       early_done <= 1'b0;
+      cpl_arriving <= 1'b0;
     end else begin
       early_done <= early_read;
+      cpl_arriving <= early_read | read_fire;
     end
   end
 
@@ -133,22 +137,6 @@ module isu_slice_completion (
     .wdata(response_data[511:256]),
     .rdata(buffer_rdata[511:256])
   );
-
-  // read hold
-  // Once a pick's read loses the port to a stored response, every read
-  // completion of the slice takes the port twice, and with responses on
-  // consecutive cycles the buffer never drains, so no response can go direct
-  // again. The top is then asked to send no reads to this slice until no slot
-  // is ready. The responses already asked for are stored and then read out.
-  assign read_conflict = picked_valid & (~read_valid | read_move) & response_read;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_hold <= 1'b0;
-    end else begin
-      read_hold <= read_conflict | (read_hold & |slot_ready);
-    end
-  end
 
   // tag table
   assign tag_read = read_fire | early_read;

@@ -15,7 +15,6 @@ module isu_dispatch (
 
   input  logic [7:0]        credit_return,
   input  logic [7:0]        write_hold,
-  input  logic [7:0]        read_hold,
   input  logic              unmapped_full,
   output logic              unmapped_push,
 
@@ -34,12 +33,9 @@ module isu_dispatch (
   logic                     send;
   logic [7:0]               send_select;
   logic [7:0]               write_held;
-  logic [7:0]               read_held;
-  logic                     held;
 
-  // a request to a slice that holds its kind waits like one without a credit
-  assign held = c_write ? write_held[c_target] : read_held[c_target];
-  assign send = c_valid & !c_unmapped & credit_available[c_target] & !held;
+  // a write to a slice whose write hold is set waits like one without a credit
+  assign send = c_valid & !c_unmapped & credit_available[c_target] & !(c_write & write_held[c_target]);
   assign unmapped_push = c_valid & c_unmapped & !unmapped_full;
   assign advance = !c_valid | send | unmapped_push;
 
@@ -64,15 +60,13 @@ module isu_dispatch (
     end
   end
 
-  // holds
+  // write holds
   // registered here, since they cross the top from every slice
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_held <= 8'd0;
-      read_held <= 8'd0;
     end else begin
       write_held <= write_hold;
-      read_held <= read_hold;
     end
   end
 

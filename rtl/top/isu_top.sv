@@ -264,6 +264,7 @@ module isu_top (
   logic [3:0][5:0]  weight_hub;
   logic [7:0]       slice_cfg_tier;
   logic [7:0]       slice_cpl_valid;
+  logic [7:0]       slice_cpl_arriving;
 
   isu_top_registers u_registers (
     .core_clk(core_clk),
@@ -335,7 +336,6 @@ module isu_top (
   // credits and broadcast
   logic [7:0]        credit_return;
   logic [7:0]        slice_write_hold;
-  logic [7:0]        slice_read_hold;
   logic              unmapped_full;
   logic [7:0]        broadcast_valid;
   logic [2:0]        broadcast_write;
@@ -359,7 +359,6 @@ module isu_top (
     .advance(advance),
     .credit_return(credit_return),
     .write_hold(slice_write_hold),
-    .read_hold(slice_read_hold),
     .unmapped_full(unmapped_full),
     .unmapped_push(unmapped_push),
     .req_valid(broadcast_valid),
@@ -421,6 +420,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[0]),
     .req_data(broadcast_data[0]),
     .cpl_valid(slice_cpl_valid[0]),
+    .cpl_arriving(slice_cpl_arriving[0]),
     .cpl_ready(slice_cpl_ready[0]),
     .cpl_write(slice_cpl_write[0]),
     .cpl_poison(slice_cpl_poison[0]),
@@ -444,8 +444,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[0]),
     .ring_out_data(slice_ring_data[0]),
     .ring_active(slice_ring_active[0]),
-    .write_hold(slice_write_hold[0]),
-    .read_hold(slice_read_hold[0])
+    .write_hold(slice_write_hold[0])
   );
 
   isu_slice u_slice1 (
@@ -465,6 +464,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[0]),
     .req_data(broadcast_data[0]),
     .cpl_valid(slice_cpl_valid[1]),
+    .cpl_arriving(slice_cpl_arriving[1]),
     .cpl_ready(slice_cpl_ready[1]),
     .cpl_write(slice_cpl_write[1]),
     .cpl_poison(slice_cpl_poison[1]),
@@ -488,8 +488,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[1]),
     .ring_out_data(slice_ring_data[1]),
     .ring_active(slice_ring_active[1]),
-    .write_hold(slice_write_hold[1]),
-    .read_hold(slice_read_hold[1])
+    .write_hold(slice_write_hold[1])
   );
 
   isu_slice u_slice2 (
@@ -509,6 +508,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[0]),
     .req_data(broadcast_data[0]),
     .cpl_valid(slice_cpl_valid[2]),
+    .cpl_arriving(slice_cpl_arriving[2]),
     .cpl_ready(slice_cpl_ready[2]),
     .cpl_write(slice_cpl_write[2]),
     .cpl_poison(slice_cpl_poison[2]),
@@ -532,8 +532,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[2]),
     .ring_out_data(slice_ring_data[2]),
     .ring_active(slice_ring_active[2]),
-    .write_hold(slice_write_hold[2]),
-    .read_hold(slice_read_hold[2])
+    .write_hold(slice_write_hold[2])
   );
 
   isu_slice u_slice3 (
@@ -553,6 +552,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[1]),
     .req_data(broadcast_data[1]),
     .cpl_valid(slice_cpl_valid[3]),
+    .cpl_arriving(slice_cpl_arriving[3]),
     .cpl_ready(slice_cpl_ready[3]),
     .cpl_write(slice_cpl_write[3]),
     .cpl_poison(slice_cpl_poison[3]),
@@ -576,8 +576,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[3]),
     .ring_out_data(slice_ring_data[3]),
     .ring_active(slice_ring_active[3]),
-    .write_hold(slice_write_hold[3]),
-    .read_hold(slice_read_hold[3])
+    .write_hold(slice_write_hold[3])
   );
 
   isu_slice u_slice4 (
@@ -597,6 +596,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[1]),
     .req_data(broadcast_data[1]),
     .cpl_valid(slice_cpl_valid[4]),
+    .cpl_arriving(slice_cpl_arriving[4]),
     .cpl_ready(slice_cpl_ready[4]),
     .cpl_write(slice_cpl_write[4]),
     .cpl_poison(slice_cpl_poison[4]),
@@ -620,8 +620,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[4]),
     .ring_out_data(slice_ring_data[4]),
     .ring_active(slice_ring_active[4]),
-    .write_hold(slice_write_hold[4]),
-    .read_hold(slice_read_hold[4])
+    .write_hold(slice_write_hold[4])
   );
 
   isu_slice u_slice5 (
@@ -641,6 +640,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[1]),
     .req_data(broadcast_data[1]),
     .cpl_valid(slice_cpl_valid[5]),
+    .cpl_arriving(slice_cpl_arriving[5]),
     .cpl_ready(slice_cpl_ready[5]),
     .cpl_write(slice_cpl_write[5]),
     .cpl_poison(slice_cpl_poison[5]),
@@ -664,8 +664,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[5]),
     .ring_out_data(slice_ring_data[5]),
     .ring_active(slice_ring_active[5]),
-    .write_hold(slice_write_hold[5]),
-    .read_hold(slice_read_hold[5])
+    .write_hold(slice_write_hold[5])
   );
 
   isu_slice u_slice6 (
@@ -685,6 +684,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[2]),
     .req_data(broadcast_data[2]),
     .cpl_valid(slice_cpl_valid[6]),
+    .cpl_arriving(slice_cpl_arriving[6]),
     .cpl_ready(slice_cpl_ready[6]),
     .cpl_write(slice_cpl_write[6]),
     .cpl_poison(slice_cpl_poison[6]),
@@ -708,8 +708,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[6]),
     .ring_out_data(slice_ring_data[6]),
     .ring_active(slice_ring_active[6]),
-    .write_hold(slice_write_hold[6]),
-    .read_hold(slice_read_hold[6])
+    .write_hold(slice_write_hold[6])
   );
 
   isu_slice u_slice7 (
@@ -729,6 +728,7 @@ module isu_top (
     .req_dpa(broadcast_dpa[2]),
     .req_data(broadcast_data[2]),
     .cpl_valid(slice_cpl_valid[7]),
+    .cpl_arriving(slice_cpl_arriving[7]),
     .cpl_ready(slice_cpl_ready[7]),
     .cpl_write(slice_cpl_write[7]),
     .cpl_poison(slice_cpl_poison[7]),
@@ -752,8 +752,7 @@ module isu_top (
     .ring_out_valid(slice_ring_valid[7]),
     .ring_out_data(slice_ring_data[7]),
     .ring_active(slice_ring_active[7]),
-    .write_hold(slice_write_hold[7]),
-    .read_hold(slice_read_hold[7])
+    .write_hold(slice_write_hold[7])
   );
 
   // completion merge
@@ -786,8 +785,9 @@ module isu_top (
 
   assign credit_return = slice_cpl_valid & slice_cpl_ready;
 
-  // a slice shows no item ahead, so each counts as holding another behind the
-  // one it offers, which keeps a backlogged slice's grant without a gap
+  // A slice flags a completion one edge before its output register loads, and
+  // each counts as holding another behind the one it offers, which keeps a
+  // backlogged slice's grant without a gap.
   isu_merge_stage #(.WIDTH(ITEM_W), .STANDBY(2'b11)) u_merge_upper_first (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
@@ -795,7 +795,7 @@ module isu_top (
     .weight(weight_upper_first),
     .in_valid({slice_cpl_valid[1], slice_cpl_valid[0]}),
     .in_more({slice_cpl_valid[1], slice_cpl_valid[0]}),
-    .in_arriving(2'b00),
+    .in_arriving({slice_cpl_arriving[1], slice_cpl_arriving[0]}),
     .in_ready({slice_cpl_ready[1], slice_cpl_ready[0]}),
     .in_item({slice_cpl_item[1], slice_cpl_item[0]}),
     .out_valid(upper_first_valid),
@@ -812,7 +812,7 @@ module isu_top (
     .weight(weight_upper_second),
     .in_valid({slice_cpl_valid[2], upper_first_valid}),
     .in_more({slice_cpl_valid[2], upper_first_more}),
-    .in_arriving({1'b0, upper_first_arriving}),
+    .in_arriving({slice_cpl_arriving[2], upper_first_arriving}),
     .in_ready({slice_cpl_ready[2], upper_first_ready}),
     .in_item({slice_cpl_item[2], upper_first_item}),
     .out_valid(upper_valid),
@@ -829,7 +829,7 @@ module isu_top (
     .weight(weight_lower_first),
     .in_valid({slice_cpl_valid[4], slice_cpl_valid[5]}),
     .in_more({slice_cpl_valid[4], slice_cpl_valid[5]}),
-    .in_arriving(2'b00),
+    .in_arriving({slice_cpl_arriving[4], slice_cpl_arriving[5]}),
     .in_ready({slice_cpl_ready[4], slice_cpl_ready[5]}),
     .in_item({slice_cpl_item[4], slice_cpl_item[5]}),
     .out_valid(lower_first_valid),
@@ -846,7 +846,7 @@ module isu_top (
     .weight(weight_lower_second),
     .in_valid({slice_cpl_valid[3], lower_first_valid}),
     .in_more({slice_cpl_valid[3], lower_first_more}),
-    .in_arriving({1'b0, lower_first_arriving}),
+    .in_arriving({slice_cpl_arriving[3], lower_first_arriving}),
     .in_ready({slice_cpl_ready[3], lower_first_ready}),
     .in_item({slice_cpl_item[3], lower_first_item}),
     .out_valid(lower_valid),
@@ -863,7 +863,7 @@ module isu_top (
     .weight(weight_hub),
     .in_valid({slice_cpl_valid[7], slice_cpl_valid[6], lower_valid, upper_valid}),
     .in_more({slice_cpl_valid[7], slice_cpl_valid[6], lower_more, upper_more}),
-    .in_arriving({2'b00, lower_arriving, upper_arriving}),
+    .in_arriving({slice_cpl_arriving[7], slice_cpl_arriving[6], lower_arriving, upper_arriving}),
     .in_ready({slice_cpl_ready[7], slice_cpl_ready[6], lower_ready, upper_ready}),
     .in_item({slice_cpl_item[7], slice_cpl_item[6], lower_item, upper_item}),
     .unmapped_valid(unmapped_valid),
