@@ -73,7 +73,7 @@
       "+test=core_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=ring_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=latency +seed=9",
+      "+test=latency,merge_shares,slice_rate,write_stall +seed=9",
       "+test=backpressure +seed=10",
       "+test=random +seed=11",
       "+test=clearing +seed=12"

@@ -326,6 +326,8 @@ module isu_tb;
   int share_left = 0;
   int share_skip = 0;
   int share_unmapped = 0;
+  bit [7:0] share_watch = '0;
+  int share_cut = -1;
   bit leave_checked = 1'b0;
   logic [15:0] leave_order [SLICES][$];
   int slice_pending [SLICES];
@@ -353,6 +355,19 @@ module isu_tb;
   longint window_end = -1;
   int window_reads = 0;
   int window_writes = 0;
+
+  // rate probes
+  bit accept_record = 1'b0;
+  longint accept_cycles[$];
+  longint media_sent_at [SLICES][64];
+  longint trip_sum = 0;
+  int trip_count = 0;
+  int trip_min = 0;
+  int trip_max = 0;
+  int stall_slice = 0;
+  longint stall_start = -1;
+  longint stall_end = -1;
+  int stall_cycles = 0;
 
   // reset tracking, in edges that saw the pin at its level
   bit core_reset_acted = 1'b0;
@@ -437,6 +452,7 @@ module isu_tb;
       end
     end
     outstanding[tag] = request;
+    if (accept_record) accept_cycles.push_back(cycle);
   endfunction
 
   function void media_request(int c);
@@ -480,8 +496,16 @@ module isu_tb;
     slot_write[c][media_req_id[c]] = media_req_write[c];
     slot_tag[c][media_req_id[c]] = tag;
     slot_age[c][media_req_id[c]] = media_sequence[c]++;
+    media_sent_at[c][media_req_id[c]] = cycle;
     media_outstanding[c]++;
     outstanding[tag].at_media = 1'b1;
+  endfunction
+
+  function void media_trip(int trip);
+    if (trip_count == 0 || trip < trip_min) trip_min = trip;
+    if (trip_count == 0 || trip > trip_max) trip_max = trip;
+    trip_sum += trip;
+    trip_count++;
   endfunction
 
   function void media_response(int c);
@@ -496,6 +520,7 @@ module isu_tb;
         outstanding[tag].answered = 1'b1;
         outstanding[tag].answered_at = cycle;
         media_answered[c]++;
+        media_trip(int'(cycle - media_sent_at[c][id]));
         outstanding[tag].media_error = media_rsp_error[c];
         outstanding[tag].media_data = media_rsp_data[c];
         if (media_rsp_write[c] && media_rsp_error[c]) begin
@@ -543,7 +568,14 @@ module isu_tb;
     end else if (request.route.mapped && request.answered && !request.loose) begin
       pick_order_check(tag, request);
     end
-    if (request.route.mapped && !request.loose) slice_pending[request.route.slice]--;
+    if (request.route.mapped && !request.loose) begin
+      slice_pending[request.route.slice]--;
+      if (share_left > 0 && share_watch[request.route.slice] && slice_pending[request.route.slice] == 0) begin
+        share_left = 0;
+        share_cut = int'(request.route.slice);
+      end
+    end
+    if (trace) $display("%0d complete tag %h slice %0d", cycle, tag, request.route.slice);
     completed_count++;
     if (write) write_completions++;
     else read_completions++;
@@ -662,6 +694,9 @@ module isu_tb;
     if (cycle >= window_start && cycle < window_end) begin
       window_reads += int'(host_drs_valid && host_drs_ready);
       window_writes += int'(host_ndr_valid && host_ndr_ready);
+    end
+    if (cycle >= stall_start && cycle < stall_end && core_rst_n) begin
+      stall_cycles += int'(!media_req_ready[stall_slice]);
     end
     for (int c = 0; c < SLICES; c++) begin
       if (core_rst_n && core_high_edges >= 6 && core_last_low >= 7 && media_rsp_ready[c] !== 1'b1) begin
@@ -2475,9 +2510,377 @@ module isu_tb;
     status_check(9'h00f);
   endtask
 
-  task automatic run_test();
-    power_up();
-    case (test_name)
+  // one 1-way decoder for each slice, at 256 MB steps from 4 GB
+  task automatic own_decoders();
+    for (int s = 0; s < SLICES; s++) begin
+      configure_decoder(s, make_decoder(1'b1, 1, 0, model.slice_tier[s], 24'(16 + s), 24'h000001, 24'h000000, 32'(s)));
+    end
+  endtask
+
+  function logic [45:0] own_line(int slice, int index);
+    return hpa_line(model.decoders[slice], 52'(index), 0);
+  endfunction
+
+  function real share_ratio(int first, int second);
+    if (share_count[second] == 0) return 999.0;
+    return real'(share_count[first]) / real'(share_count[second]);
+  endfunction
+
+  // merge shares of the busy slices
+  // The count starts two rounds after the last media response and runs for
+  // whole rounds that every backlog outlasts by two rounds at the due shares,
+  // so a slice that runs dry inside it has taken more than its share.
+  // Over whole rounds a weighted round-robin gives each busy slice exactly its
+  // weight per round, wherever the window starts. A stage's turn may still
+  // drift by one against the root's where a slice refills its output late,
+  // so each slice is allowed its weight plus one completion either way.
+  task automatic busy_shares(string label, bit [7:0] slices, logic [15:0] weight, output real worst);
+    int answers[SLICES];
+    int total;
+    int rounds;
+    int counted;
+    int weight_of;
+    real expected;
+    real error;
+    $display("merge shares of %s, WEIGHT %h", label, weight);
+    if (weight[7:0] != model.weight) register_write(0, REG_WEIGHT, weight);
+    host_ready_percent = 100;
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = slices[c];
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int c = 0; c < SLICES; c++) begin
+        if (slices[c]) void'(send_read(own_line(c, k)));
+      end
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      answers[c] = media_answered[c];
+      if (slices[c]) begin
+        wait_media_outstanding(c, ENTRIES);
+        answers[c] += ENTRIES;
+      end
+    end
+    for (int c = 0; c < SLICES; c++) begin
+      if (slices[c]) repeat (ENTRIES) media_answer(c, ANSWER_OLDEST, 0, 1'b0);
+    end
+    wait_answered(answers);
+
+    // window of whole rounds
+    total = 0;
+    rounds = ENTRIES;
+    for (int c = 0; c < SLICES; c++) begin
+      share_count[c] = 0;
+      if (!slices[c]) continue;
+      total += model.slice_weight(c);
+      if (slice_pending[c] / model.slice_weight(c) < rounds) rounds = slice_pending[c] / model.slice_weight(c);
+    end
+    rounds -= 4;
+    if (rounds < 3) fail($sformatf("merge shares of %s: the backlogs hold only %0d rounds", label, rounds));
+    share_unmapped = 0;
+    share_cut = -1;
+    share_watch = slices;
+    share_skip = 2 * total;
+    share_left = rounds * total;
+    wait (share_left == 0);
+    share_watch = '0;
+
+    counted = 0;
+    for (int c = 0; c < SLICES; c++) counted += share_count[c];
+    if (share_cut >= 0) begin
+      fail($sformatf("merge shares of %s: slice %0d ran out of completions after %0d of %0d in the window",
+                     label, share_cut, counted, rounds * total));
+    end
+    worst = 0.0;
+    for (int c = 0; c < SLICES; c++) begin
+      if (!slices[c]) continue;
+      weight_of = model.slice_weight(c);
+      expected = real'(counted * weight_of) / real'(total);
+      error = real'(share_count[c]) - expected;
+      if (error < 0.0) error = -error;
+      $display("slice %0d: %0d of %0d completions, weight %0d of %0d, %0.1f due, %0d left", c, share_count[c],
+               counted, weight_of, total, expected, slice_pending[c]);
+      if (100.0 * error / expected > worst) worst = 100.0 * error / expected;
+      if (error > real'(weight_of + 1)) begin
+        fail($sformatf("merge shares of %s: slice %0d took %0d of %0d completions, %0.1f due",
+                       label, c, share_count[c], counted, expected));
+      end
+    end
+    wait_quiet(8000);
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+  endtask
+
+  task automatic test_merge_shares();
+    real worst;
+    real random_worst;
+    real ratio;
+    real least;
+    bit [7:0] slices;
+    logic [15:0] weight;
+    watchdog_cycles = cycle + 150000;
+    settle_media(2, 2, 100, 1'b0, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    own_decoders();
+
+    busy_shares("slices 4 and 6", 8'h50, 16'h0014, worst);
+    $display("FIGURE merge_share_ratio_4_6 %0.3f", share_ratio(4, 6));
+    busy_shares("slices 0 and 4", 8'h11, 16'h0014, worst);
+    $display("FIGURE merge_share_ratio_0_4 %0.3f", share_ratio(0, 4));
+
+    // largest over smallest among the nonvolatile slices
+    busy_shares("slices 4 to 7", 8'hf0, 16'h0014, worst);
+    ratio = 0.0;
+    least = 999.0;
+    for (int c = 4; c < SLICES; c++) begin
+      if (share_ratio(c, 4) > ratio) ratio = share_ratio(c, 4);
+      if (share_ratio(c, 4) < least) least = share_ratio(c, 4);
+    end
+    $display("FIGURE merge_share_ratio_nonvolatile %0.3f", ratio / least);
+
+    // weights up to 8 leave each backlog several rounds
+    random_worst = 0.0;
+    for (int k = 0; k < 3; k++) begin
+      do slices = 8'(draw(256)); while ($countones(slices) < 2);
+      weight = {8'h00, 4'(draw(9)), 4'(draw(9))};
+      busy_shares($sformatf("random set %0d (slices %b)", k, slices), slices, weight, worst);
+      if (worst > random_worst) random_worst = worst;
+    end
+    $display("FIGURE merge_share_random_error_percent %0.2f", random_worst);
+    register_write(0, REG_WEIGHT, 16'h0014);
+  endtask
+
+  // one request offered every cycle, on sequential lines
+  bit feed_on = 1'b0;
+  bit feed_write = 1'b0;
+  int feed_next = 0;
+
+  task automatic feeder();
+    while (feed_on) begin
+      while (u_host.queued() < 8) begin
+        if (feed_write) void'(send_write(46'(feed_next), draw64(), 1'b0));
+        else void'(send_read(46'(feed_next)));
+        feed_next++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function int accepts_between(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (accept_cycles[i]) begin
+      if (accept_cycles[i] >= first && accept_cycles[i] < last) count++;
+    end
+    return count;
+  endfunction
+
+  // requests accepted per cycle
+  // skip and count are multiples of ENTRIES requests for each slice, so the
+  // span holds whole slot round trips and a slot-bound slice's bursts cannot
+  // bias it.
+  task automatic rate_case(string label, bit write, int trip_low, int trip_high, bit out_of_order, int skip, int count,
+                           real due, output real rate, output real overhead);
+    longint span;
+    real trip_mean;
+    settle_media(trip_low - 1, trip_high - 1, 100, out_of_order, 0, 0);
+    accept_cycles.delete();
+    trip_count = 0;
+    trip_sum = 0;
+    feed_write = write;
+    feed_next = 0;
+    feed_on = 1'b1;
+    accept_record = 1'b1;
+    fork
+      feeder();
+    join_none
+    while (accept_cycles.size() <= skip + count) @(posedge core_clk);
+    feed_on = 1'b0;
+    accept_record = 1'b0;
+    span = accept_cycles[skip + count] - accept_cycles[skip];
+    rate = real'(count) / real'(span);
+    trip_mean = real'(trip_sum) / real'(trip_count);
+    overhead = real'(ENTRIES) / rate - trip_mean;
+    $display("%s: %0d %s in %0d cycles, %0.4f a cycle (%0.2f GB/s), media round trip %0d to %0d (mean %0.1f), %0.4f due",
+             label, count, write ? "writes" : "reads", span, rate, rate * 51.2, trip_min, trip_max, trip_mean, due);
+    if (trip_high == trip_low && (trip_min != trip_low || trip_max != trip_low)) begin
+      fail($sformatf("%s: the media answered in %0d to %0d cycles, not %0d", label, trip_min, trip_max, trip_low));
+    end
+    if (real'(count + 1) < due * real'(span)) begin
+      fail($sformatf("%s: %0d requests in %0d cycles (%0.4f a cycle), %0.4f due", label, count, span, rate, due));
+    end
+    wait_quiet(8000);
+  endtask
+
+  // the rate that a slice must sustain at a fixed media round trip
+  localparam int UNIT_ROUND_TRIP_MAX = 10;
+
+  function real slot_rate(int trip);
+    real rate;
+    rate = real'(ENTRIES) / real'(trip + UNIT_ROUND_TRIP_MAX);
+    return (rate > 1.0) ? 1.0 : rate;
+  endfunction
+
+  task automatic test_slice_rate();
+    int trips[5];
+    real rate;
+    real overhead;
+    real most;
+    trips = '{1, 30, 100, 200, 400};
+    watchdog_cycles = cycle + 150000;
+    host_send_percent = 100;
+    host_ready_percent = 100;
+
+    // one slice
+    configure_decoder(0, make_decoder(1'b1, 1, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_0000));
+    most = 0.0;
+    foreach (trips[i]) begin
+      rate_case($sformatf("slice 0, round trip %0d", trips[i]), 1'b0, trips[i], trips[i], 1'b0, 2 * ENTRIES,
+                ((trips[i] > 200) ? 5 : 8) * ENTRIES, slot_rate(trips[i]), rate, overhead);
+      $display("FIGURE slice_read_rate_trip%0d %0.4f", trips[i], rate);
+      if (slot_rate(trips[i]) < 1.0 && overhead > most) most = overhead;
+    end
+    $display("FIGURE slot_overhead_cycles %0.2f", most);
+    rate_case("slice 0, round trips 350 to 450 out of order", 1'b0, 350, 450, 1'b1, 2 * ENTRIES, 8 * ENTRIES,
+              slot_rate(450), rate, overhead);
+    $display("FIGURE slice_read_rate_trip350_450 %0.4f", rate);
+
+    // writes
+    rate_case("slice 0 writes, round trip 1", 1'b1, 1, 1, 1'b0, 2 * ENTRIES, 16 * ENTRIES, slot_rate(1), rate, overhead);
+    $display("FIGURE slice_write_rate_trip1 %0.4f", rate);
+    rate_case("slice 0 writes, round trip 100", 1'b1, 100, 100, 1'b0, 2 * ENTRIES, 8 * ENTRIES, slot_rate(100), rate, overhead);
+    $display("FIGURE slice_write_rate_trip100 %0.4f", rate);
+    $display("FIGURE slot_overhead_write_cycles %0.2f", overhead);
+
+    // interleaved, each slice well inside its slot rate
+    configure_decoder(0, make_decoder(1'b1, 2, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_0010));
+    rate_case("2-way at 256 B over slices 0 and 1, round trip 50", 1'b0, 50, 50, 1'b0, 8 * ENTRIES, 32 * ENTRIES,
+              1.0, rate, overhead);
+    $display("FIGURE slice_rate_2way_gbps %0.2f", rate * 51.2);
+    configure_decoder(0, make_decoder(1'b1, 4, 4, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_3210));
+    rate_case("4-way at 4 KB over slices 0 to 3, round trip 200", 1'b0, 200, 200, 1'b0, 16 * ENTRIES, 32 * ENTRIES,
+              1.0, rate, overhead);
+    $display("FIGURE slice_rate_4way_gbps %0.2f", rate * 51.2);
+  endtask
+
+  // write rate after media back-pressure
+  localparam int STALL_COST_MAX = 20;
+
+  bit staller_on = 1'b0;
+
+  // media_req_ready of slice 0 low for exactly length cycles; the media
+  // model samples its block at the rising edge, so it is changed on falling ones
+  task automatic stall_media(int length);
+    @(negedge core_clk);
+    media_block[0] = 1'b1;
+    repeat (length) @(negedge core_clk);
+    media_block[0] = 1'b0;
+  endtask
+
+  task automatic staller(int permille);
+    while (staller_on) begin
+      @(negedge core_clk);
+      media_block[0] = draw(1000) < permille;
+    end
+    media_block[0] = 1'b0;
+  endtask
+
+  task automatic start_writes();
+    accept_cycles.delete();
+    feed_write = 1'b1;
+    feed_next = 0;
+    feed_on = 1'b1;
+    accept_record = 1'b1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  task automatic stop_writes();
+    feed_on = 1'b0;
+    accept_record = 1'b0;
+    wait_quiet(8000);
+  endtask
+
+  task automatic stall_case(int length);
+    longint start;
+    int steady;
+    int recovered;
+    settle_media(0, 0, 100, 1'b0, 0, 0);
+    start_writes();
+    repeat (300) @(posedge core_clk);
+    start = cycle;
+    repeat (257) @(posedge core_clk);
+    steady = accepts_between(start, start + 256);
+
+    stall_slice = 0;
+    stall_cycles = 0;
+    stall_start = cycle;
+    stall_end = cycle + 100000;
+    stall_media(length);
+    start = cycle + 500;
+    stall_end = start;
+    while (cycle <= start + 2000) @(posedge core_clk);
+    recovered = accepts_between(start, start + 2000);
+    $display("media stall of %0d cycles (%0d seen at the port): %0d writes in 256 cycles before it, %0d in 2000 cycles from 500 after it",
+             length, stall_cycles, steady, recovered);
+    $display("FIGURE write_rate_after_stall_%0d %0.4f", length, real'(recovered) / 2000.0);
+    if (stall_cycles != length) fail($sformatf("media_req_ready was low for %0d cycles, not %0d", stall_cycles, length));
+    if (steady < 255) fail($sformatf("the slice took %0d writes in 256 cycles before the stall", steady));
+    if (recovered < 1999) begin
+      fail($sformatf("the slice took %0d writes in 2000 cycles from 500 cycles after a stall of %0d", recovered, length));
+    end
+    stop_writes();
+  endtask
+
+  // STALL_COST_MAX bounds the write cycles lost for each cycle with
+  // media_req_ready low: writes >= cycles - STALL_COST_MAX * stalled cycles,
+  // so a stalled share p of the cycles leaves at least 1 - p * STALL_COST_MAX
+  // writes a cycle
+  task automatic random_stall_case(string name, int permille);
+    longint start;
+    int count;
+    real rate;
+    real cost;
+    settle_media(0, 29, 100, 1'b0, 0, 0);
+    start_writes();
+    staller_on = 1'b1;
+    fork
+      staller(permille);
+    join_none
+    repeat (500) @(posedge core_clk);
+    start = cycle;
+    stall_slice = 0;
+    stall_cycles = 0;
+    stall_start = start;
+    stall_end = start + 6000;
+    while (cycle <= start + 6000) @(posedge core_clk);
+    staller_on = 1'b0;
+    count = accepts_between(start, start + 6000);
+    rate = real'(count) / 6000.0;
+    cost = (stall_cycles > 0) ? real'(6000 - count) / real'(stall_cycles) : 0.0;
+    $display("media_req_ready low in %0d of 6000 cycles: %0d writes, %0.2f cycles lost per stalled cycle",
+             stall_cycles, count, cost);
+    $display("FIGURE write_rate_stall_%s %0.4f", name, rate);
+    $display("FIGURE write_stall_cost_%s %0.2f", name, cost);
+    if (count + 1 < 6000 - STALL_COST_MAX * stall_cycles) begin
+      fail($sformatf("%0d writes in 6000 cycles with media_req_ready low in %0d, %0d due", count, stall_cycles,
+                     6000 - STALL_COST_MAX * stall_cycles));
+    end
+    stop_writes();
+  endtask
+
+  task automatic test_write_stall();
+    int lengths[4];
+    lengths = '{1, 2, 7, 40};
+    watchdog_cycles = cycle + 150000;
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    configure_decoder(0, make_decoder(1'b1, 1, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_0000));
+    foreach (lengths[i]) stall_case(lengths[i]);
+    random_stall_case("1pct", 10);
+    random_stall_case("01pct", 1);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "interleave": test_interleave();
       "ordering": test_ordering();
@@ -2490,9 +2893,55 @@ module isu_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "clearing": test_clearing();
-      default: fail($sformatf("unknown test %s", test_name));
+      "merge_shares": test_merge_shares();
+      "slice_rate": test_slice_rate();
+      "write_stall": test_write_stall();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    wait_quiet(20000);
+  endtask
+
+  // a run may name several tests, separated by commas; each one after the
+  // first starts from both resets at their minimum lengths, as at power-up
+  task automatic restart();
+    drs_block = 1'b0;
+    ndr_block = 1'b0;
+    credit_check = 1'b1;
+    leave_checked = 1'b0;
+    set_faults(1'b0);
+    for (int c = 0; c < SLICES; c++) begin
+      media_hold[c] = 1'b0;
+      media_scripted[c] = 1'b0;
+      media_block[c] = 1'b0;
+    end
+    settle_media(4, 24, 100, 1'b1, 0, 0);
+    host_send_percent = 100;
+    host_ready_percent = 100;
+    fork
+      core_reset(core_reset_ns());
+      ring_reset(ring_reset_ns());
+    join
+    wait (ring_in_ready === 1'b1);
+    repeat (8) @(posedge core_clk);
+    watchdog_cycles = cycle + 80000;
+  endtask
+
+  task automatic run_test();
+    string names[$];
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      if (i == 0) power_up();
+      else restart();
+      if (names.size() > 1) $display("test %s", names[i]);
+      run_one(names[i]);
+      wait_quiet(20000);
+    end
   endtask
 
   // model against the worked examples of the specification
