@@ -397,7 +397,9 @@ response.
 A write response with ``error`` set still completes as Cmp. It increments
 ``WRITE_ERROR_COUNT``, and its DPA line address is kept in
 ``WRITE_ERROR_DPA0`` to ``WRITE_ERROR_DPA2`` when their valid bit is clear,
-which then sets the valid bit.
+which then sets the valid bit. The count and the capture are made when the
+write's completion leaves the slice's read stage for its output register,
+after its media response and before its NDR transfer.
 
 
 Ordering and shared resources
@@ -428,16 +430,24 @@ Ordering and shared resources
      - The top holds ``ENTRIES`` credits for each slice, spends one per
        request sent and regains one per completion taken from the slice. The
        whole decode waits while the request at its end targets a slice
-       without a credit, so requests for other slices wait behind it.
+       without a credit, or is a write to a slice whose write hold is set, so
+       requests for other slices wait behind it.
    * - Media credits
      - A slice's requests wait in its queue, in order, while it has
        limit(tier) media requests outstanding.
    * - Write buffer port
      - A host write into the write buffer wins the port, and a queue read
-       waits. Only latency is affected.
+       waits. The slice then sets its write hold, and the top sends it no
+       write until at most two writes remain in the queue and the stage that
+       reads it, so the queue drains and the bypass returns.
    * - Completion buffer port
-     - A media response write wins the port, and the read of the picked slot
-       waits. Only latency is affected.
+     - A media response goes to the slice output register directly, without
+       the completion buffer, when its slot would be the only one ready, the
+       pick register is empty, the output register is free or leaving, and
+       the slot's tag entry was read at the response's transfer edge. Any
+       other read response is written to the buffer, wins the port, and the
+       read of the picked slot waits. A slice flags each completion one edge
+       before its output register loads, so the merge can grant it in time.
    * - Completions ready in one slice
      - The oldest ready slot (earliest allocated) is returned first, one per
        cycle.
@@ -453,8 +463,9 @@ Ordering and shared resources
    * - Register writes and traffic
      - A register write takes effect in one core cycle. A request that is in
        the decode or the merge at that time may be handled with the old value,
-       the new value or both, so decoders, ``TIER`` and credit limits are
-       changed only while no request is in flight.
+       the new value or both, so decoders and ``TIER`` are changed only while
+       no request is in the decode or the merge. A credit limit may be written
+       at any time.
    * - Count or capture and a clearing write in one cycle
      - The write wins. The event is neither counted nor captured.
    * - Ring accesses
@@ -467,10 +478,16 @@ merges slices 5 and 4, and a second merges that stream with slice 3. The root
 merges the two streams, slices 6 and 7 and the unmapped FIFO. Every stage is a
 weighted round-robin. A slice's weight is the ``WEIGHT`` field of its tier (0
 taken as 1), the FIFO's weight is 1, and a merged stream's weight is the sum of
-the weights behind it. An input with a completion waiting takes up to its
+the weights of the slices behind it that have a completion in their output
+register, taken as 1 when none has. The sums are taken in every cycle. An input with a completion waiting takes up to its
 weight in completions in a row before the turn passes to the next input in a
-fixed order, and an input with none gives up its turn at once. When every input is backlogged, each slice
-therefore receives its weight over the sum of all weights. At reset values
+fixed order (the order of the inputs and the first turn after a reset are
+free), and an input with none gives up its turn at once. Among the slices
+that stay backlogged, each therefore receives its weight over the sum of
+their weights, whichever other slices are idle, and two slices of one tier
+receive equal shares. A slice that is busy only now and then changes the
+sums while it is, so the shares of the others hold over the rounds in which
+it is idle. At reset values
 (DRAM 4, nonvolatile 1) with all slices backlogged and the FIFO empty, each
 DRAM slice receives 4/20 of the completions and each nonvolatile slice 1/20.
 With the FIFO backlogged as well, the sum is 21 and the FIFO receives 1/21 of
@@ -502,6 +519,8 @@ Without contention the unit meets two bounds, in ``core_clk`` cycles:
        that completion
      - 9
 
+Cycles are counted as ``core_clk`` edges after the transfer edge, up to and
+including the first edge at which the output is sampled with its valid high.
 A transfer is uncontended when the unit holds no other request or
 completion, the host and media readies are high and the credits are free. The
 bounds hold for every decoder setting and every slice. The testbench asserts

@@ -30,7 +30,8 @@ Units
        two-stage position and DPA calculation with modulo and division by 3
        over the 44-bit line index
    * - Slot credits
-     - one counter of 0 to ``ENTRIES`` for each slice
+     - one counter of 0 to ``ENTRIES`` for each slice, and a register of each
+       slice's write hold
    * - Broadcast
      - one 584-bit register for each floorplan branch (data, DPA, tag, write,
        poison and a one-hot slice select), all loaded at the same edge
@@ -41,7 +42,8 @@ Units
      - four two-input weighted round-robin stages in the spine and a
        five-input stage at the hub, with registered grants to their inputs.
        Each spine stage holds one two-entry output FIFO, and the hub one such
-       FIFO for each host channel.
+       FIFO for each host channel. A merged input's weight is summed over the
+       slices behind it that have a completion in their output register.
    * - S2M output
      - the heads of the hub's DRS and NDR FIFOs, which drive the host ports
    * - Registers
@@ -62,16 +64,17 @@ Units
      - ``fakeregfile_64x64`` as a FIFO of 54-bit descriptors (DPA 46, write,
        poison, slot 6)
    * - Tag table
-     - ``fakeregfile_64x64`` indexed by slot (tag 16, opcode 4)
+     - ``fakeregfile_64x64`` indexed by slot (tag 16, DPA 46, write flag)
    * - Write buffer
      - two ``fakeram7_64x256`` indexed by slot, one 512-bit line each
    * - Media request
-     - the media request register, the media credit counter and the limit
-       for the slice's tier
+     - the media request register, the media credit counter, the limit
+       for the slice's tier and the write hold
    * - Media response
      - the media ingress register and the checks that drop a response
    * - Completion buffer
-     - two ``fakeram7_64x256`` indexed by slot
+     - two ``fakeram7_64x256`` indexed by slot, passed by a direct
+       completion
    * - Slot state
      - waiting, write flag, ready and error flops for each slot
    * - Age pick
@@ -86,7 +89,8 @@ The slice sees the top only through registers. Its outputs to the top come
 from flops and its inputs come from top registers, so each side of the
 boundary gets 40% of the period (500 ps) and the boundary wires fit in the
 rest. The top sends a request to a slice only while it holds a slot credit for
-it, so the slice has no request ready. Every macro sits behind a wrapper
+it, and a write only while the slice's write hold is clear, so the slice has
+no request ready. Every macro sits behind a wrapper
 (``isu_sram_64x256``, ``isu_regfile_64x64``), and every synchronizer and
 clock gate likewise (``isu_sync2``, ``isu_clock_gate``).
 
@@ -135,7 +139,7 @@ ports and registers document).
      - slice
      - media request register, ``mediaN_req_valid`` high
 
-.. list-table:: Media response to host completion
+.. list-table:: Media response to host completion, direct
    :header-rows: 1
 
    * - Edge
@@ -143,35 +147,57 @@ ports and registers document).
      - Stage
    * - 0
      - slice
-     - transfer into the media ingress register
+     - transfer into the media ingress register, and the tag table read of
+       its slot, addressed from the port
    * - 1
      - slice
-     - completion buffer write (read data) and slot marked ready
+     - slice output register, and the slot freed
    * - 2
-     - slice
-     - age pick of the oldest ready slot, its ready bit cleared
-   * - 3
-     - slice
-     - pick register, which addresses the completion buffer and tag table
-   * - 4
-     - slice
-     - completion buffer and tag table read, and the slot freed
-   * - 5
-     - slice
-     - slice output register (the macro output is not a flop)
-   * - 6
      - top
      - grant of the first spine stage, when it stood on the other input
-   * - 7
+   * - 3
      - top
      - output FIFO of the first spine stage (slices 0 and 1, slices 5 and 4)
-   * - 8
+   * - 4
      - top
      - output FIFO of the second spine stage (with slice 2, with slice 3)
-   * - 9
+   * - 5
      - top
      - hub FIFO of the host channel, ``host_drs_valid`` or
        ``host_ndr_valid`` high
+
+A response goes direct when its slot would be the only one ready, the pick
+register is empty, the output register is free or leaving, and its tag entry
+was read at its transfer edge. The tag table is read early only while the
+pick register is empty and the read stage neither loads nor holds the
+table's output. Any other response takes the buffered path through the age
+pick, which adds three edges in the slice:
+
+.. list-table:: Media response to slice output, buffered
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - completion buffer write (read data) and slot marked ready
+   * - 2
+     - age pick of the oldest ready slot into the pick register, its ready
+       bit cleared
+   * - 3
+     - completion buffer and tag table read, and the slot freed
+   * - 4
+     - slice output register (the macro output is not a flop)
+
+A direct completion therefore uses neither the buffer port nor the pick, and
+responses to one slice on consecutive cycles leave it one a cycle. A buffered
+read completion takes the port twice, once to write and once to read, and
+the pick's read waits while a response is written. The slice flags each
+completion to the merge one edge before its output register loads, so the
+first of a run is granted in time and the next can go direct as well. While
+completions wait in the buffer, every later response is stored too and holds
+the pick's read, so a run of responses on consecutive cycles that meets a
+stalled output leaves the slice at one completion in two cycles until the
+run ends (see Lewisia-ISU design review).
 
 The host readies only pop a hub FIFO and gate the hub's grants, so their
 paths end at the hub's grant and pointer registers. An idle stage leaves its
@@ -179,28 +205,42 @@ grant on one of its standby inputs (the slices, and the unmapped FIFO at the
 hub). A merged stream is granted one edge ahead, when its item enters the
 stage before. A completion therefore waits an edge for its grant only where
 it enters from a slice that does not hold the standing grant, at a first
-spine stage or at the hub. Slices 0, 1, 4 and 5 take 3 or 4 edges at the top
-and 8 or 9 cycles in all. By the same structure slices 2 and 3, each the only
-standby input of its second stage, take 7 cycles, and slices 6 and 7, which
-enter the hub directly, take 6 or 7. Under backlog the merge returns one
-completion a cycle, as the workload run measures.
+spine stage or at the hub. Slices 0, 1, 4 and 5 take 3 or 4 edges at the top.
+By the same structure slices 2 and 3, each the only standby input of its
+second stage, take 2, and slices 6 and 7, which enter the hub directly, take
+1 or 2. Under backlog the merge returns one completion a cycle, as the
+workload run measures.
 
-The request path takes 8 cycles and the completion path 9, against the bound
-of 9. The pick register was added after the first routed slice, where the
-pick ran from the ready bits through the age matrix and the slot encoder to
-the macros' read address in one cycle and missed setup by 286 ps at the slow
-corner (run slice-route-5). It holds a picked slot until its entries are
-read, and the slot is freed only at that read, so a new request can never
-write them first. The completion path therefore has no stage of margin left.
-The testbench's latency run measures 8 and 9 cycles, over 34 uncontended
-requests and 34 uncontended completions that reach every slice. It reports
-only the largest figure, so the shorter paths of the nearer slices are not
-measured one by one.
+The bounds are counted to the first edge that samples the output high, one
+edge after the register that drives it, so an uncontended completion, which
+always goes direct, counts at most 6 cycles and a buffered one at most 9. The
+testbench's latency run measures 8 cycles for requests and 6 for completions
+at most, over 34 uncontended requests and 34 uncontended completions that
+reach every slice. It reports only the largest figure, so the shorter paths
+of the nearer slices are not measured one by one. The pick register was
+added after the first routed slice, where the pick ran from the ready bits
+through the age matrix and the slot encoder to the macros' read address in
+one cycle and missed setup by 286 ps at the slow corner (run slice-route-5).
+It holds a picked slot until its entries are read, and the slot is freed only
+at that read, so a new request can never write them first.
 
 A write takes the same path as a read. Its data go to the write buffer at
 edge 7, or travel with the request into the media request register when the
 queue is bypassed, because the ingress register holds the next request by
-then.
+then. A write that waits in the queue needs the single write buffer port
+twice, and a host write into the buffer wins the port, so while host writes
+arrive every cycle the queue could never drain and the bypass would not
+return. Once a popped write loses the port, the slice therefore raises its
+write hold. The top registers it and sends no write to that slice while it
+is set, and the slice clears it when at most two writes remain in the queue
+and the descriptor stage that reads it, or when a media credit or the media
+request register is not free, since the port then is not what holds the
+queue. The next host write reaches the allocation stage four edges after
+the hold clears (the hold's top register, the broadcast register, the slice
+ingress register and the allocation register), by which time the queue and
+its read pipeline are empty, so the bypass takes it. Reads to the slice are
+still sent during the hold, unless a held write waits ahead of them at the
+end of the decode.
 
 
 Slice size and outline

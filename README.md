@@ -10,8 +10,15 @@ the request broadcast and the completion merge.
 
 ![isu_top after its ECO stage and finish, with its eight slices (top-eco-3)](runs/top-eco-3.png)
 
-The design is **not signed off**: the slice passes, and the top has not yet
-had a whole run on that slice. The RTL was frozen at commit 90a0924
+The design is **not signed off**. The RTL now carries three mends of the
+completion merge and the slices' buffer ports (busy-slice merge weights,
+direct completions that pass the completion buffer, and a write hold that
+lets a slice's queue drain), and no layout of that RTL has finished yet: every
+layout figure below is from the RTL of commit a4ebc80, which the current RTL
+no longer matches. On the current RTL the bench's four figures pass, and of
+the new throughput cases all but one meet the specification: 4-way at 4 KB
+over slices 0 to 3 at a media round trip of 200 cycles returns 47.7 GB/s
+against 51.2 (`signoff/pending`, `slice_rate`). The RTL was frozen at commit 90a0924
 (Lewisia-ISU plan, RTL freeze), and the pick register of commit b569028 is
 the one change after freeze, with its reason in the plan.
 
