@@ -529,7 +529,9 @@ them on every uncontended transfer.
 The unit accepts one request and returns one completion per cycle, sustained,
 which is 51.2 GB/s each way. A slice sustains ``ENTRIES`` over its slot round
 trip in requests per cycle, where the slot round trip is the media round trip
-(request transfer to response transfer) plus about 10 cycles in the unit. The full rate therefore needs the requests spread so that no slice
+(request transfer to response transfer) plus at most 8 cycles in the unit, up
+to one request a cycle, for reads and writes alike (the bench's slice_rate run
+measures 7). The full rate therefore needs the requests spread so that no slice
 receives more than that share. The throughput run reads and then writes
 sequential lines, 4-way interleaved at 256 B over slices 0 to 3 (DRAM tier),
 with a media round trip of 200 cycles, and measures each over a whole number
