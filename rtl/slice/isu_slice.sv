@@ -68,6 +68,7 @@ module isu_slice (
   logic               response_drop;
   logic [ENTRIES-1:0] slot_ready;
   logic               direct;
+  logic [SLOT_W-1:0]  direct_slot;
   logic [ENTRIES-1:0] slot_write;
   logic [ENTRIES-1:0] slot_error;
   logic [ENTRIES-1:0] pick;
@@ -169,6 +170,7 @@ module isu_slice (
     .response_accept(response_accept),
     .response_drop(response_drop),
     .direct(direct),
+    .direct_slot(direct_slot),
     .take(take),
     .release_valid(release_valid),
     .release_slot(release_slot),
@@ -220,8 +222,8 @@ module isu_slice (
     .response_error(response_error),
     .response_slot(response_slot),
     .response_data(response_data),
-    .slot_ready(slot_ready),
     .direct(direct),
+    .direct_slot(direct_slot),
     .pick_any(pick_any),
     .pick(pick),
     .pick_slot(pick_slot),

@@ -14,8 +14,8 @@ module isu_slice_completion (
   input  logic                        response_error,
   input  logic [isu_pkg::SLOT_W-1:0]  response_slot,
   input  logic [511:0]                response_data,
-  input  logic [isu_pkg::ENTRIES-1:0] slot_ready,
   output logic                        direct,
+  output logic [isu_pkg::SLOT_W-1:0]  direct_slot,
   input  logic                        pick_any,
   input  logic [isu_pkg::ENTRIES-1:0] pick,
   input  logic [isu_pkg::SLOT_W-1:0]  pick_slot,
@@ -82,13 +82,25 @@ module isu_slice_completion (
   end
 
   // direct completion
-  // A response whose slot would be the only one ready leaves straight from the
-  // ingress register, so it needs neither the buffer port nor the pick, and
+  // A response whose completion can load the slice output register at once
+  // leaves straight from the ingress register, without the buffer port, so
   // responses on consecutive cycles leave one a cycle. Its tag entry is read
-  // in the cycle before, from the media port, whenever the pick register is
-  // empty and the read stage neither loads nor holds the tag table's output.
+  // in the cycle before, from the media port, whenever the pick does not read
+  // the table and the read stage neither loads nor holds its output. A
+  // direct completion may pass slots that wait in the buffer, since holding
+  // it back would store it, and every stored response holds the pick's read
+  // for a cycle. The pick still reads whenever the read stage is free and the
+  // port is not written, so a buffered completion leaves within two cycles of
+  // its turn while responses keep coming.
+  // A stored response takes the port at the next edge, so the pick's read
+  // never goes beside it. The read stage may hold, because the macro outputs
+  // keep their word until the next read.
   assign read_move = read_valid & (~cpl_valid | cpl_ready);
-  assign early_read = media_rsp_valid & ~picked_valid & (~read_valid | read_move);
+  assign direct = early_done & response_accept & ~read_valid & (~cpl_valid | cpl_ready);
+  assign response_read = response_accept & ~response_write;
+  assign store = response_read & ~direct;
+  assign read_fire = picked_valid & (~read_valid | read_move) & ~store;
+  assign early_read = media_rsp_valid & ~read_fire & (~read_valid | read_move);
 
   // The merge grants an input one edge ahead of an arriving completion, so
   // the first of a run finds cpl_ready high and the next can go direct too.
@@ -103,27 +115,19 @@ module isu_slice_completion (
     end
   end
 
-  assign direct = early_done & response_accept & ~(|slot_ready) & ~picked_valid & (~cpl_valid | cpl_ready);
-  assign response_read = response_accept & ~response_write;
-  assign store = response_read & ~direct;
-
-  // read gating
-  // a stored response takes the buffer port at the next edge, so no read goes beside it
-  // the read stage may hold, because the macro outputs keep their word until the next read
-  // With a slot picked no response goes direct, so the port's select, address
-  // and write enable need not wait for cpl_ready.
-  assign read_fire = picked_valid & (~read_valid | read_move) & ~response_read;
-  assign release_valid = read_fire | direct;
-  assign release_slot = picked_valid ? picked_slot : response_slot;
+  // slots freed by the pick's read and by a direct completion
+  assign release_valid = read_fire;
+  assign release_slot = picked_slot;
+  assign direct_slot = response_slot;
 
   // completion buffer
   assign buffer_read = read_fire & ~picked_write;
-  assign buffer_addr = response_read ? response_slot : picked_slot;
+  assign buffer_addr = store ? response_slot : picked_slot;
 
   isu_sram_64x256 u_buffer_low (
     .clk(clk),
     .ce(store | buffer_read),
-    .we(response_read),
+    .we(store),
     .addr(buffer_addr),
     .wdata(response_data[255:0]),
     .rdata(buffer_rdata[255:0])
@@ -132,7 +136,7 @@ module isu_slice_completion (
   isu_sram_64x256 u_buffer_high (
     .clk(clk),
     .ce(store | buffer_read),
-    .we(response_read),
+    .we(store),
     .addr(buffer_addr),
     .wdata(response_data[511:256]),
     .rdata(buffer_rdata[511:256])
@@ -140,7 +144,7 @@ module isu_slice_completion (
 
   // tag table
   assign tag_read = read_fire | early_read;
-  assign tag_addr = picked_valid ? picked_slot : media_rsp_id;
+  assign tag_addr = read_fire ? picked_slot : media_rsp_id;
 
   isu_regfile_64x64 u_tag_table (
     .clk(clk),

@@ -14,6 +14,7 @@ module isu_slice_slots (
   output logic                        response_accept,
   output logic                        response_drop,
   input  logic                        direct,
+  input  logic [isu_pkg::SLOT_W-1:0]  direct_slot,
   input  logic [isu_pkg::ENTRIES-1:0] take,
   input  logic                        release_valid,
   input  logic [isu_pkg::SLOT_W-1:0]  release_slot,
@@ -57,7 +58,7 @@ module isu_slice_slots (
   for (genvar i = 0; i < ENTRIES; i++) begin : g_slot
     assign issued[i] = issue_valid & (int'(issue_slot) == i);
     assign responded[i] = response_accept & (int'(response_slot) == i);
-    assign released[i] = release_valid & (int'(release_slot) == i);
+    assign released[i] = (release_valid & (int'(release_slot) == i)) | (direct & (int'(direct_slot) == i));
   end
 
   // slot state
