@@ -296,6 +296,27 @@ module isu_tb;
     .ring_out_data(ring_out_data)
   );
 
+  // output registers of the slices, seen at the ports of the hardened slice
+  typedef struct packed {
+    logic        valid;
+    logic        ready;
+    logic        write;
+    logic [15:0] tag;
+  } slice_output_t;
+
+  slice_output_t slice_output [SLICES];
+  bit output_was_free [SLICES];
+  int output_held [SLICES];
+
+  assign slice_output[0] = {dut.u_slice0.cpl_valid, dut.u_slice0.cpl_ready, dut.u_slice0.cpl_write, dut.u_slice0.cpl_tag};
+  assign slice_output[1] = {dut.u_slice1.cpl_valid, dut.u_slice1.cpl_ready, dut.u_slice1.cpl_write, dut.u_slice1.cpl_tag};
+  assign slice_output[2] = {dut.u_slice2.cpl_valid, dut.u_slice2.cpl_ready, dut.u_slice2.cpl_write, dut.u_slice2.cpl_tag};
+  assign slice_output[3] = {dut.u_slice3.cpl_valid, dut.u_slice3.cpl_ready, dut.u_slice3.cpl_write, dut.u_slice3.cpl_tag};
+  assign slice_output[4] = {dut.u_slice4.cpl_valid, dut.u_slice4.cpl_ready, dut.u_slice4.cpl_write, dut.u_slice4.cpl_tag};
+  assign slice_output[5] = {dut.u_slice5.cpl_valid, dut.u_slice5.cpl_ready, dut.u_slice5.cpl_write, dut.u_slice5.cpl_tag};
+  assign slice_output[6] = {dut.u_slice6.cpl_valid, dut.u_slice6.cpl_ready, dut.u_slice6.cpl_write, dut.u_slice6.cpl_tag};
+  assign slice_output[7] = {dut.u_slice7.cpl_valid, dut.u_slice7.cpl_ready, dut.u_slice7.cpl_write, dut.u_slice7.cpl_tag};
+
   // scoreboard state
   typedef struct {
     bit          write;
@@ -313,6 +334,8 @@ module isu_tb;
     bit          loose;
     bit          exact;
     logic [63:0] exact_seed;
+    longint      at_output;
+    bit          direct;
   } request_t;
 
   isu_model model;
@@ -328,8 +351,9 @@ module isu_tb;
   int share_unmapped = 0;
   bit [7:0] share_watch = '0;
   int share_cut = -1;
-  bit leave_checked = 1'b0;
+  bit leave_checked [SLICES];
   logic [15:0] leave_order [SLICES][$];
+  bit age_stored [logic [15:0]];
   int slice_pending [SLICES];
   bit slot_waiting [SLICES][64];
   logic slot_write [SLICES][64];
@@ -431,6 +455,8 @@ module isu_tb;
     request.loose = !core_rst_n;
     request.exact = exact_seed.exists(tag);
     request.exact_seed = request.exact ? exact_seed[tag] : '0;
+    request.at_output = -1;
+    request.direct = 1'b0;
     if (request.exact) exact_seed.delete(tag);
     if (outstanding.exists(tag)) begin
       fail($sformatf("bench reused tag %h", tag));
@@ -534,6 +560,36 @@ module isu_tb;
     end
   endfunction
 
+  // A direct completion loads its slice's output register at the edge after
+  // its media response transfer, and a buffered one three or more edges
+  // later, so the first cycle in which its tag shows there tells the path.
+  function void slice_output_check();
+    logic [15:0] tag;
+    request_t request;
+    int edges;
+    for (int c = 0; c < SLICES; c++) begin
+      tag = slice_output[c].tag;
+      request.at_output = 0;
+      if (slice_output[c].valid === 1'b1 && outstanding.exists(tag)) request = outstanding[tag];
+      if (request.at_output < 0 && request.answered && request.route.mapped && !request.loose
+          && int'(request.route.slice) == c && request.write == slice_output[c].write) begin
+        outstanding[tag].at_output = cycle;
+        edges = int'(cycle - request.answered_at) - 1;
+        if (edges == 1) begin
+          outstanding[tag].direct = 1'b1;
+          if (!output_was_free[c]) begin
+            fail($sformatf("slice %0d loaded tag %h direct while its output register held a completion that was not taken", c, tag));
+          end
+        end else if (edges < 4) begin
+          fail($sformatf("slice %0d output register took tag %h %0d edges after its media response, neither direct (1) nor buffered (4 or more)",
+                         c, tag, edges));
+        end
+      end
+      output_was_free[c] = slice_output[c].valid !== 1'b1 || slice_output[c].ready === 1'b1;
+      output_held[c] = (slice_output[c].valid === 1'b1 && slice_output[c].ready === 1'b0) ? output_held[c] + 1 : 0;
+    end
+  endfunction
+
   // A completion's tag comes from the slice's tag table, which is written
   // from the allocation register, and that register holds the latest
   // allocation until the next one. A write enable held high would only
@@ -558,7 +614,16 @@ module isu_tb;
       else share_unmapped++;
       share_left--;
     end
-    if (leave_checked && request.route.mapped && !request.loose) begin
+    if (request.route.mapped && request.answered && !request.loose && request.at_output < 0) begin
+      fail($sformatf("tag %h reached the host without showing at the output register of slice %0d", tag, request.route.slice));
+    end
+    if (age_stored.exists(tag)) begin
+      if (request.direct) begin
+        fail($sformatf("age pairs: slice %0d sent tag %h direct, so it met no other slot in the age pick", request.route.slice, tag));
+      end
+      age_stored.delete(tag);
+    end
+    if (request.route.mapped && !request.loose && leave_checked[request.route.slice]) begin
       if (leave_order[request.route.slice].size() == 0 || leave_order[request.route.slice][0] != tag) begin
         fail($sformatf("slice %0d returned tag %h, expected the older tag %h", request.route.slice, tag,
                        leave_order[request.route.slice].size() > 0 ? leave_order[request.route.slice][0] : 16'hx));
@@ -627,15 +692,16 @@ module isu_tb;
     end
   endfunction
 
-  // oldest ready first: a slot whose response came in earlier than this
-  // one's, and which was allocated earlier, must already have left on the
-  // same host channel
+  // oldest ready first among buffered completions: a slot whose response
+  // came in earlier than this one's, and which was allocated earlier, must
+  // already have left on the same host channel, unless this one went direct
   function void pick_order_check(logic [15:0] tag, request_t request);
+    if (request.direct) return;
     foreach (outstanding[other]) begin
       if (outstanding[other].route.mapped && !outstanding[other].loose && outstanding[other].answered
           && outstanding[other].route.slice == request.route.slice && outstanding[other].write == request.write
           && outstanding[other].accepted < request.accepted && outstanding[other].answered_at < request.answered_at) begin
-        fail($sformatf("slice %0d returned tag %h (answered at %0d) before the older tag %h, ready since %0d",
+        fail($sformatf("slice %0d returned tag %h (answered at %0d, buffered) before the older tag %h, ready since %0d",
                        request.route.slice, tag, request.answered_at, other, outstanding[other].answered_at));
       end
     end
@@ -733,6 +799,7 @@ module isu_tb;
       for (int c = 0; c < SLICES; c++) begin
         if (media_rsp_valid[c] && media_rsp_ready[c]) media_response(c);
       end
+      slice_output_check();
       if (host_drs_valid && host_drs_ready) begin
         complete(1'b0, host_drs_tag, host_drs_opcode, host_drs_poison, host_drs_data);
       end
@@ -1501,9 +1568,15 @@ module isu_tb;
   // chain is ready at the next pick and must leave in age order. Where no
   // untested pair runs forward in age, slots that still wait to be the younger
   // of a pair are answered instead, and their refills make them the youngest.
+  // A direct completion would pass the pick, so in a step with a chain the
+  // host holds DRS back and single spare slots are answered first, one a
+  // round, until every output register stays full. The lead and the chain
+  // are then stored. Renewed slots test no pair and are held to the general
+  // order rule only.
   bit [63:0] pair_tested [SLICES][64];
   int age_order [SLICES][64];
   int chain [SLICES][$];
+  int spare [SLICES][$];
 
   function automatic void sort_by_age(int c);
     int slot;
@@ -1556,6 +1629,35 @@ module isu_tb;
     for (int i = 0; i < (behind.size() + 1) / 2; i++) chain[c].push_back(behind[i]);
   endfunction
 
+  // slots outside the chain: those that still wait to be the younger of a
+  // pair, oldest first, then the others from the youngest
+  function automatic void spare_slots(int c);
+    bit [63:0] in_chain;
+    bit [63:0] untested;
+    in_chain = '0;
+    foreach (chain[c][i]) in_chain[chain[c][i]] = 1'b1;
+    untested = '0;
+    for (int a = 0; a < ENTRIES; a++) untested |= ~pair_tested[c][a];
+    spare[c].delete();
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!in_chain[age_order[c][i]] && untested[age_order[c][i]]) spare[c].push_back(age_order[c][i]);
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!in_chain[age_order[c][i]] && !untested[age_order[c][i]]) spare[c].push_back(age_order[c][i]);
+    end
+  endfunction
+
+  function automatic int take_spare(int c);
+    if (spare[c].size() > 0) return spare[c].pop_front();
+    return chain[c].pop_back();
+  endfunction
+
+  function automatic void answer_slot(int c, int slot, bit stored);
+    media_answer(c, ANSWER_SLOT, slot, 1'b0);
+    leave_order[c].push_back(slot_tag[c][slot]);
+    if (stored) age_stored[slot_tag[c][slot]] = 1'b1;
+  endfunction
+
   function automatic int pairs_left(int c);
     int count;
     count = 0;
@@ -1566,13 +1668,16 @@ module isu_tb;
   task automatic age_pairs(ref int next_line);
     int target [SLICES];
     int renew [SLICES];
+    bit busy [SLICES];
+    bit chained [SLICES];
     int left;
     int steps;
     int answers;
     int waited;
-    int lead;
-    bit [63:0] in_chain;
-    bit [63:0] untested;
+    int rounds;
+    int spares;
+    bit filling;
+    longint start;
     for (int c = 0; c < SLICES; c++) begin
       for (int a = 0; a < ENTRIES; a++) pair_tested[c][a] = 64'd1 << a;
     end
@@ -1580,52 +1685,80 @@ module isu_tb;
     // equal weights, so every slice drains at the same rate
     register_write(0, REG_WEIGHT, 16'h0011);
     fill_slices(next_line);
-    leave_checked = 1'b1;
+
+    // a run takes about 330 steps in 65,000 cycles, and the step budget of
+    // about twice that runs out before the watchdog
+    watchdog_cycles = cycle + 150000;
+    start = cycle;
     steps = 0;
     answers = 0;
+    spares = 0;
     left = SLICES * ENTRIES * (ENTRIES - 1);
-    while (left > 0 && steps < 2000) begin
+    while (left > 0 && steps < 700) begin
       steps++;
 
       // chains, or slots to renew where no untested pair runs forward in age
       for (int c = 0; c < SLICES; c++) begin
         renew[c] = 0;
         target[c] = media_answered[c];
-        if (pairs_left(c) == 0) continue;
-        sort_by_age(c);
-        longest_chain(c);
-        if (chain[c].size() < 2) begin
-          slots_to_renew(c);
-          foreach (chain[c][i]) begin
-            media_answer(c, ANSWER_SLOT, chain[c][i], 1'b0);
-            leave_order[c].push_back(slot_tag[c][chain[c][i]]);
-          end
-          renew[c] = chain[c].size();
-          continue;
+        busy[c] = pairs_left(c) > 0;
+        chained[c] = 1'b0;
+        if (busy[c]) begin
+          sort_by_age(c);
+          longest_chain(c);
+          chained[c] = chain[c].size() >= 2;
+          if (chained[c]) spare_slots(c);
+          else slots_to_renew(c);
         end
-        // the lead is the oldest slot that still waits to be the younger of a
-        // pair, which its refill makes the youngest
-        in_chain = '0;
-        foreach (chain[c][i]) in_chain[chain[c][i]] = 1'b1;
-        untested = '0;
-        for (int a = 0; a < ENTRIES; a++) untested |= ~pair_tested[c][a];
-        lead = -1;
-        for (int i = 0; i < ENTRIES && lead < 0; i++) begin
-          if (!in_chain[age_order[c][i]] && untested[age_order[c][i]]) lead = age_order[c][i];
-        end
-        for (int i = ENTRIES - 1; i >= 0 && lead < 0; i--) begin
-          if (!in_chain[age_order[c][i]]) lead = age_order[c][i];
-        end
-        if (lead < 0) lead = chain[c].pop_back();
-        media_answer(c, ANSWER_SLOT, lead, 1'b0);
-        leave_order[c].push_back(slot_tag[c][lead]);
-        foreach (chain[c][i]) begin
-          media_answer(c, ANSWER_SLOT, chain[c][i], 1'b0);
-          leave_order[c].push_back(slot_tag[c][chain[c][i]]);
-          if (i > 0) pair_tested[c][chain[c][i - 1]][chain[c][i]] = 1'b1;
-        end
-        renew[c] = chain[c].size() + 1;
+        leave_checked[c] = chained[c];
       end
+
+      // spare slots until the output registers stay full
+      drs_block = 1'b1;
+      filling = 1'b1;
+      for (rounds = 0; rounds < 16 && filling; rounds++) begin
+        filling = 1'b0;
+        for (int c = 0; c < SLICES; c++) begin
+          if (chained[c] && output_held[c] < 4) begin
+            answer_slot(c, take_spare(c), 1'b0);
+            spares++;
+            target[c]++;
+            renew[c]++;
+            filling = 1'b1;
+          end
+        end
+        if (filling) begin
+          wait_answered(target);
+          repeat (10) @(posedge core_clk);
+        end
+      end
+      if (filling) begin
+        fail($sformatf("age pairs: output registers not full after %0d spare slots in step %0d", rounds, steps));
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      // the lead is the oldest slot that still waits to be the younger of a
+      // pair, which its refill makes the youngest
+      for (int c = 0; c < SLICES; c++) begin
+        if (!busy[c]) continue;
+        if (chained[c]) begin
+          answer_slot(c, take_spare(c), 1'b1);
+          target[c]++;
+          renew[c]++;
+          foreach (chain[c][i]) begin
+            if (i > 0) pair_tested[c][chain[c][i - 1]][chain[c][i]] = 1'b1;
+          end
+        end
+        foreach (chain[c][i]) begin
+          if (chained[c]) answer_slot(c, chain[c][i], 1'b1);
+          else media_answer(c, ANSWER_SLOT, chain[c][i], 1'b0);
+        end
+        target[c] += chain[c].size();
+        renew[c] += chain[c].size();
+      end
+      wait_answered(target);
+      drs_block = 1'b0;
 
       // refills wait for their slot credits, so each takes a slot as it frees
       for (int k = 0; k <= ENTRIES; k++) begin
@@ -1636,15 +1769,11 @@ module isu_tb;
           end
         end
       end
-      for (int c = 0; c < SLICES; c++) begin
-        target[c] += renew[c];
-        answers += renew[c];
-      end
+      for (int c = 0; c < SLICES; c++) answers += renew[c];
 
       waited = 0;
       for (int c = 0; c < SLICES; c++) begin
-        while (media_answered[c] < target[c] || u_host.queued() > 0 || slice_pending[c] != ENTRIES
-               || media_outstanding[c] != ENTRIES) begin
+        while (u_host.queued() > 0 || slice_pending[c] != ENTRIES || media_outstanding[c] != ENTRIES) begin
           @(posedge core_clk);
           waited++;
           if (waited > 4000) begin
@@ -1658,29 +1787,35 @@ module isu_tb;
       left = 0;
       for (int c = 0; c < SLICES; c++) left += pairs_left(c);
     end
-    leave_checked = 1'b0;
+    for (int c = 0; c < SLICES; c++) leave_checked[c] = 1'b0;
     register_write(0, REG_WEIGHT, 16'h0014);
-    $display("age pairs: %0d ordered pairs in each slice, %0d steps, %0d responses, %0d left",
-             ENTRIES * (ENTRIES - 1), steps, answers, left);
+    $display("age pairs: %0d ordered pairs in each slice, %0d steps, %0d responses (%0d spare), %0d cycles, %0d left",
+             ENTRIES * (ENTRIES - 1), steps, answers, spares, cycle - start, left);
     if (left > 0) fail($sformatf("age pairs: %0d ordered pairs of slots not tested", left));
   endtask
 
   task automatic pick_order_all();
     int next_line;
     int order[$];
+    int counts[SLICES];
     $display("pick order: oldest ready slot first, every slice");
     next_line = 2000;
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
     fill_slices(next_line);
 
-    // every slot ready at once, in allocation order and reversed
+    // every slot ready at once, in allocation order and reversed; DRS is
+    // held back, so only the first answers can go direct
     for (int pass = 0; pass < 2; pass++) begin
+      drs_block = 1'b1;
       for (int c = 0; c < SLICES; c++) begin
+        counts[c] = media_answered[c] + ENTRIES;
         order.delete();
         for (int s = 0; s < ENTRIES; s++) order.push_back(s);
         order.shuffle();
         foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
       end
+      wait_answered(counts);
+      drs_block = 1'b0;
       wait_quiet(4000);
       fill_slices(next_line);
       if (pass == 0) begin
@@ -1702,13 +1837,19 @@ module isu_tb;
         next_line++;
       end
     end
+    drs_block = 1'b1;
+    ndr_block = 1'b1;
     for (int c = 0; c < SLICES; c++) begin
       wait_media_outstanding(c, ENTRIES);
+      counts[c] = media_answered[c] + ENTRIES;
       order.delete();
       for (int s = 0; s < ENTRIES; s++) order.push_back(s);
       order.shuffle();
       foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
     end
+    wait_answered(counts);
+    drs_block = 1'b0;
+    ndr_block = 1'b0;
     wait_quiet(8000);
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
   endtask
@@ -2527,9 +2668,11 @@ module isu_tb;
   endfunction
 
   // merge shares of the busy slices
-  // The count starts two rounds after the last media response and runs for
-  // whole rounds that every backlog outlasts by two rounds at the due shares,
-  // so a slice that runs dry inside it has taken more than its share.
+  // DRS is held back until every busy slice has all its responses, since a
+  // direct completion would drain a slice while it is answered. The count
+  // starts two rounds after the release and runs for whole rounds that every
+  // backlog outlasts by two rounds at the due shares, so a slice that runs
+  // dry inside it has taken more than its share.
   // Over whole rounds a weighted round-robin gives each busy slice exactly its
   // weight per round, wherever the window starts. A stage's turn may still
   // drift by one against the root's where a slice refills its output late,
@@ -2558,6 +2701,7 @@ module isu_tb;
         answers[c] += ENTRIES;
       end
     end
+    drs_block = 1'b1;
     for (int c = 0; c < SLICES; c++) begin
       if (slices[c]) repeat (ENTRIES) media_answer(c, ANSWER_OLDEST, 0, 1'b0);
     end
@@ -2579,6 +2723,7 @@ module isu_tb;
     share_watch = slices;
     share_skip = 2 * total;
     share_left = rounds * total;
+    drs_block = 1'b0;
     wait (share_left == 0);
     share_watch = '0;
 
@@ -2906,9 +3051,9 @@ module isu_tb;
     drs_block = 1'b0;
     ndr_block = 1'b0;
     credit_check = 1'b1;
-    leave_checked = 1'b0;
     set_faults(1'b0);
     for (int c = 0; c < SLICES; c++) begin
+      leave_checked[c] = 1'b0;
       media_hold[c] = 1'b0;
       media_scripted[c] = 1'b0;
       media_block[c] = 1'b0;
@@ -2988,6 +3133,9 @@ module isu_tb;
       media_sequence[c] = 0;
       media_answered[c] = 0;
       slice_pending[c] = 0;
+      output_was_free[c] = 1'b1;
+      output_held[c] = 0;
+      leave_checked[c] = 1'b0;
       for (int i = 0; i < 64; i++) begin
         slot_waiting[c][i] = 1'b0;
         slot_write[c][i] = 1'b0;
