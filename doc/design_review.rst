@@ -10,6 +10,9 @@ second reading of the fixed plan, row 23 from the first global route of the
 slice and row 24 from the slice's first whole sign-off run. Rows 25 to 31
 come from a reading of the centred macro row (Lewisia-ISU floorplan, Slice)
 before its first run, and each is fixed in that document or its scripts.
+Rows 32 to 37 come from cases seen at the ports of the routed design's RTL
+and from a reading of their mends, and rows 36 and 37 stand with their
+reasons.
 
 The last two columns name the run that exercises each case and its result on
 the current RTL. Testbench runs are named by their plusargs, and all twelve
@@ -433,6 +436,86 @@ named as in the run records.
      - The document quotes the record's bins as they are.
      - Floorplan document, Routing demand.
      - fixed
+
+   * - 32
+     - Slices 4 and 6 are backlogged and the others idle. The merge weighs
+       each merged input by the fixed sum of the weights behind it, so slice
+       4, which shares its stream with idle slices 5 and 3, takes 42 of 49
+       completions where 1:1 is due.
+     - serious
+     - A merged input weighs the sum of the weights of the slices behind it
+       that hold a completion in their output register, summed in a
+       register stage.
+     - ``+test=latency,merge_shares,slice_rate,write_stall +seed=9``, case
+       merge_shares (ratios 1.000 for slices 4 and 6, 4.000 for slices 0
+       and 4).
+     - pass
+   * - 33
+     - One slice answered in order at a round trip of 1 or 30 cycles returns
+       0.50 completions a cycle. Every read completion takes the single-port
+       completion buffer twice, and a burst of responses holds every pick
+       read for its whole length.
+     - serious
+     - The tag table is read from the media port one cycle early, and a
+       response whose completion can load the output register goes to it
+       straight from the ingress register, without the buffer or the pick.
+     - The same run, case slice_rate (1.0 a cycle at round trips 1 and 30,
+       7 cycles of slot overhead).
+     - pass
+   * - 34
+     - One cycle of media back-pressure leaves a write in the slice's queue.
+       The queue read then loses the write buffer port to every host write,
+       the queue never drains, the bypass never returns, and the slice
+       takes 0.50 writes a cycle for as long as writes continue.
+     - serious
+     - Once a queue read loses the port, the slice sets its write hold, and
+       the top sends it no write until at most two remain in the queue and
+       its read stage, or until the queue stops draining for want of a media
+       credit or a free media request register.
+     - The same run, case write_stall (1.0 a cycle after stalls of 1, 2, 7
+       and 40 cycles). In ``make model`` the variant whose hold is never
+       released deadlocks.
+     - pass
+   * - 35
+     - With the row 33 fix, a slice whose first response of a run meets a
+       stalled output stores it, every later response of the run is then
+       stored to keep the age order, and each store holds the pick's read.
+       The slice returns nothing until its run ends, and 4-way interleave
+       at 4 KB with a round trip of 200 gives 47.7 GB/s.
+     - serious
+     - A direct completion may pass completions that wait in the buffer,
+       which keep the age order among themselves. The pick's read takes the
+       tag table ahead of the early read, so buffered and direct completions
+       alternate while responses keep coming.
+     - The same run, case slice_rate (4-way at 4 KB, 51.2 GB/s), and
+       ``+test=ordering +seed=3`` for the age order of stored completions.
+       In ``make model`` the variants that give the tag table to the early
+       read ahead of the pick's read, or free one slot a cycle only, fail.
+     - pass
+   * - 36
+     - The read stages of both single-port buffers hold a read word on the
+       macro output while the output register is stalled, and a stored
+       response or a host write may write the macro meanwhile. A memory
+       whose read word does not survive a write would lose that line.
+     - moderate
+     - Stands. The 64x256 macro keeps its output until its next read, as
+       its model states, and Lewisia-ISU integration notes name this as a
+       condition on any memory that replaces it.
+     - Every bench run that stalls a completion (``+test=backpressure
+       +seed=10``, ``+test=random +seed=11``).
+     - stands
+   * - 37
+     - A merged stream's weight counts only slices that hold a completion
+       in their output register. A slice that is busy only now and then
+       counts in some cycles and not in others, so its share is only
+       approximately its weight.
+     - minor
+     - Stands. The requirement's rule is for slices that have completions
+       waiting, and a backlogged slice holds its output register in every
+       cycle.
+     - Case merge_shares, random sets of backlogged slices (largest error
+       0.00%).
+     - stands
 
 A decoder of 6 ways needs six slices set to its tier, while the reset value
 gives four of each. This is no fault, and the ports and registers document

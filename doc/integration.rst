@@ -448,7 +448,9 @@ SPEF. ``write_timing_model`` counts a port's driving cell into every arc,
 which the chip then counts again, so the Liberty views are written from the
 functional SDC without ``set_driving_cell``. The memory macros have a
 typical-only model with a 10% derate, so every figure on a path through them
-is an estimate.
+is an estimate. The completion and write buffers hold a read word on the
+64x256 macro's output while a write goes to another line, so a memory that
+replaces that macro must keep its output from one read to the next.
 
 The worst slack of each view's session, in mode ``func`` with the views'
 clock transition, is given below. It differs from the sign-off figures

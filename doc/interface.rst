@@ -439,18 +439,25 @@ Ordering and shared resources
      - A host write into the write buffer wins the port, and a queue read
        waits. The slice then sets its write hold, and the top sends it no
        write until at most two writes remain in the queue and the stage that
-       reads it, so the queue drains and the bypass returns.
+       reads it, so the queue drains and the bypass returns. The hold is also
+       released in any cycle in which the slice has no free media credit or
+       its media request register is stalled, since the queue cannot drain
+       then.
    * - Completion buffer port
      - A media response goes to the slice output register directly, without
-       the completion buffer, when its slot would be the only one ready, the
-       pick register is empty, the output register is free or leaving, and
-       the slot's tag entry was read at the response's transfer edge. Any
-       other read response is written to the buffer, wins the port, and the
-       read of the picked slot waits. A slice flags each completion one edge
+       the completion buffer, when the stage that reads the buffer is empty,
+       the output register is free or leaving, and the slot's tag entry was
+       read at the response's transfer edge. Any other read response is
+       written to the buffer, wins the port, and the read of the picked slot
+       waits. The read of the picked slot takes the tag table before the
+       early read of a response, so the response that is transferred in that
+       cycle is written to the buffer. A slice flags each completion one edge
        before its output register loads, so the merge can grant it in time.
    * - Completions ready in one slice
-     - The oldest ready slot (earliest allocated) is returned first, one per
-       cycle.
+     - Completions that wait in the completion buffer leave oldest ready slot
+       (earliest allocated) first, one per cycle. A direct completion may pass
+       them. The picked slot is read in every cycle in which the read stage
+       can load and no response is written to the buffer.
    * - Merge of the slices
      - Weighted round-robin, described below.
    * - Unmapped answers

@@ -166,12 +166,12 @@ ports and registers document).
      - hub FIFO of the host channel, ``host_drs_valid`` or
        ``host_ndr_valid`` high
 
-A response goes direct when its slot would be the only one ready, the pick
-register is empty, the output register is free or leaving, and its tag entry
-was read at its transfer edge. The tag table is read early only while the
-pick register is empty and the read stage neither loads nor holds the
-table's output. Any other response takes the buffered path through the age
-pick, which adds three edges in the slice:
+A response goes direct when the read stage is empty, the output register is
+free or leaving, and its tag entry was read at its transfer edge. The tag
+table is read early in every cycle in which the picked slot is not read and
+the read stage neither loads nor holds the table's output. Any other response
+takes the buffered path through the age pick, which adds three edges in the
+slice:
 
 .. list-table:: Media response to slice output, buffered
    :header-rows: 1
@@ -191,13 +191,15 @@ pick, which adds three edges in the slice:
 A direct completion therefore uses neither the buffer port nor the pick, and
 responses to one slice on consecutive cycles leave it one a cycle. A buffered
 read completion takes the port twice, once to write and once to read, and
-the pick's read waits while a response is written. The slice flags each
-completion to the merge one edge before its output register loads, so the
-first of a run is granted in time and the next can go direct as well. While
-completions wait in the buffer, every later response is stored too and holds
-the pick's read, so a run of responses on consecutive cycles that meets a
-stalled output leaves the slice at one completion in two cycles until the
-run ends (see Lewisia-ISU design review).
+the pick's read waits while a response is written. A direct completion may
+pass completions that wait in the buffer: held back, it would be written to
+the buffer as well, and every write holds the pick's read for a cycle. The
+pick's read takes the tag table ahead of the early read, so while responses
+arrive on consecutive cycles and the output moves, direct completions and
+buffered ones alternate, and the slice still returns one completion a cycle.
+Buffered completions keep the age order among themselves. The slice flags
+each completion to the merge one edge before its output register loads, so
+the first of a run is granted in time and the next can go direct as well.
 
 The host readies only pop a hub FIFO and gate the hub's grants, so their
 paths end at the hub's grant and pointer registers. An idle stage leaves its

@@ -50,7 +50,6 @@ type
     waiting : array [Slot] of boolean;
     ready : array [Slot] of boolean;
     data : array [Slot] of Value;
-    elder : array [Slot] of array [Slot] of boolean;
     queue : array [Slot] of Descriptor;
     queue_count : Count;
     credits_used : Count;
@@ -206,12 +205,6 @@ begin
   slices[s].free[slot] := false;
   slices[s].write_flag[slot] := broadcast.write;
   slices[s].tag_table[slot] := broadcast.tag;
-  for j : Slot do
-    if j != slot & !slices[s].free[j] then
-      slices[s].elder[slot][j] := true;
-      slices[s].elder[j][slot] := false;
-    end;
-  end;
   if FAULT = WAITING_FROM_ALLOCATION then
     slices[s].waiting[slot] := true;
   end;
@@ -302,31 +295,22 @@ ruleset s : SliceId do
     end;
   end;
 
-  rule "age pick"
-    !slices[s].output.valid & exists i : Slot do slices[s].ready[i] end
-  ==>
-  var
-    picked : Slot;
-  begin
-    for i : Slot do
-      if slices[s].ready[i] & !(exists j : Slot do j != i & slices[s].ready[j] & slices[s].elder[j][i] end) then
-        picked := i;
+  -- any ready slot, because a direct completion may pass older ones
+  ruleset picked : Slot do
+    rule "completion of a ready slot"
+      !slices[s].output.valid & slices[s].ready[picked]
+    ==>
+      slices[s].ready[picked] := false;
+      slices[s].free[picked] := true;
+      slices[s].output.valid := true;
+      slices[s].output.write := slices[s].write_flag[picked];
+      slices[s].output.tag := slices[s].tag_table[picked];
+      if !slices[s].write_flag[picked] then
+        slices[s].output.data := slices[s].data[picked];
       end;
-    end;
-    slices[s].ready[picked] := false;
-    slices[s].free[picked] := true;
-    slices[s].output.valid := true;
-    slices[s].output.write := slices[s].write_flag[picked];
-    slices[s].output.tag := slices[s].tag_table[picked];
-    if !slices[s].write_flag[picked] then
-      slices[s].output.data := slices[s].data[picked];
-    end;
-    undefine slices[s].data[picked];
-    undefine slices[s].write_flag[picked];
-    undefine slices[s].tag_table[picked];
-    for j : Slot do
-      undefine slices[s].elder[picked][j];
-      undefine slices[s].elder[j][picked];
+      undefine slices[s].data[picked];
+      undefine slices[s].write_flag[picked];
+      undefine slices[s].tag_table[picked];
     end;
   end;
 

@@ -9,18 +9,29 @@ const
   FAULT : 0;
   BYPASS_DATA_FROM_INGRESS : 1;
   BYPASS_PAST_POPPED : 2;
-  POP_IGNORES_PORT : 3;
-  READ_IGNORES_PORT : 4;
-  POP_CHECKED_AHEAD_ONLY : 5;
-  FREE_AT_PICK : 6;
-  NO_EARLY_READ : 7;
-  EARLY_READ_PAST_HOLD : 8;
-  DIRECT_BESIDE_PICK : 9;
-  DIRECT_SETS_READY : 10;
-  DIRECT_PAST_FULL_OUTPUT : 11;
-  WRITE_HOLD_NEVER_RELEASED : 12;
-  DIRECT_PAST_READY : 13;
-  READ_HOLD_NEVER_RELEASED : 14;
+  BYPASS_PAST_CREDIT_LIMIT : 3;
+  BYPASS_INTO_FULL_OUTPUT : 4;
+  POP_PAST_CREDIT_LIMIT : 5;
+  POP_INTO_FULL_STAGE : 6;
+  DESCRIPTOR_INTO_FULL_LINE : 7;
+  LINE_INTO_FULL_OUTPUT : 8;
+  POP_IGNORES_PORT : 9;
+  POP_CHECKED_AHEAD_ONLY : 10;
+  WRITE_HOLD_NEVER_RELEASED : 11;
+  NO_EARLY_READ : 12;
+  EARLY_READ_PAST_HOLD : 13;
+  EARLY_READ_BESIDE_PICK : 14;
+  TAG_PORT_TO_EARLY_READ : 15;
+  DIRECT_PAST_READ_STAGE : 16;
+  DIRECT_PAST_FULL_OUTPUT : 17;
+  DIRECT_SETS_READY : 18;
+  SINGLE_RELEASE_PORT : 19;
+  BUFFER_FOLLOWS_RESPONSE : 20;
+  READ_IGNORES_PORT : 21;
+  READ_INTO_FULL_STAGE : 22;
+  READ_STAGE_INTO_FULL_OUTPUT : 23;
+  PICK_INTO_FULL_REGISTER : 24;
+  FREE_AT_PICK : 25;
 
 type
   Slot : 0..ENTRIES-1;
@@ -121,7 +132,6 @@ type
     completion : Completion;
     write_backlog : Count;
     write_hold : boolean;
-    read_hold : boolean;
   end;
 
   Host : record
@@ -148,8 +158,6 @@ var
   draining : boolean;
   top_hold : boolean;
   broadcast_hold : boolean;
-  top_read_hold : boolean;
-  broadcast_read_hold : boolean;
 
 function Elder(j : Slot; i : Slot) : boolean;
 begin
@@ -288,8 +296,8 @@ var
   response_read : boolean;
   direct : boolean;
   store : boolean;
+  buffer_write : boolean;
   early_read : boolean;
-  read_conflict : boolean;
   output_free : boolean;
   credit_free : boolean;
   host_write : boolean;
@@ -313,31 +321,36 @@ begin
   accept := slice.response.valid & slice.response.id < ENTRIES & slice.waiting[slice.response.id]
     & slice.write_flag[slice.response.id] = slice.response.write;
   output_open := !slice.completion.valid | cpl_ready;
-  read_move := slice.read.valid & output_open;
+  read_move := slice.read.valid & (output_open | FAULT = READ_STAGE_INTO_FULL_OUTPUT);
   direct := accept & slice.early_done
-    & (!AnyReady() | FAULT = DIRECT_PAST_READY)
-    & (!slice.picked.valid | FAULT = DIRECT_BESIDE_PICK)
+    & (!slice.read.valid | FAULT = DIRECT_PAST_READ_STAGE)
     & (output_open | FAULT = DIRECT_PAST_FULL_OUTPUT);
   response_read := accept & !slice.response.write;
   store := response_read & !direct;
-  read_fire := slice.picked.valid & (!slice.read.valid | read_move)
-    & (!response_read | FAULT = READ_IGNORES_PORT);
-  read_conflict := slice.picked.valid & (!slice.read.valid | read_move) & response_read;
-  early_read := answer > 0 & !slice.picked.valid
+  buffer_write := store | (response_read & FAULT = BUFFER_FOLLOWS_RESPONSE);
+  read_fire := slice.picked.valid & (!slice.read.valid | read_move | FAULT = READ_INTO_FULL_STAGE)
+    & (!store | FAULT = READ_IGNORES_PORT);
+  early_read := answer > 0
+    & (!read_fire | FAULT = EARLY_READ_BESIDE_PICK | FAULT = TAG_PORT_TO_EARLY_READ
+       | FAULT = DIRECT_PAST_READ_STAGE)
     & (!slice.read.valid | read_move | FAULT = EARLY_READ_PAST_HOLD);
-  pick_load := AnyReady() & (!slice.picked.valid | read_fire);
+  pick_load := AnyReady() & (!slice.picked.valid | read_fire | FAULT = PICK_INTO_FULL_REGISTER);
 
   -- issue side decisions
   output_free := !slice.media.valid | media_ready;
   credit_free := slice.credits_used < slice.credit_limit;
   host_write := slice.allocated.valid & slice.allocated.write;
-  line_move := slice.line.valid & output_free;
-  descriptor_move := slice.descriptor.valid & (!slice.line.valid | output_free)
+  line_move := slice.line.valid & (output_free | FAULT = LINE_INTO_FULL_OUTPUT);
+  descriptor_move := slice.descriptor.valid
+    & (!slice.line.valid | output_free | FAULT = DESCRIPTOR_INTO_FULL_LINE)
     & (!(slice.descriptor.entry.write & host_write) | FAULT = POP_IGNORES_PORT
        | FAULT = POP_CHECKED_AHEAD_ONLY);
-  pop := slice.queue_count > 0 & credit_free & (!slice.descriptor.valid | descriptor_move)
+  pop := slice.queue_count > 0 & (credit_free | FAULT = POP_PAST_CREDIT_LIMIT)
+    & (!slice.descriptor.valid | descriptor_move | FAULT = POP_INTO_FULL_STAGE)
     & (FAULT != POP_CHECKED_AHEAD_ONLY | !(slice.ingress.valid & slice.ingress.write));
-  bypass := slice.allocated.valid & slice.queue_count = 0 & credit_free & output_free
+  bypass := slice.allocated.valid & slice.queue_count = 0
+    & (credit_free | FAULT = BYPASS_PAST_CREDIT_LIMIT)
+    & (output_free | FAULT = BYPASS_INTO_FULL_OUTPUT)
     & ((!slice.descriptor.valid & !slice.line.valid) | FAULT = BYPASS_PAST_POPPED);
   conflict := slice.descriptor.valid & slice.descriptor.entry.write & host_write
     & (!slice.line.valid | output_free);
@@ -424,7 +437,7 @@ begin
     if !direct | FAULT = DIRECT_SETS_READY then
       next.ready[slot] := true;
     end;
-    if store then
+    if buffer_write then
       next.completion_buffer[slot] := slice.response.data;
     end;
   end;
@@ -461,8 +474,7 @@ begin
     next.read.valid := true;
     next.read.write := slice.tag_table[slot].write;
     next.read.tag := slice.tag_table[slot].tag;
-    next.tag_output := slice.tag_table[slot];
-    if slice.picked.write | response_read then
+    if slice.picked.write | buffer_write then
       undefine next.read.data;
     else
       next.read.data := slice.completion_buffer[slot];
@@ -471,24 +483,21 @@ begin
     next.picked.valid := false;
   end;
 
-  -- slot release, one port for the read of the picked slot and the direct completion
+  -- slot release, one port for the read of the picked slot and one for the direct completion
   -- with the slot freed at the pick it can belong to a new request by now, so its entries stay
-  if direct | (read_fire & FAULT != FREE_AT_PICK) then
-    if slice.picked.valid then
-      Release(next, slice.picked.slot);
-    else
-      Release(next, slice.response.id);
-    end;
+  if read_fire & FAULT != FREE_AT_PICK then
+    Release(next, slice.picked.slot);
+  end;
+  if direct & !(FAULT = SINGLE_RELEASE_PORT & slice.picked.valid) then
+    Release(next, slice.response.id);
   end;
 
-  -- read hold, on a read of the picked slot that lost the completion buffer port
-  next.read_hold := read_conflict
-    | (slice.read_hold & FAULT = READ_HOLD_NEVER_RELEASED)
-    | (slice.read_hold & AnyReady());
-
-  -- early tag read at the media response port
+  -- tag table read port, the read of the picked slot first, then the early read at the media
+  -- response port
   next.early_done := early_read;
-  if early_read & FAULT != NO_EARLY_READ then
+  if read_fire & !(FAULT = TAG_PORT_TO_EARLY_READ & early_read) then
+    next.tag_output := slice.tag_table[slice.picked.slot];
+  elsif early_read & FAULT != NO_EARLY_READ then
     if id < ENTRIES & !isundefined(slice.tag_table[id].tag) then
       next.tag_output := slice.tag_table[id];
     else
@@ -651,11 +660,9 @@ begin
     end;
   end;
 
-  -- the hold registers in the top and the ones under which the broadcast register was loaded
+  -- the top's hold register and the one under which the broadcast register was loaded
   broadcast_hold := top_hold;
   top_hold := slice.write_hold;
-  broadcast_read_hold := top_read_hold;
-  top_read_hold := slice.read_hold;
 
   slice := next;
 end;
@@ -663,8 +670,8 @@ end;
 -- request encodes none, a read of each line, or a write of each line and value; answer
 -- encodes none, the response of each slot, or a made-up response of each id (one of them out
 -- of range) and kind
--- a write or a read is sent only if the top's hold register of its kind was clear when the
--- broadcast register was loaded
+-- a write is sent only if the top's hold register was clear when the broadcast register was
+-- loaded
 -- draining stops new requests and made-up responses and holds both readies high, so a
 -- state in which nothing can move shows up as a deadlock
 ruleset request : 0..LINES*VALUES; media_ready : boolean; answer : 0..3*ENTRIES+2;
@@ -674,7 +681,6 @@ ruleset request : 0..LINES*VALUES; media_ready : boolean; answer : 0..3*ENTRIES+
     & (cpl_ready -> slice.completion.valid)
     & (request > 0 -> credits > 0)
     & (request > LINES -> !broadcast_hold)
-    & (request > 0 & request <= LINES -> !broadcast_read_hold)
     & (answer > 0 & answer <= ENTRIES -> held[answer - 1].valid)
     & (answer > ENTRIES -> (stale_left > 0
         & Distinguishable((answer - ENTRIES - 1) / 2, (answer - ENTRIES - 1) % 2 = 1, media_ready)))
@@ -725,10 +731,9 @@ rule "drain"
   draining := true;
 end;
 
--- drained means idle with both kinds let through again, so a hold that stays set is a deadlock
+-- drained means idle with writes let through again, so a hold that stays set is a deadlock
 rule "resume"
   draining & BusyTags() = 0 & !slice.write_hold & !top_hold & !broadcast_hold
-  & !slice.read_hold & !top_read_hold & !broadcast_read_hold
 ==>
   draining := false;
 end;
@@ -753,7 +758,6 @@ ruleset limit : Limit do
     slice.completion.valid := false;
     slice.write_backlog := 0;
     slice.write_hold := false;
-    slice.read_hold := false;
     for i : Slot do
       slice.free[i] := true;
       slice.waiting[i] := false;
@@ -772,8 +776,6 @@ ruleset limit : Limit do
     draining := false;
     top_hold := false;
     broadcast_hold := false;
-    top_read_hold := false;
-    broadcast_read_hold := false;
   end;
 end;
 
