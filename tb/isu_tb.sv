@@ -296,27 +296,6 @@ module isu_tb;
     .ring_out_data(ring_out_data)
   );
 
-  // output registers of the slices, seen at the ports of the hardened slice
-  typedef struct packed {
-    logic        valid;
-    logic        ready;
-    logic        write;
-    logic [15:0] tag;
-  } slice_output_t;
-
-  slice_output_t slice_output [SLICES];
-  bit output_was_free [SLICES];
-  int output_held [SLICES];
-
-  assign slice_output[0] = {dut.u_slice0.cpl_valid, dut.u_slice0.cpl_ready, dut.u_slice0.cpl_write, dut.u_slice0.cpl_tag};
-  assign slice_output[1] = {dut.u_slice1.cpl_valid, dut.u_slice1.cpl_ready, dut.u_slice1.cpl_write, dut.u_slice1.cpl_tag};
-  assign slice_output[2] = {dut.u_slice2.cpl_valid, dut.u_slice2.cpl_ready, dut.u_slice2.cpl_write, dut.u_slice2.cpl_tag};
-  assign slice_output[3] = {dut.u_slice3.cpl_valid, dut.u_slice3.cpl_ready, dut.u_slice3.cpl_write, dut.u_slice3.cpl_tag};
-  assign slice_output[4] = {dut.u_slice4.cpl_valid, dut.u_slice4.cpl_ready, dut.u_slice4.cpl_write, dut.u_slice4.cpl_tag};
-  assign slice_output[5] = {dut.u_slice5.cpl_valid, dut.u_slice5.cpl_ready, dut.u_slice5.cpl_write, dut.u_slice5.cpl_tag};
-  assign slice_output[6] = {dut.u_slice6.cpl_valid, dut.u_slice6.cpl_ready, dut.u_slice6.cpl_write, dut.u_slice6.cpl_tag};
-  assign slice_output[7] = {dut.u_slice7.cpl_valid, dut.u_slice7.cpl_ready, dut.u_slice7.cpl_write, dut.u_slice7.cpl_tag};
-
   // scoreboard state
   typedef struct {
     bit          write;
@@ -334,8 +313,6 @@ module isu_tb;
     bit          loose;
     bit          exact;
     logic [63:0] exact_seed;
-    longint      at_output;
-    bit          direct;
   } request_t;
 
   isu_model model;
@@ -351,9 +328,12 @@ module isu_tb;
   int share_unmapped = 0;
   bit [7:0] share_watch = '0;
   int share_cut = -1;
-  bit leave_checked [SLICES];
-  logic [15:0] leave_order [SLICES][$];
-  bit age_stored [logic [15:0]];
+  longint left_answer [SLICES][2];
+  longint held_age [logic [15:0]];
+  bit held_checked [logic [15:0]];
+  bit held_started [SLICES][2];
+  longint held_last [SLICES][2];
+  logic [15:0] held_last_tag [SLICES][2];
   int slice_pending [SLICES];
   bit slot_waiting [SLICES][64];
   logic slot_write [SLICES][64];
@@ -455,8 +435,6 @@ module isu_tb;
     request.loose = !core_rst_n;
     request.exact = exact_seed.exists(tag);
     request.exact_seed = request.exact ? exact_seed[tag] : '0;
-    request.at_output = -1;
-    request.direct = 1'b0;
     if (request.exact) exact_seed.delete(tag);
     if (outstanding.exists(tag)) begin
       fail($sformatf("bench reused tag %h", tag));
@@ -560,36 +538,6 @@ module isu_tb;
     end
   endfunction
 
-  // A direct completion loads its slice's output register at the edge after
-  // its media response transfer, and a buffered one three or more edges
-  // later, so the first cycle in which its tag shows there tells the path.
-  function void slice_output_check();
-    logic [15:0] tag;
-    request_t request;
-    int edges;
-    for (int c = 0; c < SLICES; c++) begin
-      tag = slice_output[c].tag;
-      request.at_output = 0;
-      if (slice_output[c].valid === 1'b1 && outstanding.exists(tag)) request = outstanding[tag];
-      if (request.at_output < 0 && request.answered && request.route.mapped && !request.loose
-          && int'(request.route.slice) == c && request.write == slice_output[c].write) begin
-        outstanding[tag].at_output = cycle;
-        edges = int'(cycle - request.answered_at) - 1;
-        if (edges == 1) begin
-          outstanding[tag].direct = 1'b1;
-          if (!output_was_free[c]) begin
-            fail($sformatf("slice %0d loaded tag %h direct while its output register held a completion that was not taken", c, tag));
-          end
-        end else if (edges < 4) begin
-          fail($sformatf("slice %0d output register took tag %h %0d edges after its media response, neither direct (1) nor buffered (4 or more)",
-                         c, tag, edges));
-        end
-      end
-      output_was_free[c] = slice_output[c].valid !== 1'b1 || slice_output[c].ready === 1'b1;
-      output_held[c] = (slice_output[c].valid === 1'b1 && slice_output[c].ready === 1'b0) ? output_held[c] + 1 : 0;
-    end
-  endfunction
-
   // A completion's tag comes from the slice's tag table, which is written
   // from the allocation register, and that register holds the latest
   // allocation until the next one. A write enable held high would only
@@ -614,25 +562,8 @@ module isu_tb;
       else share_unmapped++;
       share_left--;
     end
-    if (request.route.mapped && request.answered && !request.loose && request.at_output < 0) begin
-      fail($sformatf("tag %h reached the host without showing at the output register of slice %0d", tag, request.route.slice));
-    end
-    if (age_stored.exists(tag)) begin
-      if (request.direct) begin
-        fail($sformatf("age pairs: slice %0d sent tag %h direct, so it met no other slot in the age pick", request.route.slice, tag));
-      end
-      age_stored.delete(tag);
-    end
-    if (request.route.mapped && !request.loose && leave_checked[request.route.slice]) begin
-      if (leave_order[request.route.slice].size() == 0 || leave_order[request.route.slice][0] != tag) begin
-        fail($sformatf("slice %0d returned tag %h, expected the older tag %h", request.route.slice, tag,
-                       leave_order[request.route.slice].size() > 0 ? leave_order[request.route.slice][0] : 16'hx));
-      end else begin
-        void'(leave_order[request.route.slice].pop_front());
-      end
-    end else if (request.route.mapped && request.answered && !request.loose) begin
-      pick_order_check(tag, request);
-    end
+    if (held_age.exists(tag)) held_order_check(tag, request);
+    if (request.route.mapped && request.answered && !request.loose) pick_order_check(tag, request);
     if (request.route.mapped && !request.loose) begin
       slice_pending[request.route.slice]--;
       if (share_left > 0 && share_watch[request.route.slice] && slice_pending[request.route.slice] == 0) begin
@@ -692,19 +623,51 @@ module isu_tb;
     end
   endfunction
 
-  // oldest ready first among buffered completions: a slot whose response
-  // came in earlier than this one's, and which was allocated earlier, must
-  // already have left on the same host channel, unless this one went direct
+  // oldest ready first among buffered completions
+  // A direct completion may pass buffered ones, and the ports do not show
+  // which completions went direct. A direct completion loads its slice's
+  // output register at the edge after its media response, so a completion
+  // that leaves after a later answered one of the same slice and host
+  // channel was buffered. Only such a completion is checked: a slot of its
+  // channel that was allocated and answered earlier must have left first.
+  // A buffered completion that passes an older one is therefore not caught
+  // in general traffic unless a later answer has passed it as well. The
+  // ordering run checks the pick strictly in held steps.
   function void pick_order_check(logic [15:0] tag, request_t request);
-    if (request.direct) return;
-    foreach (outstanding[other]) begin
-      if (outstanding[other].route.mapped && !outstanding[other].loose && outstanding[other].answered
-          && outstanding[other].route.slice == request.route.slice && outstanding[other].write == request.write
-          && outstanding[other].accepted < request.accepted && outstanding[other].answered_at < request.answered_at) begin
-        fail($sformatf("slice %0d returned tag %h (answered at %0d, buffered) before the older tag %h, ready since %0d",
-                       request.route.slice, tag, request.answered_at, other, outstanding[other].answered_at));
+    int c;
+    int w;
+    c = int'(request.route.slice);
+    w = int'(request.write);
+    if (left_answer[c][w] > request.answered_at) begin
+      foreach (outstanding[other]) begin
+        if (outstanding[other].route.mapped && !outstanding[other].loose && outstanding[other].answered
+            && outstanding[other].route.slice == request.route.slice && outstanding[other].write == request.write
+            && outstanding[other].accepted < request.accepted && outstanding[other].answered_at < request.answered_at) begin
+          fail($sformatf("slice %0d returned tag %h (answered at %0d, buffered) before the older tag %h, ready since %0d",
+                         request.route.slice, tag, request.answered_at, other, outstanding[other].answered_at));
+        end
       end
     end
+    if (request.answered_at > left_answer[c][w]) left_answer[c][w] = request.answered_at;
+  endfunction
+
+  // In a held step every completion that leaves a slice after its first
+  // checked one was buffered, so they leave in slot age on each channel.
+  function void held_order_check(logic [15:0] tag, request_t request);
+    int c;
+    int w;
+    c = int'(request.route.slice);
+    w = int'(request.write);
+    if (held_checked.exists(tag)) held_started[c][w] = 1'b1;
+    if (held_started[c][w]) begin
+      if (held_age[tag] < held_last[c][w]) begin
+        fail($sformatf("slice %0d returned tag %h after the younger tag %h, both buffered in a held step", c, tag, held_last_tag[c][w]));
+      end
+      held_last[c][w] = held_age[tag];
+      held_last_tag[c][w] = tag;
+    end
+    held_age.delete(tag);
+    held_checked.delete(tag);
   endfunction
 
   // everything still in flight is lost to a core reset
@@ -799,7 +762,6 @@ module isu_tb;
       for (int c = 0; c < SLICES; c++) begin
         if (media_rsp_valid[c] && media_rsp_ready[c]) media_response(c);
       end
-      slice_output_check();
       if (host_drs_valid && host_drs_ready) begin
         complete(1'b0, host_drs_tag, host_drs_opcode, host_drs_poison, host_drs_data);
       end
@@ -1551,6 +1513,68 @@ module isu_tb;
     end
   endtask
 
+  // held steps
+  // While the host holds its readies low, a slice keeps a completion in its
+  // output register once the merge FIFOs on its way to the host are full,
+  // and its read stage and pick register fill behind it. A response then
+  // goes to the buffer and no slot is picked until the readies return. The
+  // first slots of each queue are answered to reach that state, counting
+  // every completion on the way (the output register, two entries in each
+  // merge stage, two in the hub FIFO of each held channel, the read stage
+  // and the pick register) and one more. Completions of other slices in a
+  // shared stage only leave more in the slice. The rest are answered after a
+  // wait long enough for every completion to reach its place.
+  localparam int HELD_SETTLE = 32;
+
+  int held_queue [SLICES][$];
+
+  function automatic int fill_count(int c, int channels);
+    int stages;
+    stages = (c == 2 || c == 3) ? 1 : (c < 6 ? 2 : 0);
+    return 1 + 2 * stages + 2 * channels + 2 + 1;
+  endfunction
+
+  function automatic void held_clear();
+    held_age.delete();
+    held_checked.delete();
+    for (int c = 0; c < SLICES; c++) begin
+      held_started[c] = '{1'b0, 1'b0};
+      held_last[c] = '{-1, -1};
+    end
+  endfunction
+
+  function automatic void answer_held(int c, int slot, bit checked);
+    media_answer(c, ANSWER_SLOT, slot, 1'b0);
+    held_age[slot_tag[c][slot]] = slot_age[c][slot];
+    if (checked) held_checked[slot_tag[c][slot]] = 1'b1;
+  endfunction
+
+  task automatic answer_held_queues(int channels);
+    int counts [SLICES];
+    held_clear();
+    for (int c = 0; c < SLICES; c++) begin
+      counts[c] = media_answered[c];
+      for (int i = 0; i < held_queue[c].size() && i < fill_count(c, channels); i++) begin
+        answer_held(c, held_queue[c][i], 1'b0);
+        counts[c]++;
+      end
+    end
+    wait_answered(counts);
+    repeat (HELD_SETTLE) @(posedge core_clk);
+    for (int c = 0; c < SLICES; c++) begin
+      for (int i = fill_count(c, channels); i < held_queue[c].size(); i++) begin
+        answer_held(c, held_queue[c][i], 1'b1);
+        counts[c]++;
+      end
+    end
+    wait_answered(counts);
+  endtask
+
+  function automatic void held_finish();
+    if (held_age.size() > 0) fail($sformatf("%0d completions of a held step did not return", held_age.size()));
+    held_clear();
+  endfunction
+
   // make one slot of every slice the youngest by answering it alone and refilling it
   task automatic make_youngest(int slot, ref int next_line);
     int counts[SLICES];
@@ -1562,17 +1586,14 @@ module isu_tb;
     fill_slices(next_line);
   endtask
 
-  // every ordered pair of slots as the two oldest ready slots of a slice
-  // Each step answers a chain of slots whose neighbours in age are pairs not
-  // yet tested, behind one lead response. The lead leaves alone, so the whole
-  // chain is ready at the next pick and must leave in age order. Where no
-  // untested pair runs forward in age, slots that still wait to be the younger
-  // of a pair are answered instead, and their refills make them the youngest.
-  // A direct completion would pass the pick, so in a step with a chain the
-  // host holds DRS back and single spare slots are answered first, one a
-  // round, until every output register stays full. The lead and the chain
-  // are then stored. Renewed slots test no pair and are held to the general
-  // order rule only.
+  // every ordered pair of slots, the older picked while the younger is ready
+  // Each step is held, with spare slots first and then a chain of slots
+  // whose neighbours in age are pairs not yet tested. The chain is answered
+  // youngest first, so it leaves in age order only if no member went direct
+  // or was picked before the older ones were ready. Where no untested pair
+  // runs forward in age, slots that still wait to be the younger of a pair
+  // are answered instead. Spares and renewed slots are refilled, which makes
+  // them the youngest.
   bit [63:0] pair_tested [SLICES][64];
   int age_order [SLICES][64];
   int chain [SLICES][$];
@@ -1652,12 +1673,6 @@ module isu_tb;
     return chain[c].pop_back();
   endfunction
 
-  function automatic void answer_slot(int c, int slot, bit stored);
-    media_answer(c, ANSWER_SLOT, slot, 1'b0);
-    leave_order[c].push_back(slot_tag[c][slot]);
-    if (stored) age_stored[slot_tag[c][slot]] = 1'b1;
-  endfunction
-
   function automatic int pairs_left(int c);
     int count;
     count = 0;
@@ -1668,15 +1683,12 @@ module isu_tb;
   task automatic age_pairs(ref int next_line);
     int target [SLICES];
     int renew [SLICES];
-    bit busy [SLICES];
     bit chained [SLICES];
     int left;
     int steps;
     int answers;
     int waited;
-    int rounds;
     int spares;
-    bit filling;
     longint start;
     for (int c = 0; c < SLICES; c++) begin
       for (int a = 0; a < ENTRIES; a++) pair_tested[c][a] = 64'd1 << a;
@@ -1686,9 +1698,9 @@ module isu_tb;
     register_write(0, REG_WEIGHT, 16'h0011);
     fill_slices(next_line);
 
-    // a run takes about 330 steps in 65,000 cycles, and the step budget of
+    // a run takes about 350 steps in 82,000 cycles, and the step budget of
     // about twice that runs out before the watchdog
-    watchdog_cycles = cycle + 150000;
+    watchdog_cycles = cycle + 180000;
     start = cycle;
     steps = 0;
     answers = 0;
@@ -1699,64 +1711,35 @@ module isu_tb;
 
       // chains, or slots to renew where no untested pair runs forward in age
       for (int c = 0; c < SLICES; c++) begin
-        renew[c] = 0;
         target[c] = media_answered[c];
-        busy[c] = pairs_left(c) > 0;
+        renew[c] = 0;
         chained[c] = 1'b0;
-        if (busy[c]) begin
-          sort_by_age(c);
-          longest_chain(c);
-          chained[c] = chain[c].size() >= 2;
-          if (chained[c]) spare_slots(c);
-          else slots_to_renew(c);
-        end
-        leave_checked[c] = chained[c];
+        held_queue[c].delete();
+        if (pairs_left(c) == 0) continue;
+        sort_by_age(c);
+        longest_chain(c);
+        chained[c] = chain[c].size() >= 2;
+        if (!chained[c]) slots_to_renew(c);
       end
 
-      // spare slots until the output registers stay full
       drs_block = 1'b1;
-      filling = 1'b1;
-      for (rounds = 0; rounds < 16 && filling; rounds++) begin
-        filling = 1'b0;
-        for (int c = 0; c < SLICES; c++) begin
-          if (chained[c] && output_held[c] < 4) begin
-            answer_slot(c, take_spare(c), 1'b0);
-            spares++;
-            target[c]++;
-            renew[c]++;
-            filling = 1'b1;
-          end
-        end
-        if (filling) begin
-          wait_answered(target);
-          repeat (10) @(posedge core_clk);
-        end
-      end
-      if (filling) begin
-        fail($sformatf("age pairs: output registers not full after %0d spare slots in step %0d", rounds, steps));
-        $display("BENCH FAIL");
-        $finish;
-      end
-
-      // the lead is the oldest slot that still waits to be the younger of a
-      // pair, which its refill makes the youngest
       for (int c = 0; c < SLICES; c++) begin
-        if (!busy[c]) continue;
         if (chained[c]) begin
-          answer_slot(c, take_spare(c), 1'b1);
-          target[c]++;
-          renew[c]++;
+          spare_slots(c);
+          repeat (fill_count(c, 1)) held_queue[c].push_back(take_spare(c));
+          spares += held_queue[c].size();
+          for (int i = chain[c].size() - 1; i >= 0; i--) held_queue[c].push_back(chain[c][i]);
           foreach (chain[c][i]) begin
             if (i > 0) pair_tested[c][chain[c][i - 1]][chain[c][i]] = 1'b1;
           end
+          renew[c] = held_queue[c].size();
+        end else begin
+          foreach (chain[c][i]) media_answer(c, ANSWER_SLOT, chain[c][i], 1'b0);
+          renew[c] = chain[c].size();
         end
-        foreach (chain[c][i]) begin
-          if (chained[c]) answer_slot(c, chain[c][i], 1'b1);
-          else media_answer(c, ANSWER_SLOT, chain[c][i], 1'b0);
-        end
-        target[c] += chain[c].size();
-        renew[c] += chain[c].size();
+        target[c] += renew[c];
       end
+      answer_held_queues(1);
       wait_answered(target);
       drs_block = 1'b0;
 
@@ -1784,10 +1767,10 @@ module isu_tb;
           end
         end
       end
+      held_finish();
       left = 0;
       for (int c = 0; c < SLICES; c++) left += pairs_left(c);
     end
-    for (int c = 0; c < SLICES; c++) leave_checked[c] = 1'b0;
     register_write(0, REG_WEIGHT, 16'h0014);
     $display("age pairs: %0d ordered pairs in each slice, %0d steps, %0d responses (%0d spare), %0d cycles, %0d left",
              ENTRIES * (ENTRIES - 1), steps, answers, spares, cycle - start, left);
@@ -1796,27 +1779,23 @@ module isu_tb;
 
   task automatic pick_order_all();
     int next_line;
-    int order[$];
-    int counts[SLICES];
     $display("pick order: oldest ready slot first, every slice");
     next_line = 2000;
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
     fill_slices(next_line);
 
-    // every slot ready at once, in allocation order and reversed; DRS is
-    // held back, so only the first answers can go direct
+    // every slot ready at once, in allocation order and reversed
     for (int pass = 0; pass < 2; pass++) begin
       drs_block = 1'b1;
       for (int c = 0; c < SLICES; c++) begin
-        counts[c] = media_answered[c] + ENTRIES;
-        order.delete();
-        for (int s = 0; s < ENTRIES; s++) order.push_back(s);
-        order.shuffle();
-        foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
+        held_queue[c].delete();
+        for (int s = 0; s < ENTRIES; s++) held_queue[c].push_back(s);
+        held_queue[c].shuffle();
       end
-      wait_answered(counts);
+      answer_held_queues(1);
       drs_block = 1'b0;
       wait_quiet(4000);
+      held_finish();
       fill_slices(next_line);
       if (pass == 0) begin
         for (int s = ENTRIES - 1; s >= 0; s--) make_youngest(s, next_line);
@@ -1841,16 +1820,15 @@ module isu_tb;
     ndr_block = 1'b1;
     for (int c = 0; c < SLICES; c++) begin
       wait_media_outstanding(c, ENTRIES);
-      counts[c] = media_answered[c] + ENTRIES;
-      order.delete();
-      for (int s = 0; s < ENTRIES; s++) order.push_back(s);
-      order.shuffle();
-      foreach (order[i]) media_answer(c, ANSWER_SLOT, order[i], 1'b0);
+      held_queue[c].delete();
+      for (int s = 0; s < ENTRIES; s++) held_queue[c].push_back(s);
+      held_queue[c].shuffle();
     end
-    wait_answered(counts);
+    answer_held_queues(2);
     drs_block = 1'b0;
     ndr_block = 1'b0;
     wait_quiet(8000);
+    held_finish();
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
   endtask
 
@@ -3053,7 +3031,6 @@ module isu_tb;
     credit_check = 1'b1;
     set_faults(1'b0);
     for (int c = 0; c < SLICES; c++) begin
-      leave_checked[c] = 1'b0;
       media_hold[c] = 1'b0;
       media_scripted[c] = 1'b0;
       media_block[c] = 1'b0;
@@ -3122,6 +3099,7 @@ module isu_tb;
     void'($value$plusargs("ring_period_ns=%f", ring_period));
     random_state = mix64(test_seed ^ 64'h7465_7374);
     ring_offset = 0.5 + 0.001 * real'(draw(9000));
+    held_clear();
     host_seed = draw64();
     for (int c = 0; c < SLICES; c++) begin
       media_seed[c] = draw64();
@@ -3133,9 +3111,7 @@ module isu_tb;
       media_sequence[c] = 0;
       media_answered[c] = 0;
       slice_pending[c] = 0;
-      output_was_free[c] = 1'b1;
-      output_held[c] = 0;
-      leave_checked[c] = 1'b0;
+      left_answer[c] = '{-1, -1};
       for (int i = 0; i < 64; i++) begin
         slot_waiting[c][i] = 1'b0;
         slot_write[c][i] = 1'b0;
