@@ -354,6 +354,10 @@ module isu_tb;
   int write_errors = 0;
   int write_completions = 0;
   bit credit_check = 1'b1;
+  bit port_watch = 1'b0;
+  request_t port_done [logic [15:0]];
+  longint port_first_completion = -1;
+  longint port_dropped_at = -1;
   bit trace = 1'b0;
   longint window_start = -1;
   longint window_end = -1;
@@ -535,6 +539,7 @@ module isu_tb;
     end else begin
       model.media_dropped(c);
       dropped_responses++;
+      port_dropped_at = cycle;
     end
   endfunction
 
@@ -555,6 +560,10 @@ module isu_tb;
     end
     request = outstanding[tag];
     outstanding.delete(tag);
+    if (port_watch) begin
+      port_done[tag] = request;
+      if (port_first_completion < 0) port_first_completion = cycle;
+    end
     if (share_skip > 0 && !request.loose) begin
       share_skip--;
     end else if (share_left > 0 && !request.loose) begin
@@ -1351,22 +1360,6 @@ module isu_tb;
     end
   endtask
 
-  task automatic model_pick_port();
-    logic [15:0] second;
-    $display("model_pick_port");
-    media_scripted[0] = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      void'(send_read(slice_line(0, 600 + 2 * k)));
-      second = send_read(slice_line(0, 601 + 2 * k));
-      wait_taken(second);
-      wait_at_media(second);
-      media_answer(0, ANSWER_OLDEST, 0, 1'b0);
-      media_answer(0, ANSWER_OLDEST, 0, 1'b0);
-      wait_quiet(2000);
-    end
-    media_scripted[0] = 1'b0;
-  endtask
-
   // media_req_ready rises in each cycle around the second write's allocation
   task automatic model_pop_stall_port();
     logic [45:0] first_line;
@@ -1832,6 +1825,111 @@ module isu_tb;
     for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
   endtask
 
+  // pick and tag table ports
+  // With the host held, seven spares fill slice 0's path (the two-entry
+  // FIFOs of both spine stages and of the hub, then the output register),
+  // so the read stage and pick register are empty. A read answered next
+  // (R1) is stored at its edge 1, picked at edge 2 and read at edge 3,
+  // unless a write holds the read. Its neighbours follow with gaps of 0 to
+  // 2 cycles, so with gap 0 the third read and with gap 1 the second is
+  // written at R1's edge 3. The release offsets run from before R1's answer
+  // to well past its edge 3, so in the later rounds of each gap the host is
+  // still held at that edge and the write meets the read, while the earlier
+  // rounds release the path around it.
+  localparam int PORT_SPARES = 7;
+
+  int next_port_line = 3000;
+  int port_rounds = 0;
+  int port_held = 0;
+  int port_clashes = 0;
+  int tag_beside = 0;
+  int tag_holding = 0;
+
+  task automatic port_round(int reads, int gap, int offset, bit forge);
+    logic [15:0] spares[$];
+    logic [15:0] tags[$];
+    longint start;
+    int count;
+    int dropped;
+    int free_slot;
+    for (int k = 0; k < PORT_SPARES; k++) spares.push_back(send_read(slice_line(0, next_port_line++)));
+    for (int k = 0; k < reads; k++) tags.push_back(send_read(slice_line(0, next_port_line++)));
+    wait_media_outstanding(0, PORT_SPARES + reads);
+    port_done.delete();
+    port_first_completion = -1;
+    port_watch = 1'b1;
+
+    // spares fill the path
+    drs_block = 1'b1;
+    free_slot = slot_of(0, spares[0]);
+    count = media_answered[0] + PORT_SPARES;
+    foreach (spares[k]) media_answer(0, ANSWER_SLOT, slot_of(0, spares[k]), 1'b0);
+    while (media_answered[0] < count) @(posedge core_clk);
+    repeat (HELD_SETTLE) @(posedge core_clk);
+
+    // reads, then a made-up response to the first spare's freed slot
+    dropped = dropped_responses;
+    foreach (tags[k]) begin
+      if (k > 0) repeat (gap) media_answer(0, ANSWER_IDLE, 0, 1'b0);
+      media_answer(0, ANSWER_SLOT, slot_of(0, tags[k]), 1'b0);
+    end
+    if (forge) begin
+      repeat (gap) media_answer(0, ANSWER_IDLE, 0, 1'b0);
+      media_answer(0, ANSWER_FORGED, free_slot, 1'b0);
+    end
+    repeat (offset) @(posedge core_clk);
+    drs_block = 1'b0;
+    wait_quiet(2000);
+    for (int k = 0; k < 20 && forge && dropped_responses == dropped; k++) @(posedge core_clk);
+    port_watch = 1'b0;
+    port_rounds++;
+    if (forge && dropped_responses == dropped) fail("tag port round: the made-up response was not seen at the media port");
+    if (!port_done.exists(tags[0])) return;
+
+    // R1 is stored and read at edge 3 only if no completion left before then
+    start = port_done[tags[0]].answered_at;
+    if (port_first_completion <= start + 3) return;
+    port_held++;
+    foreach (tags[k]) begin
+      if (k > 0 && port_done.exists(tags[k]) && port_done[tags[k]].answered_at == start + 2) port_clashes++;
+    end
+    if (forge && port_dropped_at == start + 3) tag_beside++;
+    if (forge && port_dropped_at > start + 3 && port_dropped_at < port_first_completion) tag_holding++;
+  endtask
+
+  task automatic model_pick_port();
+    int rounds;
+    $display("model_pick_port");
+    media_scripted[0] = 1'b1;
+    rounds = port_rounds;
+    port_held = 0;
+    port_clashes = 0;
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int offset = 0; offset < 12; offset++) port_round(3, gap, offset, 1'b0);
+    end
+    media_scripted[0] = 1'b0;
+    $display("model_pick_port: %0d rounds, %0d with the host held past the first stored read, %0d responses written as it was due",
+             port_rounds - rounds, port_held, port_clashes);
+    if (port_clashes == 0) fail("model_pick_port: no response was written as a picked slot was due to be read");
+  endtask
+
+  // a made-up response beside the pick's read, then while the read stage holds
+  task automatic model_tag_port();
+    int rounds;
+    $display("model_tag_port");
+    media_scripted[0] = 1'b1;
+    rounds = port_rounds;
+    port_held = 0;
+    tag_beside = 0;
+    tag_holding = 0;
+    for (int gap = 0; gap < 5; gap++) port_round(1, gap, 16, 1'b1);
+    media_scripted[0] = 1'b0;
+    $display("model_tag_port: %0d rounds, %0d made-up responses beside the pick's read, %0d while the read stage held",
+             port_rounds - rounds, tag_beside, tag_holding);
+    if (tag_beside == 0) fail("model_tag_port: no made-up response came beside the pick's read");
+    if (tag_holding == 0) fail("model_tag_port: no made-up response came while the read stage held");
+  endtask
+
   // a ring access is carried out in one core cycle, at a fixed distance from
   // the ring edge that starts it; a counter read while one event a cycle
   // passes tells which event falls in that cycle
@@ -2189,6 +2287,7 @@ module isu_tb;
     model_bypass_behind_pop();
     model_pop_port();
     model_pick_port();
+    model_tag_port();
     model_pop_stall_port();
     model_stale_response();
     model_slot_credits();
