@@ -625,7 +625,7 @@ The models fixed the following rules, which the specification must state.
 Bench cases
 -----------
 
-Eight counterexamples are cases of the top-level testbench, driven through slice 0 of the top
+Nine counterexamples are cases of the top-level testbench, driven through slice 0 of the top
 and checked by the reference model.
 
 ============================== ================================================================
@@ -644,8 +644,17 @@ Case                           Stimulus
                                sent zero to two cycles apart, so that the first is popped while
                                the second is in the allocation register. Both lines are read
                                back.
-``model_pick_port``            Four rounds of two reads to slice 0, both held at the media and
-                               then answered by two responses on consecutive cycles.
+``model_pick_port``            36 rounds of three reads to slice 0. With ``host_drs_ready`` low
+                               and seven spare reads answered to fill the slice's path to the
+                               host, the reads are answered 0 to 2 cycles apart and the host
+                               is released 0 to 11 edges later, so that a response is written
+                               to the completion buffer at the edge at which the first stored
+                               read is due to be read. The case fails unless that happens in
+                               some round (16 times on the current RTL).
+``model_tag_port``             Five rounds of one read and a made-up response with the slot id
+                               that a spare has just freed, set so that it arrives beside the
+                               pick's read of the tag table or while the read stage holds. The
+                               case fails unless both are seen.
 ``model_pop_stall_port``       A read held in the media request register, a read and two writes
                                queued behind it, and ``media_req_ready`` raised two to nine
                                cycles after the second write is taken, so that it rises in
@@ -661,12 +670,10 @@ Case                           Stimulus
                                request waits for the first response.
 ============================== ================================================================
 
-The counterexamples of the stage stalls, the write hold, the early tag read, the tag table port,
-the direct completion, the release ports, the completion buffer port rule for direct completions
-and the slot freed at the pick have no bench case of their own yet. ``model_pick_port`` reaches
-the conflict of "Read ignores the completion buffer port" only when its second response is
-stored, which on the current slice needs the output register to be held when that response
-arrives, and the case does not hold the completion return.
+The counterexamples of the issue side's stage stalls, the write hold, the pop checked one cycle
+ahead only and the slot freed at the pick have no bench case of their own yet. Those of the
+direct completion, the release ports and the read stage are reached in the rounds of
+``model_pick_port`` and ``model_tag_port`` but are not counted there one by one.
 
 Running
 -------
