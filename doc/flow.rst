@@ -186,6 +186,11 @@ top, the stage also pads the trunk's branches toward the slice pins' mean
 and joins the branches of late port registers higher up the register tree
 (Lewisia-ISU design plan, Clocking).
 
+The top's detailed route holds about 19 GB and the slice's ECO stage about
+10 GB, so on a 48 GB machine they run beside each other and nothing else
+large: with two testbench compilations beside them, the top's route was
+killed for want of memory (top-route-4).
+
 Fix stage
 ~~~~~~~~~
 
