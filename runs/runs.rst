@@ -428,3 +428,23 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after thirteen passes
      - n/a
      - ``top-eco-5.rst``
+   * - slice-route-11
+     - ``isu_slice``
+     - the RTL with direct completions that pass buffered ones, merge weights of busy slices and the write hold, placement to detailed route through the make flow
+     - -616.4 (extracted)
+     - -63.5
+     - -7.5 (extracted, FF)
+     - 0 tracks
+     - 21 router after sixteen passes
+     - 10,473 (placement)
+     - ``slice-route-11.rst``
+   * - top-route-4
+     - ``isu_top``
+     - the same RTL, placement to global route on the views of slice-route-11's global route; the first detailed route stopped for want of memory
+     - -169.5 (global route)
+     - -2.35
+     - 0.0 (global route)
+     - 0 tracks
+     - 82 router after eleven passes, then stopped
+     - 175,479 (placement)
+     - ``top-route-4.rst``
