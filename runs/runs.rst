@@ -443,7 +443,7 @@ memory macros rest on their typical-only views and are estimates.
      - the same RTL, placement to global route on the views of slice-route-11's global route; the first detailed route stopped for want of memory
      - -169.5 (global route)
      - -2.35
-     - 0.0 (global route)
+     - -0.04 (global route, estimate)
      - 0 tracks
      - 82 router after eleven passes, then stopped
      - 175,479 (placement)

@@ -1520,6 +1520,7 @@ module isu_tb;
   localparam int HELD_SETTLE = 32;
 
   int held_queue [SLICES][$];
+  bit held_write_error = 1'b0;
 
   function automatic int fill_count(int c, int channels);
     int stages;
@@ -1537,7 +1538,7 @@ module isu_tb;
   endfunction
 
   function automatic void answer_held(int c, int slot, bit checked);
-    media_answer(c, ANSWER_SLOT, slot, 1'b0);
+    media_answer(c, ANSWER_SLOT, slot, held_write_error && checked);
     held_age[slot_tag[c][slot]] = slot_age[c][slot];
     if (checked) held_checked[slot_tag[c][slot]] = 1'b1;
   endfunction
@@ -2295,6 +2296,53 @@ module isu_tb;
     pick_order_all();
   endtask
 
+  // media errors on buffered completions, every slice
+  // Reads of poisoned lines come back with the media error set, and the
+  // writes of the same step are answered with an error, which only the
+  // slice's write error registers show.
+  localparam int ERROR_READS = 4;
+  localparam int ERROR_WRITES = 2;
+
+  task automatic buffered_errors();
+    logic [15:0] tags [SLICES][$];
+    int next_line;
+    $display("media errors on buffered completions, every slice");
+    setting_directed();
+    settle_media(3, 3, 100, 1'b0, 0, 0);
+    next_line = 6000;
+    for (int c = 0; c < SLICES; c++) begin
+      for (int k = 0; k < ERROR_READS; k++) void'(send_write(slice_line(c, next_line + k), draw64(), 1'b1));
+    end
+    wait_quiet(4000);
+
+    // spares, then the erroneous reads and writes
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b1;
+    for (int c = 0; c < SLICES; c++) begin
+      tags[c].delete();
+      for (int k = 0; k < fill_count(c, 2); k++) tags[c].push_back(send_read(slice_line(c, next_line + 100 + k)));
+      for (int k = 0; k < ERROR_READS; k++) begin
+        tags[c].push_back(send_read(slice_line(c, next_line + k)));
+        if (k < ERROR_WRITES) tags[c].push_back(send_write(slice_line(c, next_line + 200 + k), draw64(), 1'b0));
+      end
+    end
+    drs_block = 1'b1;
+    ndr_block = 1'b1;
+    for (int c = 0; c < SLICES; c++) begin
+      wait_media_outstanding(c, tags[c].size());
+      held_queue[c].delete();
+      foreach (tags[c][k]) held_queue[c].push_back(slot_of(c, tags[c][k]));
+    end
+    held_write_error = 1'b1;
+    answer_held_queues(2);
+    held_write_error = 1'b0;
+    drs_block = 1'b0;
+    ndr_block = 1'b0;
+    wait_quiet(4000);
+    held_finish();
+    for (int c = 0; c < SLICES; c++) media_scripted[c] = 1'b0;
+    status_check(9'h1fe);
+  endtask
+
   // unmapped requests, poison, media errors and dropped responses
   task automatic blocker();
     repeat (6) begin
@@ -2352,6 +2400,7 @@ module isu_tb;
     clear_during_errors();
     capture_patterns();
     clear_with_event(EVENT_UNMAPPED, 0);
+    buffered_errors();
   endtask
 
   // clearing writes that meet an event in their own cycle, in the top and a slice
@@ -2987,13 +3036,13 @@ module isu_tb;
 
   bit staller_on = 1'b0;
 
-  // media_req_ready of slice 0 low for exactly length cycles; the media
+  // media_req_ready of a slice low for exactly length cycles; the media
   // model samples its block at the rising edge, so it is changed on falling ones
-  task automatic stall_media(int length);
+  task automatic stall_media(int slice, int length);
     @(negedge core_clk);
-    media_block[0] = 1'b1;
+    media_block[slice] = 1'b1;
     repeat (length) @(negedge core_clk);
-    media_block[0] = 1'b0;
+    media_block[slice] = 1'b0;
   endtask
 
   task automatic staller(int permille);
@@ -3021,7 +3070,7 @@ module isu_tb;
     wait_quiet(8000);
   endtask
 
-  task automatic stall_case(int length);
+  task automatic stall_case(int slice, int length, int skip, int window);
     longint start;
     int steady;
     int recovered;
@@ -3032,22 +3081,23 @@ module isu_tb;
     repeat (257) @(posedge core_clk);
     steady = accepts_between(start, start + 256);
 
-    stall_slice = 0;
+    stall_slice = slice;
     stall_cycles = 0;
     stall_start = cycle;
     stall_end = cycle + 100000;
-    stall_media(length);
-    start = cycle + 500;
+    stall_media(slice, length);
+    start = cycle + skip;
     stall_end = start;
-    while (cycle <= start + 2000) @(posedge core_clk);
-    recovered = accepts_between(start, start + 2000);
-    $display("media stall of %0d cycles (%0d seen at the port): %0d writes in 256 cycles before it, %0d in 2000 cycles from 500 after it",
-             length, stall_cycles, steady, recovered);
-    $display("FIGURE write_rate_after_stall_%0d %0.4f", length, real'(recovered) / 2000.0);
+    while (cycle <= start + window) @(posedge core_clk);
+    recovered = accepts_between(start, start + window);
+    $display("slice %0d media stall of %0d cycles (%0d seen at the port): %0d writes in 256 cycles before it, %0d in %0d cycles from %0d after it",
+             slice, length, stall_cycles, steady, recovered, window, skip);
+    if (slice == 0) $display("FIGURE write_rate_after_stall_%0d %0.4f", length, real'(recovered) / real'(window));
     if (stall_cycles != length) fail($sformatf("media_req_ready was low for %0d cycles, not %0d", stall_cycles, length));
-    if (steady < 255) fail($sformatf("the slice took %0d writes in 256 cycles before the stall", steady));
-    if (recovered < 1999) begin
-      fail($sformatf("the slice took %0d writes in 2000 cycles from 500 cycles after a stall of %0d", recovered, length));
+    if (steady < 255) fail($sformatf("slice %0d took %0d writes in 256 cycles before the stall", slice, steady));
+    if (recovered < window - 1) begin
+      fail($sformatf("slice %0d took %0d writes in %0d cycles from %0d cycles after a stall of %0d",
+                     slice, recovered, window, skip, length));
     end
     stop_writes();
   endtask
@@ -3096,9 +3146,15 @@ module isu_tb;
     host_send_percent = 100;
     host_ready_percent = 100;
     configure_decoder(0, make_decoder(1'b1, 1, 0, 1'b0, 24'h000000, 24'h000001, 24'h000000, 32'h0000_0000));
-    foreach (lengths[i]) stall_case(lengths[i]);
+    foreach (lengths[i]) stall_case(0, lengths[i], 500, 2000);
     random_stall_case("1pct", 10);
     random_stall_case("01pct", 1);
+
+    // one short stall in each other slice
+    for (int s = 1; s < SLICES; s++) begin
+      configure_decoder(0, make_decoder(1'b1, 1, 0, model.slice_tier[s], 24'h000000, 24'h000001, 24'h000000, 32'(s)));
+      stall_case(s, 1, 100, 256);
+    end
   endtask
 
   task automatic run_one(string name);
