@@ -448,3 +448,13 @@ memory macros rest on their typical-only views and are estimates.
      - 82 router after eleven passes, then stopped
      - 175,479 (placement)
      - ``top-route-4.rst``
+   * - slice-eco-7
+     - ``isu_slice``
+     - ECO stage on slice-route-11 through the make flow, no change of the flow
+     - -72.8 (extracted)
+     - -0.46
+     - -1.8 (extracted, FF)
+     - not measured
+     - 0 router after 24 passes
+     - n/a
+     - ``slice-eco-7.rst``

@@ -29,9 +29,11 @@ at SS, global route without overflow, and -616.4 ps of extracted setup
 after the detailed route, against -234 ps before the mends (slice-route-10).
 Its worst paths run from the ready bits through the age matrix to the pick
 register beside the completion buffer, through two of the tree stage's hold
-buffers. The slice's ECO stage repairs to +46.1 ps of setup on its global
-route's estimate; its detailed route had not finished when this was
-written. The top was placed and routed globally on the slice's global-route
+buffers. The slice's ECO stage then repaired slew and timing and routed clean
+after 24 passes, and its extraction gives -72.8 ps of setup at SS on 19
+endpoints of the completion path and -1.8 ps of hold at FF (slice-eco-7).
+The fix stage, the finish and sign-off of that slice had not run when this
+was written. The top was placed and routed globally on the slice's global-route
 views (top-route-4, -169.5 ps of setup, most of it the slice's own path
 behind ``media0_req_ready`` on those views); its first detailed route was
 stopped for want of memory and runs again.
@@ -57,9 +59,9 @@ with its figure.
 | surviving mutants | each killed, or argued equivalent | see the landing checks | landing checks, RTL |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
 | slice utilization | 54% | 52% after placement (10,473 um2) | slice-route-11 |
-| slice setup slack, SS | 0 at sign-off | -616.4 ps extracted after the detailed route; ECO stage not finished | slice-route-11 |
-| slice hold slack | 0 at sign-off | -7.5 ps at FF extracted after the detailed route; ECO stage not finished | slice-route-11 |
-| slice routing | no overflow at global route; detailed route clean | 0 tracks before and after repair; 21 router violations after sixteen passes of the route stage; ECO stage not finished | slice-route-11 |
+| slice setup slack, SS | 0 at sign-off | -72.8 ps extracted after the ECO stage (-616.4 ps before it); no sign-off run | slice-route-11, slice-eco-7 |
+| slice hold slack | 0 at sign-off | -1.8 ps at FF extracted after the ECO stage; no sign-off run | slice-eco-7 |
+| slice routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (slice-route-11); 0 router violations after the ECO stage's 24 passes; no sign-off run | slice-route-11, slice-eco-7 |
 | top setup slack, SS | 0 at sign-off | -169.5 ps at global route on the slice's global-route views | top-route-4 |
 | top routing | no overflow at global route; detailed route clean | 0 tracks before and after repair; detailed route not finished | top-route-4 |
 | sign-off checks of the layout (cells, slack, IR drop, DRC, LVS, port register skew, clock slew) | SIGNOFF PASS | not run on a layout of the current RTL; last passed by the slice on the RTL before the mends (slice-eco-6) | none on the current RTL |
