@@ -55,8 +55,8 @@ with its figure.
 | write rate after media back-pressure | back to one a cycle | 1.0 after stalls of 1, 2, 7 and 40 cycles on slice 0, and after one cycle on slices 1 to 7 | bench, write_stall case, RTL |
 | host request to media request | at most 9 cycles | 8 cycles | bench `+test=latency`, RTL |
 | media read data to host completion | at most 9 cycles | 5 cycles | bench `+test=latency`, RTL |
-| line and branch coverage | at least 90% | see the landing checks (coverage passes on both levels) | landing checks, RTL |
-| surviving mutants | each killed, or argued equivalent | see the landing checks | landing checks, RTL |
+| line and branch coverage | at least 90% | slice 100% of 343 lines and 150 branches; top 100% of 703 lines and 297 branches | landing checks on commit 6b86d7b |
+| surviving mutants | each killed, or argued equivalent | top 30 of 30 caught; slice 28 of 30: the tag table's write enable held at 1 is argued equivalent in the testbench (it rewrites a slot with the words it holds), and the ring node's `core_armed` held at 1 has no test yet | landing checks on commit 6b86d7b |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
 | slice utilization | 54% | 52% after placement (10,473 um2) | slice-route-11 |
 | slice setup slack, SS | 0 at sign-off | -72.8 ps extracted after the ECO stage (-616.4 ps before it); no sign-off run | slice-route-11, slice-eco-7 |
