@@ -55,7 +55,14 @@ stage's hold buffer ``hold16957`` (HB4xp67, 92.8 ps). Which other loads need
 that buffer's delay for hold was not examined. The data gate's
 enable now waits for the direct decision and ``cpl_ready``.
 
-Not done in this run: the fix and finish stages, sign-off, and the slice's
-hand-off views ran after this record or not at all (see the run table). The
+The fix stage then gave three hold buffers over the slew limit a larger
+drive (BUFx3 to BUFx5), and its detailed route of their six nets stopped
+after 20% of its first pass with DRT-1231: the pin
+``u_completion.cpl_data[223]$_DFF_P_/SE``, on the scan enable's net, which
+the stage had not touched, had no access point. The finish, sign-off and the
+slice's views therefore did not run, and the top's ECO stage, which needs
+those views, did not start. The fix stage needs the remedy that the ECO
+stage's history already names: remove the wires of the net that the router
+names as well, and route again. The
 next step is to find the hold endpoints behind ``hold16957``, move the buffer
 onto their branch alone, and repair the enable of the data gate.

@@ -32,8 +32,9 @@ register beside the completion buffer, through two of the tree stage's hold
 buffers. The slice's ECO stage then repaired slew and timing and routed clean
 after 24 passes, and its extraction gives -72.8 ps of setup at SS on 19
 endpoints of the completion path and -1.8 ps of hold at FF (slice-eco-7).
-The fix stage, the finish and sign-off of that slice had not run when this
-was written. The top was placed and routed globally on the slice's global-route
+The fix stage then stopped in its detailed route with DRT-1231 (a pin
+of the scan enable's net without an access point), so the slice's finish,
+sign-off and views, and with them the top's ECO stage, did not run. The top was placed and routed globally on the slice's global-route
 views (top-route-4, -169.5 ps of setup, most of it the slice's own path
 behind ``media0_req_ready`` on those views); its first detailed route was
 stopped for want of memory and runs again.
