@@ -272,10 +272,43 @@ proc fix_upsize_drivers {} {
   }
   eco_legalize $state
   eco_end_global_route [eco_changed_nets $state] $::env(BUILD_DIR)/fix_congestion.rpt
-  detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt \
-    -drc_report_iter_step 1 \
-    -droute_end_iter 64 \
-    -verbose 1
+
+  # The router can stop on a pin of a net that the stage did not touch and
+  # find it without an access point (DRT-1231, slice-eco-7). The error names
+  # the pin only in the log, so the route's output is captured, that net's
+  # wires are removed as well, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    sta::redirect_string_begin
+    set failed [catch {
+      detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt \
+        -drc_report_iter_step 1 \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set route_log [sta::redirect_string_end]
+    puts -nonewline $route_log
+    if {!$failed} break
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set db_net NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+      if {$iterm ne "NULL"} {
+        set db_net [$iterm getNet]
+      }
+    }
+    if {$db_net eq "NULL"} {
+      error "fix: no net on $pin_name, which the router found without an access point"
+    }
+    puts "fix: $pin_name has no access point, so the wires of [$db_net getName] are removed and the route runs again"
+    set wire [$db_net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   set violations [drt::detailed_route_num_drvs]
   puts "fix: $violations router violations left"
   if {$violations > 0} {
