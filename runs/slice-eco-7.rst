@@ -61,8 +61,11 @@ after 20% of its first pass with DRT-1231: the pin
 ``u_completion.cpl_data[223]$_DFF_P_/SE``, on the scan enable's net, which
 the stage had not touched, had no access point. The finish, sign-off and the
 slice's views therefore did not run, and the top's ECO stage, which needs
-those views, did not start. The fix stage needs the remedy that the ECO
-stage's history already names: remove the wires of the net that the router
-names as well, and route again. The
+those views, did not start. The fix stage now removes the wires of the net that the router names and
+routes again (up to four attempts). In its second run the router named two
+scan enable branches in turn (``net12757``, then ``net12649`` at
+``u_age_pick.g_row[48].g_pair[54].row_first``), and the third attempt stood
+at 60 violations after 40% of its first pass when the run was stopped with
+the session, so the finish, sign-off and views still did not run. The
 next step is to find the hold endpoints behind ``hold16957``, move the buffer
 onto their branch alone, and repair the enable of the data gate.
