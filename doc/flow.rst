@@ -208,7 +208,10 @@ a limit with the fastest threshold voltage then gets a larger drive of the
 same function (a buffer or inverter of at least one and a half times the
 drive), and only the nets of the changed cells are routed again, globally
 and in detail, and extracted again: on the slice one net, ``BUFx3`` to
-``BUFx5``, clean after two passes in 8 minutes (slice-eco-6).
+``BUFx5``, clean after two passes in 8 minutes (slice-eco-6). When the
+router stops on a pin that it finds without an access point (DRT-1231), the
+stage removes the wires of that pin's net as well and routes again, up to
+four times; on slice-eco-7 it named two branches of the scan enable in turn.
 
 
 Layers
