@@ -211,7 +211,7 @@ and in detail, and extracted again: on the slice one net, ``BUFx3`` to
 ``BUFx5``, clean after two passes in 8 minutes (slice-eco-6). When the
 router stops on a pin that it finds without an access point (DRT-1231), the
 stage removes the wires of that pin's net as well and routes again, up to
-four times; on slice-eco-7 it named two branches of the scan enable in turn.
+four times; on slice-eco-7 it named three nets on scan pins round the age matrix in turn, and the fourth attempt had not finished when the run was stopped.
 
 
 Layers

@@ -62,10 +62,13 @@ after 20% of its first pass with DRT-1231: the pin
 the stage had not touched, had no access point. The finish, sign-off and the
 slice's views therefore did not run, and the top's ECO stage, which needs
 those views, did not start. The fix stage now removes the wires of the net that the router names and
-routes again (up to four attempts). In its second run the router named two
-scan enable branches in turn (``net12757``, then ``net12649`` at
-``u_age_pick.g_row[48].g_pair[54].row_first``), and the third attempt stood
-at 60 violations after 40% of its first pass when the run was stopped with
-the session, so the finish, sign-off and views still did not run. The
+routes again (up to four attempts). In its second run the router named three
+nets in turn, all on scan pins round the age matrix (``net12757`` and
+``net12649``, branches of the scan enable, then ``u_age_pick.elder[2416]`` at
+a scan input), and the fourth and last attempt stood at 158 violations after
+70% of its first pass when the run was stopped with the session. The finish,
+sign-off and views still did not run. Freeing one net an attempt does not
+converge here: the next step is to free every scan net of the cells that the
+router names, or the nets of the changed cells' neighbours, in one attempt. The
 next step is to find the hold endpoints behind ``hold16957``, move the buffer
 onto their branch alone, and repair the enable of the data gate.
