@@ -378,11 +378,14 @@ in any order. A read response carries the line's data. The controller sets
 ``error`` when the access fails or when a read finds a line that was written
 with poison.
 
-Each slice keeps at most limit(tier) media requests outstanding, from the
-request transfer to the response transfer. The limit is ``CREDIT_DRAM`` while
+Each slice keeps at most limit(tier) media requests outstanding, counted
+from the cycle in which a request leaves the slice's queue (read from it or
+passed by it) to its response transfer. The limit is ``CREDIT_DRAM`` while
 the slice's ``TIER`` is 0 and ``CREDIT_NV`` while it is 1, with 0 taken as 1
-and values above ``ENTRIES`` taken as ``ENTRIES``. A limit lowered below the
-number outstanding stops new media requests until fewer are outstanding.
+and values above ``ENTRIES`` taken as ``ENTRIES``. A limit lowered below that
+count stops the queue until fewer remain, while up to three requests that had
+already left it (in the descriptor stage, the line stage and the media
+request register) are still sent.
 
 A media response is dropped when its ``id`` is ``ENTRIES`` or more, when its
 slot is not waiting for a media response (never sent, already answered or
@@ -398,8 +401,8 @@ A write response with ``error`` set still completes as Cmp. It increments
 ``WRITE_ERROR_COUNT``, and its DPA line address is kept in
 ``WRITE_ERROR_DPA0`` to ``WRITE_ERROR_DPA2`` when their valid bit is clear,
 which then sets the valid bit. The count and the capture are made when the
-write's completion leaves the slice's read stage for its output register,
-after its media response and before its NDR transfer.
+write's completion enters the slice's output register, after its media
+response and before its NDR transfer.
 
 
 Ordering and shared resources
@@ -434,7 +437,8 @@ Ordering and shared resources
        requests for other slices wait behind it.
    * - Media credits
      - A slice's requests wait in its queue, in order, while it has
-       limit(tier) media requests outstanding.
+       limit(tier) media requests outstanding, counted as Media channels
+       gives.
    * - Write buffer port
      - A host write into the write buffer wins the port, and a queue read
        waits. The slice then sets its write hold, and the top sends it no
