@@ -37,8 +37,11 @@ $(backend)/route.odb: $(backend)/global_route.odb $(call stamp,slice-detail,flow
 $(backend)/eco.odb: $(backend)/route.odb $(call stamp,slice-eco,flow/slice/eco.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/eco.tcl,$(backend)/eco.log)
 
-$(backend)/fix.odb: $(backend)/eco.odb $(call stamp,slice-fix,flow/slice/fix.tcl flow/common/fix.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(backend_common))
+$(backend)/fix_vt.odb: $(backend)/eco.odb $(call stamp,slice-fix,flow/slice/fix.tcl flow/common/fix.tcl flow/common/fix_procs.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/fix.tcl,$(backend)/fix.log)
+
+$(backend)/fix.odb: $(backend)/fix_vt.odb $(call stamp,slice-fix-route,flow/slice/fix_route.tcl flow/common/fix_route.tcl flow/common/fix_procs.tcl flow/common/eco_procs.tcl $(backend_common))
+	$(call backend_stage,$(backend_vars),flow/slice/fix_route.tcl,$(backend)/fix_route.log)
 
 $(backend)/final.odb: $(backend)/fix.odb $(call stamp,slice-finish,flow/slice/finish.tcl flow/common/finish.tcl $(backend_common))
 	$(call backend_stage,$(backend_vars),flow/slice/finish.tcl,$(backend)/finish.log)
@@ -69,6 +72,18 @@ $(views)/isu_slice_slow.lib: $(backend)/final.odb $(view_sdc)/isu_slice_view.sdc
 $(views)/isu_slice_%.lib: $(views)/isu_slice_slow.lib
 	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=$*,flow/slice/views.tcl,$(views)/$*.log)
 
+# views of the first fix stage's database for the top's ECO stage
+# That stage changes threshold voltages only, and the second changes a few
+# nets inside the slice, so the top's ECO need not wait for the second; the
+# top's fix stages, finish and sign-off read the finished slice's views.
+vt_views := $(backend)/vt_views
+$(vt_views)/isu_slice_slow.lib: $(backend)/fix_vt.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
+	mkdir -p $(vt_views)
+	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=fix_vt VIEWS_DIR=$(vt_views) CORNER=slow,flow/slice/views.tcl,$(vt_views)/slow.log)
+
+$(vt_views)/isu_slice_%.lib: $(vt_views)/isu_slice_slow.lib
+	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=fix_vt VIEWS_DIR=$(vt_views) CORNER=$*,flow/slice/views.tcl,$(vt_views)/$*.log)
+
 # views of the global-route database for the top's tree and route
 route_views := $(backend)/route_views
 $(route_views)/isu_slice_%.lib: $(backend)/global_route.odb $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
@@ -96,6 +111,7 @@ top_backend_vars = SDC=constraints/isu_top_func.sdc BUILD_DIR=$(top_backend)
 top_backend_common := flow/top/corners.tcl flow/slice/corners.tcl constraints/isu_top_func.sdc
 slice_views := $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
 slice_route_views := $(addprefix $(route_views)/isu_slice_,slow.lib typical.lib fast.lib)
+slice_vt_views := $(addprefix $(vt_views)/isu_slice_,slow.lib typical.lib fast.lib)
 
 $(top_backend)/cts.odb: $(top_backend)/place.odb $(slice_route_views) $(call stamp,top-cts,flow/top/cts.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/cts.tcl,$(top_backend)/cts.log)
@@ -106,11 +122,14 @@ $(top_backend)/global_route.odb: $(top_backend)/cts.odb $(call stamp,top-route,f
 $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detail,flow/top/detail.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(route_views),flow/top/detail.tcl,$(top_backend)/detail.log)
 
-$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/port_registers.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
-	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/eco.tcl,$(top_backend)/eco.log)
+$(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_vt_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/port_registers.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
+	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(vt_views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
-$(top_backend)/fix.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(top_backend_common))
+$(top_backend)/fix_vt.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/fix_procs.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix.tcl,$(top_backend)/fix.log)
+
+$(top_backend)/fix.odb: $(top_backend)/fix_vt.odb $(slice_views) $(call stamp,top-fix-route,flow/top/fix_route.tcl flow/common/fix_route.tcl flow/common/fix_procs.tcl flow/common/eco_procs.tcl $(top_backend_common))
+	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix_route.tcl,$(top_backend)/fix_route.log)
 
 $(top_backend)/final.odb: $(top_backend)/fix.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/top/power_vias.tcl flow/common/finish.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars),flow/top/finish.tcl,$(top_backend)/finish.log)
