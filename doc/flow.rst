@@ -191,27 +191,56 @@ The top's detailed route holds about 19 GB and the slice's ECO stage about
 large: with two testbench compilations beside them, the top's route was
 killed for want of memory (top-route-4).
 
-Fix stage
-~~~~~~~~~
+Fix stages
+~~~~~~~~~~
 
-The fix stage of each level, between its ECO stage and the finish,
-changes no cell list. It first gives a cell the next faster threshold voltage of
-the same master (RVT to LVT, LVT to SLVT), whose size and pin shapes are
-the same, so that no wire moves. In the slice it does so to the clock
-cells above the port registers that arrive late (on slice-fix-1,
-``clkbuf_feed_12`` and its repeater, from ``BUFx12_ASAP7_75t_L`` to
-``BUFx12_ASAP7_75t_SL``), and at both levels to the drivers of nets over
-their slew or capacitance limit (29 cells of the slice on slice-fix-1, 33
-of the top in a trial on top-eco-3). The clock buffers of the slice's tree
-are thus not all LVT in the finished slice. A driver whose net is still over
-a limit with the fastest threshold voltage then gets a larger drive of the
-same function (a buffer or inverter of at least one and a half times the
-drive), and only the nets of the changed cells are routed again, globally
-and in detail, and extracted again: on the slice one net, ``BUFx3`` to
-``BUFx5``, clean after two passes in 8 minutes (slice-eco-6). When the
-router stops on a pin that it finds without an access point (DRT-1231), the
-stage removes the wires of that pin's net as well and routes again, up to
-four times; on slice-eco-7 it named three nets on scan pins round the age matrix in turn, and the fourth attempt had not finished when the run was stopped.
+Two fix stages of each level follow its ECO stage, judged on its extraction.
+
+The first (``flow/common/fix.tcl``, ``fix_vt.odb``) changes threshold
+voltages only: a cell gets the next faster or slower threshold voltage of
+the same master (RVT, LVT, SLVT), whose size and pin shapes are the same, so
+that no wire moves. In the slice it does so to the clock cells above the
+port registers that arrive late (``clkbuf_feed_1`` and its repeater, from
+``BUFx12_ASAP7_75t_L`` to ``BUFx12_ASAP7_75t_SL``, on slice-eco-7), so the
+clock buffers of the slice's tree are not all LVT in the finished slice. At
+both levels it then gives the drivers of nets over their slew or
+capacitance limit a faster threshold voltage. For setup, each logic cell on
+a path that misses in the functional mode at SS gets a faster threshold
+voltage while its hold slack, in every corner and with ``scan_en`` free, is
+above 25 ps, and goes back if that slack falls under 5 ps. For hold, the
+cell with the most setup slack (above 40 ps) on each path that misses gets a
+slower threshold voltage, the launching register included. On the slice of
+slice-eco-7 this took setup at SS from -72.8 to +10.3 ps with 76 cells, all
+on the completion path's age pick, and hold at FF from -1.8 to +5.9 ps by
+one register (``u_request.ingress_data[370]``, LVT to RVT). The paths are
+read from ``report_checks`` as text, because a first version that walked
+``find_timing_paths``' path objects stopped with an assertion in the timing
+graph.
+
+The second (``flow/common/fix_route.tcl``, ``fix.odb``) repairs the nets
+still over a limit: a larger drive of the same function where, on the
+extraction, it brings the net's worst load under 95% of the limit, and
+otherwise repeaters spaced by the net's span and slew, as in the ECO stage.
+A larger drive serves a net whose slew comes from its driver (``BUFx3`` to
+``BUFx5`` on one net of slice-eco-6), but not one whose slew comes from its
+wire: the three nets left on slice-eco-7 are ``BUFx3`` hold buffers about
+47 um from their one load, 433 ps at SS there, and 377 ps even with a
+``BUFx12``. The changed nets are routed globally, then in detail among the
+old wires for up to 16 passes, and where that route stops or leaves
+violations every signal wire is removed and every net is routed again from
+its guides, as in the ECO stage. On slice-eco-7 the route among the old
+wires stopped with DRT-1231 on a scan enable pin of an untouched net
+(``u_completion.cpl_data[223]``) every time; removing the wires of the named
+pins' nets found one more such pin each time, and once the nets of those
+cells, a clock leaf among them, had been removed, the route stood at 101
+violations round them from the first pass to the 64th. Putting the ECO
+stage's guides back on the untouched nets changed none of them. Setup and
+hold by threshold voltage then run again on the new extraction.
+
+The top's ECO stage reads the views of the slice's first fix stage, which
+has the slice's final cells and wires but for the few nets that the second
+changes inside it, so that it runs beside the slice's second stage; the
+top's fix stages, finish and sign-off read the finished slice's views.
 
 
 Layers

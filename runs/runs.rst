@@ -440,12 +440,12 @@ memory macros rest on their typical-only views and are estimates.
      - ``slice-route-11.rst``
    * - top-route-4
      - ``isu_top``
-     - the same RTL, placement to global route on the views of slice-route-11's global route; the first detailed route stopped for want of memory
+     - the same RTL, placement to detailed route on the views of slice-route-11's global route; the first detailed route stopped for want of memory and ran again
      - -169.5 (global route)
      - -2.35
      - -0.04 (global route, estimate)
      - 0 tracks
-     - 82 router after eleven passes, then stopped
+     - 4 router after the second run's seventeen passes (the first stopped at 82)
      - 175,479 (placement)
      - ``top-route-4.rst``
    * - slice-eco-7

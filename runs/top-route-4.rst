@@ -29,8 +29,8 @@ through the views of slice-route-11's global route.
      - setup and TNS, SS, after repair and the second route
      - -169.5 ps, -2.35 ns
    * - detailed route
-     - violations after eleven passes
-     - 82, then stopped by the machine
+     - violations, first run and second
+     - 82 after eleven passes, then stopped by the machine; 4 after seventeen passes
 
 The worst setup path runs from the input ``media0_req_ready`` into
 ``u_slice0``, whose global-route view gives that pin a setup time of
@@ -41,6 +41,6 @@ says little about the top. The hold buffers doubled on the same views.
 The first detailed route was killed by the kernel's out-of-memory handler
 after eleven passes (82 violations), when it held 19.4 GB beside the slice's
 ECO stage (about 10 GB) and two testbench compilations. It was started again
-from the global route, alone with the slice's ECO stage. The top's ECO stage,
-which needs the finished slice's views, had not started when this record was
-written.
+from the global route, alone with the slice's ECO stage, and ended with 4
+router violations after seventeen passes, in 42 minutes. The ECO stage routes
+every net again from the guides (top-eco-6).
