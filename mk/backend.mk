@@ -72,10 +72,12 @@ $(views)/isu_slice_slow.lib: $(backend)/final.odb $(view_sdc)/isu_slice_view.sdc
 $(views)/isu_slice_%.lib: $(views)/isu_slice_slow.lib
 	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=$*,flow/slice/views.tcl,$(views)/$*.log)
 
-# views of the first fix stage's database for the top's ECO stage
-# That stage changes threshold voltages only, and the second changes a few
-# nets inside the slice, so the top's ECO need not wait for the second; the
-# top's fix stages, finish and sign-off read the finished slice's views.
+# views of the first fix stage's database for the top's ECO and first fix
+# stages
+# That stage changes threshold voltages only, and the second routes the
+# slice again, so the top need not wait for it until its own second fix
+# stage, which times the top on the finished slice's views, as do its
+# finish and sign-off.
 vt_views := $(backend)/vt_views
 $(vt_views)/isu_slice_slow.lib: $(backend)/fix_vt.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(vt_views)
@@ -125,8 +127,8 @@ $(top_backend)/route.odb: $(top_backend)/global_route.odb $(call stamp,top-detai
 $(top_backend)/eco.odb: $(top_backend)/route.odb $(slice_vt_views) $(call stamp,top-eco,flow/top/eco.tcl flow/top/clock_changes.tcl flow/top/rebalance.tcl flow/top/clock_branches.tcl flow/common/port_registers.tcl flow/common/eco.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(vt_views),flow/top/eco.tcl,$(top_backend)/eco.log)
 
-$(top_backend)/fix_vt.odb: $(top_backend)/eco.odb $(slice_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/fix_procs.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(top_backend_common))
-	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix.tcl,$(top_backend)/fix.log)
+$(top_backend)/fix_vt.odb: $(top_backend)/eco.odb $(slice_vt_views) $(call stamp,top-fix,flow/top/fix.tcl flow/common/fix.tcl flow/common/fix_procs.tcl flow/common/port_registers.tcl flow/common/eco_procs.tcl $(top_backend_common))
+	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(vt_views),flow/top/fix.tcl,$(top_backend)/fix.log)
 
 $(top_backend)/fix.odb: $(top_backend)/fix_vt.odb $(slice_views) $(call stamp,top-fix-route,flow/top/fix_route.tcl flow/common/fix_route.tcl flow/common/fix_procs.tcl flow/common/eco_procs.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix_route.tcl,$(top_backend)/fix_route.log)

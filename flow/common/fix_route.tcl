@@ -13,7 +13,7 @@
 # the slow corner, and would still read 401 ps with a BUFx5 and 377 ps
 # with a BUFx12.
 # Setup and hold then follow as in the first stage, on the extraction
-# after that route.
+# after that route and, at the top, on the finished slice's views.
 #
 # The caller sets level and corners, sources its corners file and then this
 # file. Reads fix_vt.odb and eco_after.spef, whose wires the first stage
@@ -44,12 +44,15 @@ set repaired [fix_repair_nets]
 puts "fix: $repaired nets repaired and routed again"
 if {$repaired > 0} {
   eco_figures "after the repair of nets, extracted again"
-  eco_step "setup and hold again"
-  puts "fix: [fix_setup_vt slow 4 25.0 5.0] cells given a faster threshold voltage for setup"
-  puts "fix: [fix_hold_vt 4 40.0] cells given a slower threshold voltage for hold"
-  puts "fix: [fix_violation_drivers 2] drivers given a faster threshold voltage"
-  eco_figures "after the threshold voltages again, extracted"
 }
+
+# setup and hold by threshold voltage again
+# At the top this is the first timing on the finished slice's views.
+eco_step "setup and hold again"
+puts "fix: [fix_setup_vt slow 4 25.0 5.0] cells given a faster threshold voltage for setup"
+puts "fix: [fix_hold_vt 4 40.0] cells given a slower threshold voltage for hold"
+puts "fix: [fix_violation_drivers 2] drivers given a faster threshold voltage"
+eco_figures "after the threshold voltages again, extracted"
 
 write_db $::env(BUILD_DIR)/fix.odb
 eco_step done
