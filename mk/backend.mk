@@ -102,7 +102,8 @@ route-slice: $(backend)/route.odb $(backend)/route.png
 gds-slice: $(backend)/final.gds $(backend)/final.png
 views-slice: $(addprefix $(views)/isu_slice_,slow.lib typical.lib fast.lib)
 
-signoff-slice: $(backend)/final.gds $(backend)/final.odb
+# sign-off times the memories through the set-up's macro views
+signoff-slice: tech $(backend)/final.gds $(backend)/final.odb
 	signoff run signoff/isu_slice.toml -j $(BACKEND_THREADS) --out build/signoff/isu_slice
 
 # top from placement on

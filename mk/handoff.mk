@@ -26,7 +26,7 @@ $(handoff_work)/missing%:
 	@exit 1
 
 define handoff_session
-cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(HANDOFF_THREADS) $(1) \
+mkdir -p $(handoff_work) && cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(HANDOFF_THREADS) $(1) \
   openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(2) > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
 endef
