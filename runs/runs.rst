@@ -458,3 +458,23 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after 24 passes
      - n/a
      - ``slice-eco-7.rst``
+   * - slice-fix-2
+     - ``isu_slice``
+     - both fix stages on slice-eco-7 (threshold voltages, then three repeaters and a route of every net from its guides), finish, views and sign-off
+     - +13.3 (sign-off)
+     - 0
+     - +6.3 (sign-off, FF)
+     - not measured
+     - 0 router after 43 passes; sign-off DRC passed
+     - n/a
+     - ``slice-fix-2.rst``
+   * - top-eco-6
+     - ``isu_top``
+     - ECO stage on top-route-4 on the views of slice-fix-2's first fix stage, both fix stages and finish on the finished slice's views, sign-off without drc
+     - +11.6 (extracted, fix stage)
+     - 0
+     - +8.9 (extracted, FF)
+     - not measured
+     - 3 router after the ECO stage's last pass
+     - n/a
+     - ``top-eco-6.rst``

@@ -8,43 +8,32 @@ core clock as two levels: `isu_slice`, hardened once and placed eight times,
 and `isu_top`, which holds the host interface, the eight address decoders,
 the request broadcast and the completion merge.
 
-![isu_slice of the current RTL after detailed route, its four completion and write buffer macros in the centred row (slice-route-11)](runs/slice-route-11.png)
+![isu_slice of the current RTL after both fix stages, its four completion and write buffer macros in the centred row (slice-fix-2)](runs/slice-fix-2.png)
 
-The design is **not signed off**, and no layout of the current RTL has
-finished. The RTL carries three mends of the completion path and the write
-buffer port: merge weights that count only the slices with a completion
-waiting, direct completions that go from the media ingress register to the
-slice output register without the single-port completion buffer and may pass
-buffered ones, and a write hold that lets a slice's queue drain (commits
-6e8a315 to 74d9af2). On that RTL every bench run of both levels passes,
-with 51.2 GB/s read and write in the workload run and 51.2 GB/s for 4-way
-interleave at 4 KB with a media round trip of 200 cycles. The RTL was frozen
-at commit 90a0924 (Lewisia-ISU plan, RTL freeze); the pick register of
-commit b569028 and these mends are the changes after freeze, each with its
-reason in the plan and the design review.
+The design is **not signed off**. The RTL carries three mends of the
+completion path and the write buffer port: merge weights that count only the
+slices with a completion waiting, direct completions that go from the media
+ingress register to the slice output register without the single-port
+completion buffer and may pass buffered ones, and a write hold that lets a
+slice's queue drain (commits 6e8a315 to 74d9af2). On that RTL every bench
+run of both levels passes, with 51.2 GB/s read and write in the workload run
+and 51.2 GB/s for 4-way interleave at 4 KB with a media round trip of 200
+cycles. The RTL was frozen at commit 90a0924 (Lewisia-ISU plan, RTL freeze);
+the pick register of commit b569028 and these mends are the changes after
+freeze, each with its reason in the plan and the design review.
 
-The layout of the current RTL stands as follows. The slice was placed,
-routed and routed in detail (slice-route-11): placement +196.2 ps of setup
-at SS, global route without overflow, and -616.4 ps of extracted setup
-after the detailed route, against -234 ps before the mends (slice-route-10).
-Its worst paths run from the ready bits through the age matrix to the pick
-register beside the completion buffer, through two of the tree stage's hold
-buffers. The slice's ECO stage then repaired slew and timing and routed clean
-after 24 passes, and its extraction gives -72.8 ps of setup at SS on 19
-endpoints of the completion path and -1.8 ps of hold at FF (slice-eco-7).
-The fix stage then stopped in its detailed route with DRT-1231 (a pin
-of the scan enable's net without an access point), so the slice's finish,
-sign-off and views, and with them the top's ECO stage, did not run. The top was placed and routed globally on the slice's global-route
-views (top-route-4, -169.5 ps of setup, most of it the slice's own path
-behind ``media0_req_ready`` on those views); its first detailed route was
-stopped for want of memory and runs again.
-
-The last layouts that passed checks are of the RTL before the mends (commit
-a4ebc80): the slice gave SIGNOFF PASS (slice-eco-6) and the top passed
-routing, DRC, LVS and IR drop in a whole run (top-eco-3). Their run records
-keep those figures; the table below gives them only where no figure of the
-current RTL exists, and says so. `signoff/pending` lists every open check
-with its figure.
+Both levels of this RTL are laid out to GDS, from the layout flow of commit
+018528d. The slice (slice-fix-2) meets setup by 13.3 ps at SS and hold by
+6.3 ps at FF, and every layout check of its sign-off passes: routing, DRC,
+LVS, IR drop, clocks, electrical and slack. Its sign-off run failed only the
+record check, since it ran without `--record`. The top (top-eco-6) meets
+setup by 11.6 ps and hold by 8.9 ps on its extraction and the finished
+slice's views, and in a sign-off run without DRC and gate simulation LVS,
+slack, electrical, power and placement pass. Its ECO stage's detailed route
+left 3 router violations along the notch's edge and a slice's edge, and it
+has had no whole sign-off run. The integration notes still carry the figures
+of earlier layouts. `signoff/pending` lists every open check with its
+figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,13 +49,16 @@ with its figure.
 | surviving mutants | each killed, or argued equivalent | top 30 of 30 caught; slice 28 of 30: the tag table's write enable held at 1 is argued equivalent in the testbench (it rewrites a slot with the words it holds), and the ring node's `core_armed` held at 1 has no test yet | landing checks on commit 6b86d7b |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
 | slice utilization | 54% | 52% after placement (10,473 um2) | slice-route-11 |
-| slice setup slack, SS | 0 at sign-off | -72.8 ps extracted after the ECO stage (-616.4 ps before it); no sign-off run | slice-route-11, slice-eco-7 |
-| slice hold slack | 0 at sign-off | -1.8 ps at FF extracted after the ECO stage; no sign-off run | slice-eco-7 |
-| slice routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (slice-route-11); 0 router violations after the ECO stage's 24 passes; no sign-off run | slice-route-11, slice-eco-7 |
-| top setup slack, SS | 0 at sign-off | -169.5 ps at global route on the slice's global-route views | top-route-4 |
-| top routing | no overflow at global route; detailed route clean | 0 tracks before and after repair; detailed route not finished | top-route-4 |
-| sign-off checks of the layout (cells, slack, IR drop, DRC, LVS, port register skew, clock slew) | SIGNOFF PASS | not run on a layout of the current RTL; last passed by the slice on the RTL before the mends (slice-eco-6) | none on the current RTL |
-| SLVT share, scan flush, four-state reset, flat timing, slack correlation, fitted RC, clock tree | the project's own checks | not run on a layout of the current RTL | none on the current RTL |
+| slice setup slack, SS | 0 at sign-off | +13.3 ps | slice-fix-2 sign-off |
+| slice hold slack | 0 at sign-off | +6.3 ps at FF | slice-fix-2 sign-off |
+| slice routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (slice-route-11); 0 router violations after 43 passes; sign-off routing and DRC passed | slice-route-11, slice-fix-2 |
+| top setup slack, SS | 0 at sign-off | +11.6 ps extracted on the finished slice's views; sign-off slack check passed without DRC | top-eco-6 |
+| top hold slack | 0 at sign-off | +8.9 ps at FF extracted | top-eco-6 |
+| top routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (top-route-4); 3 router violations after the ECO stage's 64 passes | top-route-4, top-eco-6 |
+| sign-off checks of the layout | SIGNOFF PASS | slice: every layout check passed, record failed (run without `--record`); top: no whole run, DRC and gate simulation not run | slice-fix-2, top-eco-6 |
+| SLVT share | at most 35% | slice 6.19%, top 7.04% | slice-fix-2, top-eco-6 |
+| scan flush, four-state reset, slack correlation, fitted RC | the project's own checks | slice: all pass; top: not run | slice-fix-2 |
+| flat timing, clock tree, IR share | the project's own checks | not run on this layout | none |
 
 Figures on paths through the memory macros rest on their typical-only
 Liberty and are estimates. `runs/runs.rst` lists every run, and
@@ -103,7 +95,7 @@ project's sign-off. `make model` also needs Debian's `rumur` package.
 | `make synth-slice`, `make synth-top` | synthesis |
 | `make place-slice`, `make place-top` | floorplan, power grid and placement |
 | `make route-slice`, `make gds-slice`, `make views-slice` | the slice's clock tree, routing, ECO stage, GDS and timing views |
-| `make gds-top` | the top's clock tree, routing, ECO stage and GDS; the tree and routing time the slices through views of the slice's global route, the ECO stage and the finish through the finished slice's views |
+| `make gds-top` | the top's clock tree, routing, ECO and fix stages and GDS; the tree and routing time the slices through views of the slice's global route, the ECO and first fix stage through views of the slice's first fix stage, and the second fix stage and the finish through the finished slice's views |
 | `make signoff` | every level rebuilt to GDS (the slice's detailed route beside the top's tree and route), `signoff run` on both levels beside the layout checks, then the IR share; it takes hours |
 | `make own-checks` | the project's own checks alone: floorplan and scan targets on the final databases, scan flush, four-state reset, SLVT share, shared IR drop, flat timing and slack correlation |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) into `build/handoff` |
