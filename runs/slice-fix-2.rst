@@ -89,6 +89,13 @@ off): 29 passed; failed: record``. Every check of the layout passed (slack
 +13.3 ps setup at SS and +6.3 ps hold, electrical, routing, LVS, DRC, IR
 drop, clocks, power 21.97 mW); the record check failed because the run was
 made without ``--record``, so the figures of this layout were not yet in
-``runs/signoff.csv``. A run with ``--record`` followed. The first sign-off
-run of the session stopped on the memories' missing views
-(``build/tech/macros``), which ``signoff-slice`` now builds first.
+``runs/signoff.csv``. The first sign-off run of the session stopped on the
+memories' missing views (``build/tech/macros``), which ``signoff-slice``
+now builds first.
+
+``signoff run signoff/isu_slice.toml -j 6 --record`` on the same layout:
+``SIGNOFF PASS isu_slice: 29 passed; not applicable: frozen, antenna,
+levels, faults, record``. It wrote 42 figures to ``runs/signoff.csv``,
+among them setup slack 0.013328 ns, hold slack 0.00632 ns, 26,652 timed
+endpoints, 10 exceptions over 528 endpoints, cell area 4,559.8 um2 and
+power 21.965 mW.
