@@ -54,10 +54,13 @@ $(backend)/final.gds: $(backend)/final.odb
 # read the functional SDC without set_driving_cell. A command continued onto
 # a second line would leave its tail behind, so it stops the copy.
 view_sdc := $(BUILD)/view_sdc
-$(view_sdc)/%_view.sdc: $(PROJECT_ROOT)/constraints/%_func.sdc
+# The copy follows the content of the functional SDC through a stamp, as
+# the stages do, so that a new checkout does not build the views again.
+.SECONDEXPANSION:
+$(view_sdc)/%_view.sdc: $$(call stamp,view-sdc-$$*,constraints/$$*_func.sdc)
 	mkdir -p $(@D)
-	if grep -n 'set_driving_cell.*\\$$' $<; then echo "views: $< continues a set_driving_cell command"; exit 1; fi
-	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	if grep -n 'set_driving_cell.*\\$$' $(PROJECT_ROOT)/constraints/$*_func.sdc; then echo "views: constraints/$*_func.sdc continues a set_driving_cell command"; exit 1; fi
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $(PROJECT_ROOT)/constraints/$*_func.sdc > $@
 	if grep -n 'set_driving_cell' $@; then echo "views: $@ still sets a driving cell"; rm -f $@; exit 1; fi
 
 # views, one session a corner
@@ -132,7 +135,18 @@ $(top_backend)/fix_vt.odb: $(top_backend)/eco.odb $(slice_vt_views) $(call stamp
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(vt_views),flow/top/fix.tcl,$(top_backend)/fix.log)
 
 $(top_backend)/fix.odb: $(top_backend)/fix_vt.odb $(slice_views) $(call stamp,top-fix-route,flow/top/fix_route.tcl flow/common/fix_route.tcl flow/common/fix_procs.tcl flow/common/eco_procs.tcl $(top_backend_common))
+	rm -f $(top_backend)/fix_drc.rpt $(top_backend)/fix_full_drc.rpt
 	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views),flow/top/fix_route.tcl,$(top_backend)/fix_route.log)
+
+# mend stage: the router violations that the last detailed route left,
+# routed again with the router kept off their places and the edges where
+# they stood. Two attempts on top-eco-6 did not clear them (top-mend-1,
+# top-mend-2), so the finish reads fix.odb and this target is built only
+# by name. The fix stage's reports, where it routed, come before the ECO
+# stage's.
+$(top_backend)/mend.odb: $(top_backend)/fix.odb $(slice_views) $(call stamp,top-mend,flow/top/mend_route.tcl flow/common/mend_route.tcl flow/common/eco_procs.tcl $(top_backend_common))
+	$(call top_backend_stage,$(top_backend_vars) SLICE_VIEWS=$(views) \
+	  ROUTE_DRC="$(top_backend)/fix_full_drc.rpt $(top_backend)/fix_drc.rpt $(top_backend)/eco_drc.rpt",flow/top/mend_route.tcl,$(top_backend)/mend_route.log)
 
 $(top_backend)/final.odb: $(top_backend)/fix.odb $(backend)/final.gds $(slice_views) $(call stamp,top-finish,flow/top/finish.tcl flow/top/power_vias.tcl flow/common/finish.tcl $(top_backend_common))
 	$(call top_backend_stage,$(top_backend_vars),flow/top/finish.tcl,$(top_backend)/finish.log)
