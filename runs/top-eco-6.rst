@@ -62,4 +62,57 @@ signoff-top``. Routing, IR drop, clocks and the SDC checks were still
 running when this record was written.
 
 ``make slvt-share-top``: 4,893 of 69,529 standard cells SLVT, 7.04% against
-35%, passed. The other own checks of the top did not run on this layout.
+35%, passed.
+
+Own checks
+----------
+
+The other own checks ran on this layout with the slice of slice-fix-2, in
+a later session, beside the top's whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make four-state-top RESET_STAGE=final``
+     - passed: 22 outputs over 800 cycles after reset, none unknown
+   * - ``make scan-flush-top``
+     - passed: 12 chains flushed with 10,752 bits each over 21,440 shift
+       cycles
+   * - ``make flat-timing``
+     - failed: func setup at SS -36.2 ps (3 endpoints), func hold at FF
+       -10.9 ps (48), shift hold at FF -11.0 ps (229), shift setup +212.6 ps;
+       every miss crosses a slice boundary
+   * - ``make clock-tree``
+     - failed at TT: 33 clock network pins of the top over 60 ps (98.1 ps
+       at ``clkbuf_port_83196/A``) and 17 of the slice (160.2 ps at
+       ``clkbuf_feed_0_repeat/A``); SS and FF, which have no limit, passed
+   * - ``make slack-correlation LEVEL=isu_top``
+     - failed: at global route 19 of the 200 worst setup endpoints more
+       than 25 ps optimistic, worst 57.5 ps
+       (``u_merge_hub.u_drs_fifo.entry[755]``)
+   * - ``make tech-fit`` on the top
+     - failed: M6 capacitance 6.24% below extraction
+   * - ``make check-floorplan-final``
+     - top passed; slice failed on utilization, 56.0% against 54% within 2
+       points
+
+The flat timing's worst hold paths start at ``u_slice4``'s completion
+registers and end at ``u_merge_lower_first``'s FIFO, where the top, timed
+on the slice's views, read +8.9 ps at FF. Its setup misses are port paths
+into the slices: ``scan_in[3]`` to the first register of ``u_slice0``'s
+chain, and the media request ready inputs of slices 0 and 5 into their slot
+registers.
+
+The first flat timing run of shift mode read -4,647.5 ps of setup from
+``scan_en`` to the ring node's registers, clocked by ring_clk: the shift
+constraints declare ``scan_en`` on core_clk alone, and the bound of one
+core period between the clocks then applied to it with its 4,000 ps budget.
+The check now gives ``scan_en`` the ring_clk budget of the ring's own scan
+inputs and times each clock's launch into its own registers only.
+
+The first clock tree run stopped on ``net27192``, a core_clk net without
+extraction. It is the output of ``wire27199``, a repeater that the flow
+left without a load (the stage was not traced). The check now ends a
+branch at a cell whose output net has no load and lists such cells.

@@ -138,10 +138,13 @@ if {$mode eq "shift"} {
 # clock network
 # Each clock is followed from its source port through the cells that pass it
 # on (buffers, inverters and gates) to the pins that take it as a register
-# clock. A tree builder's dummy load, with no output in use, ends a branch.
+# clock. A tree builder's dummy load, with no output in use, ends a branch,
+# as does a cell whose output net has no load, which is listed; such a net
+# has no extraction to read.
 set block [ord::get_db_block]
 set network {}
 set sinks {}
+set unloaded_cells {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   foreach source [get_property $clock sources] {
@@ -181,10 +184,23 @@ foreach clock [all_clocks] {
         set passes [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] \
           || [get_property [get_pins $pin] is_clock]}]
         set outputs {}
+        set unloaded 0
         foreach other [$inst getITerms] {
-          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-            lappend outputs $other
+          if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+          set loads [llength [[$other getNet] getBTerms]]
+          foreach load [[$other getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+              incr loads
+            }
           }
+          if {$loads > 0} {
+            lappend outputs $other
+          } else {
+            incr unloaded
+          }
+        }
+        if {$unloaded > 0} {
+          lappend unloaded_cells $clock_name [$inst getName]
         }
         if {[llength $outputs] == 0} continue
         if {!$passes} {
@@ -260,6 +276,12 @@ lappend summary $line
 foreach item [lsort -real -decreasing -index 0 $over] {
   lassign $item slew clock_name pin
   puts $channel [format "  over %6.1f ps  %s  %s" $slew $clock_name $pin]
+}
+set line "clock network cells whose output drives no load: [expr {[llength $unloaded_cells] / 2}]"
+puts $channel "\n$line"
+lappend summary $line
+foreach {clock_name cell} $unloaded_cells {
+  puts $channel "  $clock_name  $cell"
 }
 close $channel
 

@@ -223,6 +223,19 @@ set_propagated_clock [all_clocks]
 # behind an isu_clock_gate without a clock.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+
+  # scan_en also reaches the ring node's registers in every slice, and the
+  # shift constraints declare it on core_clk alone, since sign-off holds it
+  # at 1. Timed free, those endpoints would fall under the one-period bound
+  # between the clocks, which is written for register crossings and which
+  # its 4000 ps budget alone exceeds (-4647.5 ps on top-eco-6). It gets the
+  # ring_clk budget of the ring's own scan inputs as well, and each clock's
+  # launch is timed into its own registers only.
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival ring_clk] -add_delay -max 4000 $scan_enable
+  set_input_delay {*}[at_mean_arrival ring_clk] -add_delay -min 0 $scan_enable
+  set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
+  set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
 }
 
 # The macros have a typical view only. The slice's constraints derate them by
