@@ -470,11 +470,31 @@ memory macros rest on their typical-only views and are estimates.
      - ``slice-fix-2.rst``
    * - top-eco-6
      - ``isu_top``
-     - ECO stage on top-route-4 on the views of slice-fix-2's first fix stage, both fix stages and finish on the finished slice's views, sign-off without drc
+     - ECO stage on top-route-4 on the views of slice-fix-2's first fix stage, both fix stages and finish on the finished slice's views, whole sign-off
      - +11.6 (extracted, fix stage)
      - 0
      - +8.9 (extracted, FF)
      - not measured
-     - 3 router after the ECO stage's last pass
+     - 3 router after the ECO stage's last pass (2 sign-off markers); sign-off DRC passed
      - n/a
      - ``top-eco-6.rst``
+   * - top-mend-1
+     - ``isu_top``
+     - mend stage on top-eco-6: every net routed again from its guides with the two markers' places blocked
+     - +15.5 (extracted)
+     - 0
+     - +9.0 (extracted, FF)
+     - not measured
+     - 5 router after its last pass
+     - n/a
+     - ``top-mend-1.rst``
+   * - top-mend-2
+     - ``isu_top``
+     - as top-mend-1 with strips along the slices' and the notch's edges; stopped in the first pass
+     - n/a
+     - n/a
+     - n/a
+     - not measured
+     - 26,558 at 70% of the first pass
+     - n/a
+     - ``top-mend-1.rst``

@@ -100,7 +100,14 @@ a later session, beside the top's whole sign-off.
 
 The flat timing's worst hold paths start at ``u_slice4``'s completion
 registers and end at ``u_merge_lower_first``'s FIFO, where the top, timed
-on the slice's views, read +8.9 ps at FF. Its setup misses are port paths
+on the slice's views, read +8.9 ps at FF. On ``cpl_data[35]`` the fast
+view gives 255.6 ps from the slice's clock pin to the port, and the flat
+netlist about 232 ps (the flop's clock 178 ps after the pin, then its
+clock-to-output, an inverter and the output buffer). A fast view written
+in a trial with the clock transition of 14 ps that the top's trunk gives at
+that pin, in place of the views' 60 ps, took the top's slack on that
+endpoint from +12.2 to +8.3 ps, so the transition explains about 4 of the
+23 ps and the rest was not found. Its setup misses are port paths
 into the slices: ``scan_in[3]`` to the first register of ``u_slice0``'s
 chain, and the media request ready inputs of slices 0 and 5 into their slot
 registers.
@@ -116,3 +123,20 @@ The first clock tree run stopped on ``net27192``, a core_clk net without
 extraction. It is the output of ``wire27199``, a repeater that the flow
 left without a load (the stage was not traced). The check now ends a
 branch at a cell whose output net has no load and lists such cells.
+
+Sign-off
+--------
+
+``signoff run signoff/isu_top.toml -j 10 --record`` on this layout, with
+the slice's report of slice-fix-2 (3 h 39 min)::
+
+    OPEN  routing      5 of 7 items passed, 13154 s
+    SIGNOFF OPEN isu_top (not signed off): 29 passed; open: routing; not applicable: frozen, antenna, faults, record
+
+Every other check passed: bench, coverage, mutants, gate simulation, LVS,
+DRC (5,466 s), slack (setup +11.6 ps at SS, hold +8.9 ps at FF, 74,986
+timed endpoints), clocks, the SDC checks, IR drop and the level check.
+Routing is open on its two markers under ``isu_top:routing``. Power at SS
+is 194.36 mW. ``make ir-share`` on the two reports: 1.344% on VDD and
+1.100% on VSS against 2.5% (slice 0.611% and 0.459%, top 0.734% and
+0.640%), passed.

@@ -23,17 +23,32 @@ the pick register of commit b569028 and these mends are the changes after
 freeze, each with its reason in the plan and the design review.
 
 Both levels of this RTL are laid out to GDS, from the layout flow of commit
-018528d. The slice (slice-fix-2) meets setup by 13.3 ps at SS and hold by
-6.3 ps at FF, and every layout check of its sign-off passes: routing, DRC,
-LVS, IR drop, clocks, electrical and slack. Its sign-off run failed only the
-record check, since it ran without `--record`. The top (top-eco-6) meets
-setup by 11.6 ps and hold by 8.9 ps on its extraction and the finished
-slice's views, and in a sign-off run without DRC and gate simulation LVS,
-slack, electrical, power and placement pass. Its ECO stage's detailed route
-left 3 router violations along the notch's edge and a slice's edge, and it
-has had no whole sign-off run. The integration notes still carry the figures
-of earlier layouts. `signoff/pending` lists every open check with its
-figure.
+018528d. The slice (slice-fix-2) is signed off: `signoff run` with
+`--record` gave SIGNOFF PASS on 29 checks, with setup met by 13.3 ps at SS
+and hold by 6.3 ps at FF. The top (top-eco-6) meets setup by 11.6 ps and
+hold by 8.9 ps on its extraction and the finished slice's views. In its
+whole sign-off run (`--record`, ten jobs) 29 checks passed, DRC, LVS, gate
+simulation, slack, clocks and IR drop among them, and the verdict is
+SIGNOFF OPEN on routing alone. Two router markers remain where
+wires meet the edge of an obstruction, one at `u_slice4`'s right edge and
+one on the notch's left edge. They stand in `signoff/pending` as
+`isu_top:routing`.
+
+The project's own checks on this layout pass for scan flush and four-state
+reset of both levels, the SLVT share and the IR drop shared between the
+levels (1.34% on VDD and 1.10% on VSS against 2.5%). Flat timing misses by 36.2 ps
+of setup and 11.0 ps of hold, every miss across a slice boundary, where the
+slice's views read about 20 ps better than the flat netlists. The clock
+tree check finds clock network pins over the 60 ps slew limit at TT in both
+levels, the top's slack correlation is 57.5 ps optimistic at global route,
+its M6 capacitance is 6.24% off the fitted set-up, and the slice's final
+utilization is 56.0% against 54% within 2 points. `signoff/pending` lists
+each of these with its figure.
+
+The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
+routes the top again with the router kept off its last markers. It runs at
+commit 44fcb00 and stands outside the build, since its two attempts on
+top-eco-6 did not clear them (`runs/top-mend-1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,17 +63,21 @@ figure.
 | line and branch coverage | at least 90% | slice 100% of 343 lines and 150 branches; top 100% of 703 lines and 297 branches | landing checks on commit 6b86d7b |
 | surviving mutants | each killed, or argued equivalent | top 30 of 30 caught; slice 28 of 30: the tag table's write enable held at 1 is argued equivalent in the testbench (it rewrites a slot with the words it holds), and the ring node's `core_armed` held at 1 has no test yet | landing checks on commit 6b86d7b |
 | unmapped FIFO's share of completions under backlog | stated | 4.76% (10 of 210) at reset weights | bench `+test=backpressure`, RTL |
-| slice utilization | 54% | 52% after placement (10,473 um2) | slice-route-11 |
+| slice utilization | 54% within 2 points | 52% after placement (10,473 um2); 56.0% on the final slice | slice-route-11, slice-fix-2 |
 | slice setup slack, SS | 0 at sign-off | +13.3 ps | slice-fix-2 sign-off |
 | slice hold slack | 0 at sign-off | +6.3 ps at FF | slice-fix-2 sign-off |
 | slice routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (slice-route-11); 0 router violations after 43 passes; sign-off routing and DRC passed | slice-route-11, slice-fix-2 |
-| top setup slack, SS | 0 at sign-off | +11.6 ps extracted on the finished slice's views; sign-off slack check passed without DRC | top-eco-6 |
+| top setup slack, SS | 0 at sign-off | +11.6 ps extracted on the finished slice's views; sign-off slack check passed | top-eco-6 sign-off |
 | top hold slack | 0 at sign-off | +8.9 ps at FF extracted | top-eco-6 |
-| top routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (top-route-4); 3 router violations after the ECO stage's 64 passes | top-route-4, top-eco-6 |
-| sign-off checks of the layout | SIGNOFF PASS | slice: every layout check passed, record failed (run without `--record`); top: no whole run, DRC and gate simulation not run | slice-fix-2, top-eco-6 |
+| top routing | no overflow at global route; detailed route clean | 0 tracks before and after repair (top-route-4); 3 router violations after the ECO stage's 64 passes, 2 markers at sign-off; sign-off DRC passed | top-route-4, top-eco-6 |
+| sign-off checks of the layout | SIGNOFF PASS | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 29 passed, routing open on 2 router markers | slice-fix-2, top-eco-6 sign-off |
 | SLVT share | at most 35% | slice 6.19%, top 7.04% | slice-fix-2, top-eco-6 |
-| scan flush, four-state reset, slack correlation, fitted RC | the project's own checks | slice: all pass; top: not run | slice-fix-2 |
-| flat timing, clock tree, IR share | the project's own checks | not run on this layout | none |
+| scan flush, four-state reset | the project's own checks | both levels pass; the top's 12 chains flushed with 10,752 bits each | slice-fix-2, top-eco-6 |
+| slack correlation | at most 25 ps optimistic | slice 13.2 ps; top 57.5 ps at global route on 19 of 200 endpoints | slice-fix-2, top-eco-6 |
+| fitted RC | within 5% of extraction | slice within 5% on every layer; top M6 capacitance -6.24% | slice-fix-2, top-eco-6 |
+| flat timing | met across both levels | setup -36.2 ps at SS (3 endpoints), hold -10.9 ps at FF in func and -11.0 ps in shift (48 and 229 endpoints), every miss across a slice boundary | top-eco-6 with slice-fix-2 |
+| clock pin slew | 60 ps at TT | slice 160.2 ps, 17 pins over; top 98.1 ps, 33 pins over | slice-fix-2, top-eco-6 |
+| IR drop shared between the levels | 0.75% slice, 1.75% top, 2.5% in all | slice 0.611% and 0.459%, top 0.734% and 0.640%, in all 1.344% on VDD and 1.100% on VSS, passed | slice-fix-2, top-eco-6 sign-off |
 
 Figures on paths through the memory macros rest on their typical-only
 Liberty and are estimates. `runs/runs.rst` lists every run, and
