@@ -58,7 +58,7 @@ $(top)/floorplan.odb: $(top)/synth.v $(slice)/isu_slice.lef $(call stamp,top-flo
 $(top)/pdn.odb: $(top)/floorplan.odb $(call stamp,top-pdn,flow/top/pdn.tcl)
 	$(call pnr_stage,$(top_vars),flow/top/pdn.tcl,$(top)/pdn.log)
 
-$(top)/place.odb: $(top)/pdn.odb $(call stamp,top-place,flow/top/place.tcl constraints/isu_top_func.sdc)
+$(top)/place.odb: $(top)/pdn.odb $(call stamp,top-place,flow/top/place.tcl flow/top/edge_blockages.tcl constraints/isu_top_func.sdc)
 	$(call pnr_stage,$(top_vars),flow/top/place.tcl,$(top)/place.log)
 
 $(top)/place.png: $(top)/place.odb

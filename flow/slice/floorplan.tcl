@@ -59,9 +59,14 @@ set core_height [expr {$rows * $row_height}]
 set estimate_width [expr {$placed_area / $utilization / $core_height}]
 
 # frozen outline
-# The outline was frozen with the RTL, so the top's floorplan holds through
-# later RTL changes. The estimate must stay within one point of the target.
-set core_width [expr {4756 * $site_width}]
+# The outline is frozen, so the top's floorplan holds through later RTL
+# changes. The estimate must stay within one point of the target. The target
+# is the finished slice's: the core of 4,756 sites placed the slice at 52%
+# and finished it at 56.0% (slice-fix-2), the tree, the ECO and the fix
+# stages adding 866 um2 of clock, hold and repair cells. The core is
+# therefore 4,905 sites wide, which places the same cells at 50% and, with
+# the same growth, finishes the slice at 54.3%.
+set core_width [expr {4905 * $site_width}]
 set estimate [expr {$placed_area / ($core_width * $core_height)}]
 puts [format "floorplan: %.1f%% of the frozen core estimated, %.2f um wide at %.0f%%" \
   [expr {100.0 * $estimate}] $estimate_width [expr {100.0 * $utilization}]]

@@ -4,6 +4,7 @@ read_lef $::env(SLICE_DIR)/isu_slice.lef
 read_liberty $::env(SLICE_DIR)/isu_slice.lib
 
 read_db $::env(BUILD_DIR)/pdn.odb
+source flow/top/edge_blockages.tcl
 source $tech_dir/rc.tcl
 read_sdc $::env(SDC)
 set_dont_use $tech::dont_use
