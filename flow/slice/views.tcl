@@ -35,3 +35,7 @@ read_sdc $::env(SDC)
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name isu_slice_$corner $views/isu_slice_$corner.lib
+
+# hold view (flow/slice/hold_view.tcl)
+source flow/slice/hold_view.tcl
+hold_view_write $views/isu_slice_$corner.lib $views/isu_slice_${corner}_hold.lib
