@@ -68,7 +68,7 @@ $(view_sdc)/%_view.sdc: $$(call stamp,view-sdc-$$*,constraints/$$*_func.sdc)
 # The top's finish and sign-off read these; the top's tree and route read
 # the views of the global route below, which keep the driving cells.
 views := $(backend)/views
-$(views)/isu_slice_slow.lib: $(backend)/final.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl flow/slice/hold_view.tcl $(backend_common) constraints/isu_slice_shift.sdc)
+$(views)/isu_slice_slow.lib: $(backend)/final.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl flow/slice/view_models.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(views)
 	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=final VIEWS_DIR=$(views) CORNER=slow,flow/slice/views.tcl,$(views)/slow.log)
 
@@ -82,7 +82,7 @@ $(views)/isu_slice_%.lib: $(views)/isu_slice_slow.lib
 # stage, which times the top on the finished slice's views, as do its
 # finish and sign-off.
 vt_views := $(backend)/vt_views
-$(vt_views)/isu_slice_slow.lib: $(backend)/fix_vt.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl flow/slice/hold_view.tcl $(backend_common) constraints/isu_slice_shift.sdc)
+$(vt_views)/isu_slice_slow.lib: $(backend)/fix_vt.odb $(view_sdc)/isu_slice_view.sdc $(call stamp,slice-views,flow/slice/views.tcl flow/slice/view_models.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(vt_views)
 	$(call backend_stage,$(backend_vars) SDC=$(view_sdc)/isu_slice_view.sdc VIEW_STAGE=fix_vt VIEWS_DIR=$(vt_views) CORNER=slow,flow/slice/views.tcl,$(vt_views)/slow.log)
 
@@ -91,7 +91,7 @@ $(vt_views)/isu_slice_%.lib: $(vt_views)/isu_slice_slow.lib
 
 # views of the global-route database for the top's tree and route
 route_views := $(backend)/route_views
-$(route_views)/isu_slice_%.lib: $(backend)/global_route.odb $(call stamp,slice-views,flow/slice/views.tcl flow/slice/hold_view.tcl $(backend_common) constraints/isu_slice_shift.sdc)
+$(route_views)/isu_slice_%.lib: $(backend)/global_route.odb $(call stamp,slice-views,flow/slice/views.tcl flow/slice/view_models.tcl $(backend_common) constraints/isu_slice_shift.sdc)
 	mkdir -p $(route_views)
 	$(call backend_stage,$(backend_vars) VIEW_STAGE=global_route VIEWS_DIR=$(route_views) CORNER=$*,flow/slice/views.tcl,$(route_views)/$*.log)
 

@@ -45,7 +45,7 @@ endef
 slice_database := $(call handoff_input,$(HANDOFF_SLICE_DIR)/final.odb)
 slice_spef := $(call handoff_input,$(HANDOFF_SLICE_DIR)/final.spef)
 slice_view_inputs := $(slice_database) $(view_sdc)/isu_slice_view.sdc \
-  $(call stamp,handoff-slice,flow/slice/views.tcl flow/slice/hold_view.tcl flow/slice/corners.tcl)
+  $(call stamp,handoff-slice,flow/slice/views.tcl flow/slice/view_models.tcl flow/slice/corners.tcl)
 slice_view_vars = SDC=$(view_sdc)/isu_slice_view.sdc BUILD_DIR=$(HANDOFF_SLICE_DIR) \
   VIEW_STAGE=final VIEWS_DIR=$(handoff_slice)
 

@@ -31,11 +31,8 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $::env(SDC)
 
-# timing model
+# timing models (flow/slice/view_models.tcl)
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name isu_slice_$corner $views/isu_slice_$corner.lib
-
-# hold view (flow/slice/hold_view.tcl)
-source flow/slice/hold_view.tcl
-hold_view_write $views/isu_slice_$corner.lib $views/isu_slice_${corner}_hold.lib
+source flow/slice/view_models.tcl
+view_models $views $corner

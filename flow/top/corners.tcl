@@ -4,7 +4,7 @@ source flow/slice/corners.tcl
 # From placement on, the top times each slice through the views of its own
 # corner, written from the routed slice: max delays through the view, which
 # sign-off reads, and min delays through the hold view, whose clocked output
-# arcs come from the earliest arrivals (flow/slice/hold_view.tcl).
+# arcs come from the earliest arrivals (flow/slice/view_models.tcl).
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/isu_slice/views"}]
 foreach corner $corners {
   if {![file readable $slice_views/isu_slice_${corner}_hold.lib]} {

@@ -1,0 +1,202 @@
+# Timing models of the slice: the view and the hold view of a corner
+#
+# write_timing_model gives each arc one value per corner, which the top
+# reads for both setup and hold, and its checks at the inputs are scalars
+# that hold for the input transition of the session that writes them. Two
+# gaps between the views and flat timing of both netlists follow, and the
+# two models close them:
+#
+#   - clocked outputs: the arc comes from the latest arrival at the port.
+#     The earliest is earlier: on the slice's global route at the fast
+#     corner, min and max analysis differ by 13.5 ps at most of the
+#     completion data ports and by 20.3 ps at cfg_tier, since the min
+#     analysis carries the earliest slews along the tree and the data path.
+#     The views' 60 ps clock transition, where the top's tree gives about
+#     14 ps at a slice's clock pin, adds about 4 ps more. Together they made
+#     the top read hold at its merge FIFOs about 23 ps better through the
+#     views than flat timing did (top-eco-6).
+#   - inputs: with no driving cell (which write_timing_model would count
+#     into every arc) the data inputs switch in no time, and the setup arcs
+#     hold only for that. On the slice's global route at the slow corner an
+#     input transition of 60 ps raised the setup arcs by 17.9 ps (median of
+#     1,125 inputs; 21.6 ps at most) and one of 150 ps by 51.0 ps (55.5 ps at
+#     most). The top, timed through the views, met setup at SS by 11.6 ps on
+#     top-eco-6 where flat timing missed it by 36.2 ps on scan_in[3] into
+#     slice 0, and by 11.9 ps on media0_req_ready.
+#
+# The view, which the top reads for max delays and sign-off and the
+# hand-off read as the corner's Liberty, has its input checks written with
+# an input transition of input_transition_ps on every data input, and
+# states that transition as each data input's max_transition, so that the
+# top's repair and sign-off hold the top's nets to it. Its clocked output
+# arcs are write_timing_model's.
+#
+# The hold view, which the top reads for min delays, has its input checks
+# written with no input transition, which makes the data inside the slice
+# earliest and the hold arcs largest, and its clocked output arcs lowered,
+# rise and fall apart, by the port's latest arrival as the view has it less
+# its earliest arrival with a clock transition of hold_clock_transition_ps,
+# both with the derates and the port delays and loads set aside, as
+# write_timing_model sets them aside. Both models keep the 60 ps clock
+# transition of the view's constraints for their input checks, which makes
+# the clock inside the slice later and the input hold arcs larger.
+#
+# The caller has read the design, its parasitics and the view's constraints.
+# An arc that cannot be matched to an arrival, or a clocked output arc of a
+# kind that is not read here, stops the session.
+
+set input_transition_ps 80.0
+set hold_clock_transition_ps 10.0
+
+# The latest or earliest arrival at each output port's driver, rise and
+# fall, as a dict from port name to {rise fall}.
+proc view_arrivals {min_max} {
+  set arrivals [dict create]
+  foreach port [get_ports -filter "direction == output"] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set values {}
+    foreach rf {rise fall} {
+      set value [get_property $driver arrival_${min_max}_$rf]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        set value ""
+      }
+      lappend values $value
+    }
+    dict set arrivals $name $values
+  }
+  return $arrivals
+}
+
+proc view_read {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  return $lines
+}
+
+proc view_write_lines {path lines} {
+  set channel [open $path.tmp w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  file rename -force $path.tmp $path
+}
+
+# Adds max_transition to every data input pin of a written model. Returns
+# the lines and the count of pins.
+proc view_input_limits {lines limit_ps clock_ports} {
+  set out {}
+  set pin ""
+  set count 0
+  foreach line $lines {
+    if {[regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> kind name]} {
+      set pin [expr {$kind eq "pin" ? $name : ""}]
+    }
+    lappend out $line
+    if {$pin ne "" && $pin ni $clock_ports && $line eq "      direction : input;"} {
+      lappend out [format "      max_transition : %.4f;" $limit_ps]
+      incr count
+    }
+  }
+  return [list $out $count]
+}
+
+# The hold view's lines: the model written without input transitions, named
+# apart, with its clocked output tables lowered by the spread between the
+# latest and the earliest arrival at each port.
+proc view_hold_lines {lines latest earliest} {
+  set out {}
+  set pin ""
+  set timing_type ""
+  set table ""
+  set lowered 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^library \((\S+)\) \{$} $line -> library]} {
+      set line "library (${library}_hold) \{"
+    } elseif {[regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> kind pin]} {
+      set timing_type ""
+    } elseif {[regexp {^\s+timing\(\) \{$} $line]} {
+      set timing_type ""
+    } elseif {[regexp {^\s+timing_type : (\S+);$} $line -> timing_type]} {
+      if {$timing_type in {falling_edge combinational combinational_rise combinational_fall}} {
+        puts stderr "view models: a $timing_type arc at $pin, which the hold view does not lower"
+        exit 1
+      }
+    } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {[regexp {^(\s+values\(")([^"]*)("\);)$} $line -> head values tail] && $timing_type eq "rising_edge"
+              && $table in {cell_rise cell_fall}} {
+      set index [expr {$table eq "cell_rise" ? 0 : 1}]
+      if {![dict exists $latest $pin] || ![dict exists $earliest $pin]} {
+        puts stderr "view models: no arrival at the driver of $pin"
+        exit 1
+      }
+      set late [lindex [dict get $latest $pin] $index]
+      set early [lindex [dict get $earliest $pin] $index]
+      if {$late eq "" || $early eq ""} {
+        puts stderr "view models: $pin has a clocked arc but no [lindex {rise fall} $index] arrival"
+        exit 1
+      }
+      set lower [expr {$late - $early}]
+      if {$lower < 0.0} {
+        puts stderr [format "view models: %s arrives earlier in max analysis than in min (%.2f ps)" $pin $lower]
+        exit 1
+      }
+      set new {}
+      foreach value [split $values ,] {
+        lappend new [format "%.5f" [expr {[string trim $value] - $lower}]]
+      }
+      set line "$head[join $new ,]$tail"
+      incr lowered
+      if {$lower > $largest} {
+        set largest $lower
+        set largest_at "$pin [lindex {rise fall} $index]"
+      }
+      set table ""
+    }
+    lappend out $line
+  }
+  if {$lowered == 0} {
+    puts stderr "view models: the model has no clocked output arc"
+    exit 1
+  }
+  puts [format "view models: %d clocked output tables of the hold view lowered, by up to %.1f ps (%s)" \
+    $lowered $largest $largest_at]
+  return $out
+}
+
+proc view_models {views corner} {
+  global input_transition_ps hold_clock_transition_ps
+  set view $views/isu_slice_$corner.lib
+  set hold_view $views/isu_slice_${corner}_hold.lib
+  set clock_ports {core_clk ring_clk}
+  set data_inputs [all_inputs -no_clocks]
+
+  # hold view's model: data inputs switch in no time
+  set_input_transition 0 $data_inputs
+  write_timing_model -library_name isu_slice_$corner $hold_view.model
+  # view: data inputs at the budget
+  set_input_transition $input_transition_ps $data_inputs
+  write_timing_model -library_name isu_slice_$corner $view.model
+
+  # arrivals at the outputs, in the state that write_timing_model times in
+  unset_timing_derate
+  unset_input_delay $data_inputs
+  set_load 0 [all_outputs]
+  set latest [view_arrivals max]
+  set_input_transition $hold_clock_transition_ps [get_ports $clock_ports]
+  set earliest [view_arrivals min]
+
+  lassign [view_input_limits [view_read $view.model] $input_transition_ps $clock_ports] lines count
+  view_write_lines $view $lines
+  puts [format "view models: %s, %d data inputs limited to %.0f ps" $view $count $input_transition_ps]
+  set lines [view_hold_lines [view_read $hold_view.model] $latest $earliest]
+  lassign [view_input_limits $lines $input_transition_ps $clock_ports] lines count
+  view_write_lines $hold_view $lines
+  puts [format "view models: %s, %d data inputs limited to %.0f ps" $hold_view $count $input_transition_ps]
+  file delete $view.model $hold_view.model
+}
