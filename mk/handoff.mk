@@ -62,7 +62,7 @@ $(handoff_slice)/isu_slice_%.lib: $(handoff_slice)/isu_slice.spef $(slice_view_i
 top_database := $(call handoff_input,$(HANDOFF_TOP_DIR)/final.odb)
 top_spef := $(call handoff_input,$(HANDOFF_TOP_DIR)/final.spef)
 top_view_inputs := $(top_database) $(view_sdc)/isu_top_view.sdc \
-  $(call stamp,handoff-top,flow/top/views.tcl flow/top/corners.tcl flow/slice/corners.tcl)
+  $(call stamp,handoff-top,flow/top/views.tcl flow/slice/view_models.tcl flow/top/corners.tcl flow/slice/corners.tcl)
 top_view_vars = SDC=$(view_sdc)/isu_top_view.sdc BUILD_DIR=$(HANDOFF_TOP_DIR) \
   VIEWS_DIR=$(handoff_top) SLICE_VIEWS=$(handoff_slice)
 
@@ -78,7 +78,7 @@ $(handoff_top)/isu_top_%.lib: $(handoff_top)/isu_top.spef $(handoff_slice)/isu_s
 # the whole folder, so that a copy can be checked against it
 # $(1) level, $(2) its build folder
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef _func.sdc _shift.sdc \
-  $(foreach corner,$(handoff_corners),_$(corner).lib))
+  $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner)_hold.lib))
 
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(call handoff_input,$(2)/final.gds)
@@ -92,6 +92,10 @@ $(HANDOFF)/$(1)/$(1).v: $(call handoff_input,$(2)/final.v)
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(PROJECT_ROOT)/constraints/$(1)_%.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
+
+# flow/slice/view_models.tcl writes each corner's hold view beside its view
+$(HANDOFF)/$(1)/$(1)_%_hold.lib: $(HANDOFF)/$(1)/$(1)_%.lib
+	test -s $$@
 
 $(HANDOFF)/$(1)/SHA256SUMS: $(call handoff_views,$(1))
 	cd $$(@D) && sha256sum $(notdir $(call handoff_views,$(1))) > $$(@F)

@@ -41,6 +41,8 @@
 # transition of the view's constraints for their input checks, which makes
 # the clock inside the slice later and the input hold arcs larger.
 #
+# The top's hand-off views are written the same way (flow/top/views.tcl).
+#
 # The caller has read the design, its parasitics and the view's constraints.
 # An arc that cannot be matched to an arrival, or a clocked output arc of a
 # kind that is not read here, stops the session.
@@ -169,19 +171,19 @@ proc view_hold_lines {lines latest earliest} {
   return $out
 }
 
-proc view_models {views corner} {
+proc view_models {views corner cell} {
   global input_transition_ps hold_clock_transition_ps
-  set view $views/isu_slice_$corner.lib
-  set hold_view $views/isu_slice_${corner}_hold.lib
+  set view $views/${cell}_$corner.lib
+  set hold_view $views/${cell}_${corner}_hold.lib
   set clock_ports {core_clk ring_clk}
   set data_inputs [all_inputs -no_clocks]
 
   # hold view's model: data inputs switch in no time
   set_input_transition 0 $data_inputs
-  write_timing_model -library_name isu_slice_$corner $hold_view.model
+  write_timing_model -library_name ${cell}_$corner $hold_view.model
   # view: data inputs at the budget
   set_input_transition $input_transition_ps $data_inputs
-  write_timing_model -library_name isu_slice_$corner $view.model
+  write_timing_model -library_name ${cell}_$corner $view.model
 
   # arrivals at the outputs, in the state that write_timing_model times in
   unset_timing_derate

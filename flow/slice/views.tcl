@@ -35,4 +35,4 @@ read_sdc $::env(SDC)
 report_worst_slack -max
 report_worst_slack -min
 source flow/slice/view_models.tcl
-view_models $views $corner
+view_models $views $corner isu_slice

@@ -147,21 +147,24 @@ set_input_transition 60 [get_ports {core_clk ring_clk}]
 report_worst_slack -max
 report_worst_slack -min
 report_clock_latency -include_internal_latency
-write_timing_model -library_name isu_top_$corner $views/isu_top_$corner.lib
+source flow/slice/view_models.tcl
+view_models $views $corner isu_top
 
 # Where a clock's earliest or latest sink is a slice, write_timing_model
 # takes the network delay to the slice's pin and leaves out the slice's own
 # insertion, so that a fast view had its core_clk minimum above its maximum.
-# The four clock tree arcs are dropped, and report_clock_latency above gives
-# the insertion with the slices' own.
-set channel [open $views/isu_top_$corner.lib]
-set text [read $channel]
-close $channel
-set count [regsub -all {timing\(\) \{\s*timing_sense : [a-z_]+;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}} $text {} text]
-if {$count != 4} {
-  puts stderr "views: $count clock tree arcs found, expected 4"
-  exit 1
+# The four clock tree arcs of each model are dropped, and
+# report_clock_latency above gives the insertion with the slices' own.
+foreach path [list $views/isu_top_$corner.lib $views/isu_top_${corner}_hold.lib] {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {timing\(\) \{\s*timing_sense : [a-z_]+;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("[^"]*"\);\s*\}\s*\}} $text {} text]
+  if {$count != 4} {
+    puts stderr "views: $count clock tree arcs found in $path, expected 4"
+    exit 1
+  }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
 }
-set channel [open $views/isu_top_$corner.lib w]
-puts -nonewline $channel $text
-close $channel
