@@ -338,7 +338,7 @@ named as in the run records.
      - The slice keeps its 80 um height. The macro pairs stand at their own
        ends, the column between them is open for the full height, and the
        age matrix with its logic is held there during global placement. The
-       outline is sized for the finished slice (261.14 um), and the tag
+       outline is sized for the finished slice (264.87 um core), and the tag
        table stands behind the completion buffer. Overflow fell to 1,393
        tracks, at the age matrix's corner of the completion buffer and
        behind it, and the flow carries on into detailed routing with it,

@@ -17,37 +17,12 @@ Size
 ~~~~
 
 The slice height is fixed at 80 um by the top: six slices and five channels
-of just under 12 um make the 539.84 um column. The width follows from the area of the
-finished slice at 54% utilization, where utilization counts cells, taps and
-macros over the core.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area (um2)
-     - source
-   * - standard cells after synthesis
-     - 2,745
-     - 18,580 cells, 5,428 registers
-   * - scan flops (SDFH for DFFHQN, 0.073 um2 each)
-     - 396
-     - 5,428 registers
-   * - growth (taps, port buffers, repair, clock tree, hold buffers)
-     - 1,099
-     - 35% of the two rows above
-   * - macros (four fakeram7_64x256, two fakeregfile_64x64)
-     - 6,693
-     - 4 x 33.25 x 46.8 + 2 x 8.36 x 28
-   * - total finished
-     - 10,933
-     -
-
-At 54% this needs a core of 20,247 um2. The core is 292 rows (78.84 um) high,
-so it is 256.82 um wide. A pin band of 2.16 um on each short side and 0.54 um
-on each long side give a die of 261.14 x 80.00 um. The growth of 35% is the
-one measured on the first outline, whose cells grew by 32% from the scan
-netlist to the clock tree (slice-cts-3).
+of just under 12 um make the 539.84 um column. The width gives 54%
+utilization in the finished slice, where utilization counts cells, taps and
+macros over the core; the Lewisia-ISU plan derives it in its section on the
+slice's size and outline. The core is 4,905 sites (264.87 um) by 292 rows
+(78.84 um), and the die, with pin bands of 2.16 um on the short sides and
+0.54 um on the long sides, is 269.19 x 80.00 um.
 
 Routing demand
 ~~~~~~~~~~~~~~
@@ -157,7 +132,7 @@ both ends take 209.7 um. At 88 um the middle column would be about 24 um wide,
 against the 33 um that the age matrix's 1,450 um2 of cells need at the
 region's density, and two rows of macros, or stacked pairs, leave a macro
 column only M6 and one channel's width of M2 and M4 for its 1,024 data
-wires. The slice therefore stays 261.14 x 80 um, and the macro row is
+wires. The slice therefore stays 80 um high, and the macro row is
 rearranged to split the corner demand.
 
 Macro row
@@ -373,14 +348,14 @@ Outline
      - derivation
      - value (um)
    * - box width
-     - 2 x (8 media strip + 261.14 slice + 50 spine)
-     - 638.28
+     - 2 x (8 media strip + 269.19 slice + 50 spine)
+     - 654.38
    * - box height
      - 6 x 80 slice + 5 x 11.968 channel
      - 539.84
    * - notch
-     - upper right quarter, from (319.14, 269.92)
-     - 319.14 x 269.92
+     - upper right quarter, from (327.19, 269.92)
+     - 327.19 x 269.92
 
 Slices 0 to 5 stand in the left column, 8 um from the left edge, from the top
 edge down, with their media ports facing left. Slices 6 and 7 are mirrored

@@ -248,10 +248,13 @@ end of the decode.
 Slice size and outline
 ----------------------
 
-The slice is sized from the first synthesis and placed at 54% utilization,
-where utilization counts cells, taps and macros over the core. Its height is
-fixed at 80 um by the top's column of six slices and five channels of just
-under 12 um.
+The slice is sized for 54% utilization when finished, where utilization
+counts cells, taps and macros over the core. Its height is fixed at 80 um by
+the top's column of six slices and five channels of just under 12 um, which
+gives a core of 292 rows (78.84 um). The width comes from the finished area
+that a layout measured, and the floorplan script checks it against an
+estimate from the synthesized netlist, which must lie within one point of
+54%.
 
 .. list-table::
    :header-rows: 1
@@ -259,35 +262,30 @@ under 12 um.
    * - Item
      - Derivation
      - Area (um2)
-   * - Standard cells
-     - 18,580 cells after synthesis, 5,428 of them flops
-     - 2,745
-   * - Scan flops
-     - 5,428 flops swapped to SDFH, 0.073 um2 more each
-     - 396
-   * - Growth to the finished slice
-     - taps, port buffers, repair, the clock tree and hold buffers, 35% of
-       the two rows above
-     - 1,099
-   * - Macros
-     - 4 x ``fakeram7_64x256`` at 33.25 x 46.8 um and 2 x
-       ``fakeregfile_64x64`` at 8.36 x 28 um
-     - 6,693
-   * - Total finished
-     -
-     - 10,933
-   * - Core at 54%
-     - 10,933 / 0.54, as 292 rows (78.84 um) by 256.82 um
-     - 20,248
+   * - Finished area
+     - the slice of slice-fix-2 finished at 56.0% of a core of 256.82 x
+       78.84 um (20,248 um2)
+     - 11,339
+   * - Core width
+     - 11,339 / 0.54 / 78.84 um gives 266.3 um; 4,905 sites of 0.054 um
+       give 264.87 um, which finishes the same cells at 54.3%
+     - 20,882
    * - Die
      - the core with pin bands of 2.16 um on the short sides and 0.54 um on
-       the long sides, 261.14 x 80.00 um
-     - 20,891
+       the long sides, 269.19 x 80.00 um
+     - 21,535
+   * - Estimate at the floorplan
+     - standard cells of the scan netlist, 2,880 um2 with 5,447 flops, plus
+       397 um2 for their scan twins, grown by 35% for taps, port buffers,
+       repair, the clock tree and hold buffers, plus 6,693 um2 of macros
+       (4 x ``fakeram7_64x256`` at 33.25 x 46.8 um and 2 x
+       ``fakeregfile_64x64`` at 8.36 x 28 um): 53.2% of the core
+     - 11,117
 
-The first outline was sized for 54% at placement with 10% of growth. Its
-clock tree and hold buffers took it to 57.5% (run slice-cts-3), so the
-growth now covers the finished slice. Its tree stage held 54% (runs
-slice-route-3 and slice-route-4).
+The first outline was sized for 54% at placement with 10% of growth, and its
+clock tree and hold buffers took it to 57.5% (run slice-cts-3). The second,
+256.82 um wide, was sized for 54% in the finished slice with 35% of growth,
+and the ECO and fix stages took it to 56.0% (slice-fix-2).
 
 The four 64x256 macros stand along the lower long side in facing pairs, each
 pair at its own end: the write buffer at the media end, since its read data
@@ -335,8 +333,8 @@ Top size and outline
 --------------------
 
 Slices cannot be turned by 90 degrees, so all eight lie with their long side
-along x. The outline is an L cut from a box of 638.28 x 539.84 um, with the notch
-for the link controller in the upper right quadrant (319.14 x 269.92 um). The
+along x. The outline is an L cut from a box of 654.38 x 539.84 um, with the notch
+for the link controller in the upper right quadrant (327.19 x 269.92 um). The
 box follows the slice's size, which the floorplan script reads from the
 slice's abstract.
 
@@ -345,16 +343,16 @@ slice's abstract.
 
    * - Dimension
      - Derivation
-   * - width 638.28 um
-     - 8 um media strip + 261.14 um slice + 50 um spine, twice
+   * - width 654.38 um
+     - 8 um media strip + 269.19 um slice + 50 um spine, twice
    * - height 539.84 um
      - six slices of 80 um and five 11.968 um channels in the left column
-   * - L area 258,427 um2
-     - 344,569 um2 box less the 86,142 um2 notch
-   * - slice area 167,130 um2
+   * - L area 264,945 um2
+     - 353,260 um2 box less the 88,315 um2 notch
+   * - slice area 172,282 um2
      - 65% of the L
    * - hub region
-     - 319.14 x 98 um under the notch, above slices 6 and 7 (80 + 11.968 +
+     - 327.19 x 98 um under the notch, above slices 6 and 7 (80 + 11.968 +
        80 = 171.968 um)
 
 Slices 0 to 5 are stacked in the left column from the top edge down, with
@@ -764,8 +762,8 @@ registered grants (see Units).
    * - ``ENTRIES``
      - 64
      -
-   * - outline at 54%
-     - 261.14 x 80.00 um, 54% after the clock tree
+   * - outline
+     - derived in the section on the slice's size and outline
      -
 
 
@@ -794,8 +792,6 @@ Changes after freeze:
      - the routed slice's sign-off timing report (run slice-route-5): setup
        -286 ps at SS from a ready bit to the tag table's read address
 
-The outline at freeze is a slice of 261.14 x 80.00 um, sized for 54% in the
-finished slice, and an L-shaped top whose box follows from it
-(2 x (8 + 261.14 + 50) = 638.28 um wide and 540 um high, with the notch in the
-upper right quarter). The sign-off limits are kept outside the project, so
+The outline is the one derived in the sections on the slice's and the top's
+size and outline. The sign-off limits are kept outside the project, so
 these figures are given here for them.
