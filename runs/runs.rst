@@ -498,3 +498,13 @@ memory macros rest on their typical-only views and are estimates.
      - 26,558 at 70% of the first pass
      - n/a
      - ``top-mend-1.rst``
+   * - slice-route-12
+     - ``isu_slice``
+     - the same RTL on the 264.87 um core, placement to detailed route through the make flow of commit 4f092b1
+     - +22.5 (extracted)
+     - 0
+     - -16.3 (extracted, FF)
+     - 0 tracks
+     - 0 router after twelve passes
+     - 10,471 (placement)
+     - ``slice-route-12.rst``
