@@ -508,3 +508,13 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after twelve passes
      - 10,471 (placement)
      - ``slice-route-12.rst``
+   * - slice-eco-8
+     - ``isu_slice``
+     - ECO stage, both fix stages, finish and views on slice-route-12 through the make flow of commit 4f092b1
+     - +14.6 (extracted, fix stage)
+     - 0
+     - +5.8 (extracted, FF)
+     - not measured
+     - 0 router after the ECO stage's 9 passes
+     - 11,056 (finished)
+     - ``slice-eco-8.rst``
