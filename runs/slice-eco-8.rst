@@ -57,3 +57,39 @@ repair.
 The finished slice holds 11,056 um2 of cells and macros on a core of
 20,882 um2 (52.9%). The finish read 38 of 6,939 clock network pins over
 60 ps, worst over the corners; sign-off judges clock slew at TT.
+
+Sign-off
+--------
+
+``signoff run signoff/isu_slice.toml -j 6 --record`` on the finished slice
+ended SIGNOFF FAIL: 27 checks passed, slack (setup +13.4 ps at SS, hold
++5.8 ps at FF), DRC, LVS, gate simulation and routing among them, and two
+failed:
+
+- ``ir``: static drop 0.890% on VDD and 0.760% on VSS against 0.75%, at one
+  spot right of the tag table's upper right corner (257.6, 52.1 um, at
+  ``clkbuf_macro_16`` and ``hold17899``). Binned by 10 um columns, every
+  other column of the slice stays under 0.52%. The M5 and M6 straps there
+  stand at their regular 5.4 um pitch (read from the database). slice-fix-2
+  read 0.611% and 0.459%.
+- ``clocks``: port skew of ``core_clk`` 72.2 ps at SS (70.0 at TT, 70.2 at
+  FF) against 62.5 ps, 485 of 2,507 port registers over at SS. The latest
+  are the request ingress registers at the top port: ``ingress_data``
+  (mean 412 ps), ``ingress_dpa`` (428 ps) and ``ingress_tag`` (436 ps),
+  against a mean over all port registers of 378.6 ps. The first fix stage
+  gave the clock cells above them a faster threshold voltage in six rounds
+  and stopped at 78.9 ps from its own mean, with no cell above them left to
+  speed up.
+
+Own checks on the finished slice:
+
+- ``make slack-correlation LEVEL=isu_slice``: passed; every stage is
+  pessimistic against the routed slice, worst -5.5 ps (hold at global
+  route).
+- ``make tech-fit`` on the final database: failed, M5 capacitance of the
+  set-up 5.02% above extraction over 396 nets; the other layers lie within
+  2.91%.
+- ``make slvt-share-slice``: 1,910 of 30,024 standard cells SLVT, 6.36%
+  against 35%, passed.
+- ``scripts/check_floorplan.tcl`` on the final database: passed, 52.9%
+  utilization.
