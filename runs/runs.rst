@@ -518,3 +518,13 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after the ECO stage's 9 passes
      - 11,056 (finished)
      - ``slice-eco-8.rst``
+   * - top-route-5
+     - ``isu_top``
+     - the same RTL on the 264.87 um slice with edge blockages, placement to detailed route on the views of slice-route-12's global route, through the make flow of commit 4f092b1
+     - -7.4 (global route)
+     - -0.0
+     - +10.4 (global route, estimate)
+     - 0 tracks
+     - 23 router after twenty passes, all but one at the notch's M2S pins
+     - 180,608 (placement)
+     - ``top-route-5.rst``
