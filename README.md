@@ -22,28 +22,38 @@ cycles. The RTL was frozen at commit 90a0924 (Lewisia-ISU plan, RTL freeze);
 the pick register of commit b569028 and these mends are the changes after
 freeze, each with its reason in the plan and the design review.
 
-Both levels of this RTL are laid out to GDS, from the layout flow of commit
-018528d. The slice (slice-fix-2) is signed off: `signoff run` with
-`--record` gave SIGNOFF PASS on 29 checks, with setup met by 13.3 ps at SS
-and hold by 6.3 ps at FF. The top (top-eco-6) meets setup by 11.6 ps and
-hold by 8.9 ps on its extraction and the finished slice's views. In its
+The last finished layout of both levels is slice-fix-2 with top-eco-6, from
+the layout flow of commit 018528d, and the figures in the table below are
+those of that pair. The slice (slice-fix-2) is signed off: `signoff run`
+with `--record` gave SIGNOFF PASS on 29 checks, with setup met by 13.3 ps
+at SS and hold by 6.3 ps at FF. The top (top-eco-6) meets setup by 11.6 ps
+and hold by 8.9 ps on its extraction and the finished slice's views. In its
 whole sign-off run (`--record`, ten jobs) 29 checks passed, DRC, LVS, gate
 simulation, slack, clocks and IR drop among them, and the verdict is
-SIGNOFF OPEN on routing alone. Two router markers remain where
-wires meet the edge of an obstruction, one at `u_slice4`'s right edge and
-one on the notch's left edge. They stand in `signoff/pending` as
-`isu_top:routing`.
+SIGNOFF OPEN on routing alone: two router markers where wires meet the edge
+of an obstruction, one at `u_slice4`'s right edge and one on the notch's
+left edge. On that pair flat timing misses by 36.2 ps of setup and 11.0 ps
+of hold, every miss across a slice boundary, the top's slack correlation is
+57.5 ps optimistic at global route, its M6 capacitance is 6.24% off the
+fitted set-up, the slice's final utilization is 56.0% against 54% within 2
+points, and the clock tree check finds clock network pins over the 60 ps
+slew limit at TT in both levels.
 
-The project's own checks on this layout pass for scan flush and four-state
-reset of both levels, the SLVT share and the IR drop shared between the
-levels (1.34% on VDD and 1.10% on VSS against 2.5%). Flat timing misses by 36.2 ps
-of setup and 11.0 ps of hold, every miss across a slice boundary, where the
-slice's views read about 20 ps better than the flat netlists. The clock
-tree check finds clock network pins over the 60 ps slew limit at TT in both
-levels, the top's slack correlation is 57.5 ps optimistic at global route,
-its M6 capacitance is 6.24% off the fitted set-up, and the slice's final
-utilization is 56.0% against 54% within 2 points. `signoff/pending` lists
-each of these with its figure.
+The flow at head (commits 18dfcce to 4f092b1) mends those misses where it
+can: a slice core of 264.87 um, routing blockages along the slices' pin
+edges and the notch in the top's floorplan, hold views of the slice from its
+earliest arrivals for the top's min delays, view setup arcs for an 80 ps
+input transition, and removal of buffers that drive no load. Its slice is
+finished (slice-route-12 and slice-eco-8): setup +13.4 ps at SS and hold
++5.8 ps at FF at sign-off, no router violation, 52.9% utilization, slack
+correlation passed. Its sign-off is SIGNOFF FAIL on two checks, IR drop at
+one spot beside the tag table (0.890% against 0.75%) and `core_clk` port
+skew of the request ingress registers (72.2 ps against 62.5 ps), and its M5
+capacitance is 5.02% off the fitted set-up. The top on that slice has not
+finished (top-route-5), so flat timing, the top's sign-off and the checks of
+both levels together have not run on the new layout. `signoff/pending`
+lists each open item with its figure; the new slice's two sign-off misses
+stand there as `isu_slice:ir` and `isu_slice:clocks`.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
 routes the top again with the router kept off its last markers. It runs at
