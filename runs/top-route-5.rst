@@ -55,3 +55,35 @@ over is an M3 spacing at (315.7, 288.4) um. The strips along the slices'
 edges and the notch's lower edge carry none. The ECO stage routes every net
 again from the guides (top-eco-7), and whether its longer run clears the
 notch's pins is taken from there.
+
+Checks on the routed top, ahead of its ECO stage
+------------------------------------------------
+
+These ran on the routed database of this run, with a netlist and an
+extraction written from it by a scratch script outside the repository, and
+the finished slice of slice-eco-8. They are trials of the checks on a top
+that its ECO and fix stages have not yet repaired, not the checks of record.
+
+- ``make tech-fit`` on the routed top: M6 capacitance of the set-up 7.50%
+  below extraction over 891 nets, M7 3.58%, the rest within 2.47%
+  (top-eco-6: M6 6.24%).
+- ``make slack-correlation LEVEL=isu_top`` with the routed top in place of
+  the final one: placement and the tree pass; at global route 43 of the 200
+  worst setup endpoints are more than 25 ps optimistic, worst 49.7 ps at
+  ``host_drs_data[82]``, then the DRS FIFO's entries of ``u_merge_hub`` and
+  the FIFO entries of ``u_merge_lower_first``. At
+  ``u_merge_hub.u_drs_fifo.entry[31]`` (143.9 ps at global route, 100.7 ps
+  routed) the data arrives at the same time in both (1,735.3 and
+  1,734.1 ps); the launch from ``u_merge_hub.u_arbiter.grant[2]`` on the
+  register tree (``core_clk_regs``) comes 47.4 ps earlier once routed, and
+  the capture on the DRS FIFO's gated branch (``clkbuf_0_core_clk``, behind
+  the repeater ``wire26848``) comes earlier by more. The estimate's error
+  therefore lies in the clock tree's branches at global route, not in the
+  data path. Hold at global route passes.
+- ``make flat-timing`` in ``func`` at FF: worst hold -37.3 ps over 511
+  endpoints, all across a slice boundary; the worst 20 are media response
+  data from ``media6_rsp_data`` into ``u_slice6``'s response registers. The
+  top timed through the finished slice's hold view gives -30.5 ps on the
+  worst of them, so the view reads that input 6.8 ps better than the flat
+  netlists. The top's ECO stage repairs hold on those views to a margin of
+  10 ps.
