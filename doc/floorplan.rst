@@ -5,9 +5,8 @@ Lewisia-ISU is laid out as two levels. The slice ``isu_slice`` is hardened once
 and placed eight times in the L-shaped top ``isu_top``. Both floorplans are
 built by the scripts in ``flow/slice`` and ``flow/top``, which find every macro,
 slice and port by query, and ``scripts/check_floorplan.tcl`` holds the placed
-databases to the rules below. All figures are from the first placement of the
-first synthesis, at the slow corner (SS, 0.63 V, 100 C) with placement
-parasitics and ideal clocks. The macros have a typical view only, so figures
+databases to the rules below. Each figure names the run that made it; slack
+is at the slow corner (SS, 0.63 V, 100 C). The macros have a typical view only, so figures
 on paths through them are estimates.
 
 Slice
@@ -310,30 +309,25 @@ Global placement is timed and routability driven at a target density of 0.5,
 with the scan enable held at 0 and the age matrix region in place. Repair
 then frees the scan enable, so that its net is built as a fanout tree (at
 most 24 loads a driver), and holds it at 0 again for setup repair to the
-set-up's placement margin (60 ps in run slice-route-4).
+set-up's placement margin (205 ps).
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run slice-route-4)
+   * - figure (run slice-route-12)
      - value
    * - die
-     - 261.14 x 80.00 um
+     - 269.19 x 80.00 um
    * - core
-     - 256.82 x 78.84 um
+     - 264.87 x 78.84 um
    * - utilization, placed and after the tree
-     - 50.8% and 53.5%
+     - 50% and 52%
    * - worst setup slack, SS, placement parasitics
-     - +74.3 ps
+     - +198.7 ps
    * - global route overflow
-     - 1,217 tracks
-   * - worst setup slack, SS, at global route
-     - -268.2 ps, on the pick
-
-The overflow and the pick path are the open problems of the slice. The
-request and response data (1,024 bits) cross every macro column, and the
-pick's wires detour through the matrix's congested column, so placement's
-estimate of that path is about 340 ps optimistic.
+     - 0 tracks
+   * - worst setup slack, SS, at global route after repair
+     - -20.6 ps
 
 Top
 ---
@@ -638,14 +632,14 @@ insertion is left out, so slice clocks are ideal like the top's.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run top-place-2)
+   * - figure (run top-route-5)
      - value
    * - box
-     - 638.28 x 540.00 um, notch 319.14 x 270 um
+     - 654.38 x 539.84 um, notch 327.19 x 269.92 um
    * - scan chains 5 to 10 and 11
-     - 1,924 or 1,925 registers each, and 117
+     - 1,926 or 1,927 registers each, and 117
    * - worst setup slack, SS
-     - +60 ps
+     - +108.5 ps
    * - total negative slack, SS
      - 0
 
