@@ -15,13 +15,20 @@
 #     same strip keeps cells, whose pins the blocked layers would reach,
 #     off it. The long edges hold no pins, nothing inside a slice is reached
 #     across them, and M7 crosses them, so they get none;
-#   - the notch's left edge (M2S pins on M4 and M6): M2, M3, M5 and M7;
+#   - the notch's left edge (M2S pins on M4 and M6): M2 and M3;
 #   - the notch's lower edge (ring, completion, clock, reset and scan pins on
 #     M5): M2, M3, M4, M6 and M7.
 #
 # The notch's strips lie inside the core's 2.16 um band along the notch,
-# where no row stands. The caller has read the database; the blockages stay
-# in it through every later stage. EDGE_STRIP_UM sets the strip's width.
+# where no row stands. Unlike a slice's pins, which lie inside the slice's
+# obstruction, the top's own pins on the notch's edges are 0.24 um long and
+# lie inside the strip, so a strip on a layer next to a pin's layer takes away
+# every via onto it. With M5 and M7 blocked at the left edge, top-route-5's
+# detailed route left 22 spacing markers where wires reached the 650 dense
+# M2S pins in their own layer. Those layers stay open there, so that M4 pins
+# are reached from M5 and M6 pins from M5 and M7. The lower edge's pins,
+# reached in their own layer only, left no marker there. The caller has read
+# the database; the blockages stay in it through every later stage. EDGE_STRIP_UM sets the strip's width.
 
 set edge_strip_um [expr {[info exists ::env(EDGE_STRIP_UM)] ? $::env(EDGE_STRIP_UM) : 0.3}]
 
@@ -83,7 +90,7 @@ proc edge_blockages {strip_um} {
     error "edge blockages: the floorplan has no notch obstruction"
   }
   lassign $notch notch_x notch_y
-  foreach layer {M2 M3 M5 M7} {
+  foreach layer {M2 M3} {
     apply $block_layer $layer [expr {$notch_x - $strip}] [expr {$notch_y - $strip}] $notch_x [$die yMax]
   }
   foreach layer {M2 M3 M4 M6 M7} {
