@@ -370,6 +370,17 @@ corner on M4 and M6 at two tracks. The ring pins, the S2M pins, then clocks,
 resets and scan fill the notch's bottom edge rightward from the corner on M5 at
 two tracks.
 
+Edge blockages
+~~~~~~~~~~~~~~
+
+Before placement, ``flow/top/edge_blockages.tcl`` blocks strips of 0.3 um
+along the obstructions' edges on the routing layers that carry no pin there,
+so that no wire meets an edge: outside each slice's left and right edges
+M2, M3 and M5, with M7 on both sides and a placement blockage outside; at
+the notch's left edge M2 and M3, which leave the M2S pins their vias from M5
+and M7; at the notch's bottom edge M2, M3, M4, M6 and M7. The script's
+comments give the markers that each strip answers.
+
 Power grid
 ~~~~~~~~~~
 

@@ -28,7 +28,8 @@
 # M2S pins in their own layer. Those layers stay open there, so that M4 pins
 # are reached from M5 and M6 pins from M5 and M7. The lower edge's pins,
 # reached in their own layer only, left no marker there. The caller has read
-# the database; the blockages stay in it through every later stage. EDGE_STRIP_UM sets the strip's width.
+# the database; the blockages stay in it through every later stage.
+# EDGE_STRIP_UM sets the strip's width.
 
 set edge_strip_um [expr {[info exists ::env(EDGE_STRIP_UM)] ? $::env(EDGE_STRIP_UM) : 0.3}]
 
