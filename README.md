@@ -39,9 +39,9 @@ fitted set-up, the slice's final utilization is 56.0% against 54% within 2
 points, and the clock tree check finds clock network pins over the 60 ps
 slew limit at TT in both levels.
 
-The flow at head (commits 18dfcce to 4f092b1) mends those misses where it
-can: a slice core of 264.87 um, routing blockages along the slices' pin
-edges and the notch in the top's floorplan, hold views of the slice from its
+The flow of commits 18dfcce to 4f092b1 mends those misses where it can: a
+slice core of 264.87 um, routing blockages along the slices' pin edges and
+the notch in the top's floorplan, hold views of the slice from its
 earliest arrivals for the top's min delays, view setup arcs for an 80 ps
 input transition, and removal of buffers that drive no load. Its slice is
 finished (slice-route-12 and slice-eco-8): setup +13.4 ps at SS and hold
@@ -49,11 +49,14 @@ finished (slice-route-12 and slice-eco-8): setup +13.4 ps at SS and hold
 correlation passed. Its sign-off is SIGNOFF FAIL on two checks, IR drop at
 one spot beside the tag table (0.890% against 0.75%) and `core_clk` port
 skew of the request ingress registers (72.2 ps against 62.5 ps), and its M5
-capacitance is 5.02% off the fitted set-up. The top on that slice has not
-finished (top-route-5), so flat timing, the top's sign-off and the checks of
+capacitance is 5.02% off the fitted set-up. The top on that slice is routed
+(top-route-5) but has not finished, so flat timing, the top's sign-off and the checks of
 both levels together have not run on the new layout. `signoff/pending`
 lists each open item with its figure; the new slice's two sign-off misses
-stand there as `isu_slice:ir` and `isu_slice:clocks`.
+stand there as `isu_slice:ir` and `isu_slice:clocks`. Since that run the
+flow at head keeps only M2 and M3 off the strip along the notch's left edge
+(commit c6a37f6), where the M5 and M7 strip had taken away every via onto
+the M2S pins; no layout has been built with it yet.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
 routes the top again with the router kept off its last markers. It runs at
