@@ -533,6 +533,15 @@ The listing below is that of top-eco-6 and slice-fix-2.
      -
      - checksums of the files above
 
+The flow at head adds a hold view beside each Liberty view of both levels,
+``isu_slice_CORNER_hold.lib`` and ``isu_top_CORNER_hold.lib``, and lists
+them in ``SHA256SUMS``. Its clocked output arcs come from the earliest
+arrivals with a 10 ps clock edge, and its input checks from inputs that
+switch in no time (``flow/slice/view_models.tcl``); chip-level timing reads
+it for min delays and the view for max delays, as the top's own stages read
+the slice's. The listing above, of top-eco-6, was built before that and has
+no hold views.
+
 Chip-level timing can use the top's Liberty alone, or both netlists with
 both extractions, the slice's read once for each of the eight instances.
 The two do not agree at the slice boundary, as Port budgets shows, and the
