@@ -276,8 +276,12 @@ Power grid
      - 0.288
      - 5.4
 
-M5 crosses the macros and drops onto their M4 supply stripes. Nothing above M6
-is used, and signals route on M2 to M6. Taps stand every 25 um in each row.
+M5 crosses the macros and drops onto their M4 supply stripes. A row piece
+between two macros narrower than 9.5 um gets an M5 pair in its middle, and
+a wider piece beside a macro whose first regular pair lies more than half a
+pitch from its end gets a pair 0.3 um from that end, so that no row end is
+fed along its rails alone from afar. Nothing above M6 is used, and signals
+route on M2 to M6. Taps stand every 25 um in each row.
 
 Scan
 ~~~~

@@ -35,6 +35,62 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
       -offset [expr {$middle / $units - 0.156}] -number_of_straps 1
   }
 }
+# A row piece beside a macro ends at the macro's halo, where a regular strap
+# pair may stand with no rail under it; the piece's end is then fed along
+# its M1 and M2 rails from a pair up to a pitch away. On slice-eco-8 the row
+# piece right of the tag table began 4.6 um from its first pair, and the
+# macro's clock leaf buffer and hold buffers at its end dropped 0.890% of
+# VDD where the rest of the slice stayed under 0.52%. Each end of a row piece
+# beside a macro whose nearest regular pair lies more than half a pitch in
+# gets a pair of its own 0.3 um from the end. Pieces narrower than 9.5 um
+# between two macros have their pair in the middle (above), and none stands
+# between macros whose halos meet.
+set halo 2.0
+set pitch 5.4
+set first_offset 0.3
+set pair_width 0.312
+set core_right [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  # right end of the piece on the left, left end of the piece on the right
+  foreach {end side} [list [expr {[$box xMin] / double($units) - $halo}] left \
+                           [expr {[$box xMax] / double($units) + $halo}] right] {
+    set local [expr {$end - $core_left / double($units)}]
+    if {$local <= 0 || $end >= $core_right / double($units)} continue
+    # the gap to the next macro on that side, or to the core's edge
+    if {$side eq "right"} {
+      set gap [expr {($core_right - [$box xMax]) / double($units) + $halo}]
+    } else {
+      set gap [expr {([$box xMin] - $core_left) / double($units) + $halo}]
+    }
+    foreach other $edges {
+      lassign $other other_left other_right
+      if {$side eq "right" && $other_left >= [$box xMax]} {
+        set gap [expr {min($gap, ($other_left - [$box xMax]) / double($units))}]
+      }
+      if {$side eq "left" && $other_right <= [$box xMin]} {
+        set gap [expr {min($gap, ([$box xMin] - $other_right) / double($units))}]
+      }
+    }
+    if {$gap < 9.5} continue
+    if {$side eq "right"} {
+      set next [expr {$first_offset + ceil(($local - $first_offset) / $pitch) * $pitch}]
+      set inside [expr {$next - $local}]
+      set offset [expr {$local + 0.3}]
+    } else {
+      set next [expr {$first_offset + floor(($local - $pair_width - $first_offset) / $pitch) * $pitch}]
+      set inside [expr {$local - $pair_width - $next}]
+      set offset [expr {$local - 0.3 - $pair_width}]
+    }
+    if {$inside > $pitch / 2.0} {
+      puts [format "pdn: %s of %s: first pair %.2f um in, a pair added at %.3f um" \
+        $side [$inst getName] $inside $offset]
+      add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch \
+        -offset $offset -number_of_straps 1
+    }
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
