@@ -368,51 +368,55 @@ from extraction, or when the database or the set-up is missing.
    * - M2
      - 0.04623
      - 0.1845
-     - 0.03015
-     - 0.1904
-     - 0.03021
-     - 0.1798
+     - 0.02989
+     - 0.1848
+     - 0.03019
+     - 0.1746
    * - M3
      - 0.03633
      - 0.1540
-     - 0.03181
-     - 0.1929
-     - 0.03158
-     - 0.1733
+     - 0.03184
+     - 0.1883
+     - 0.03161
+     - 0.1762
    * - M4
      - 0.02031
      - 0.1894
-     - 0.01822
-     - 0.2119
-     - 0.01821
-     - 0.1963
+     - 0.01813
+     - 0.2115
+     - 0.01825
+     - 0.1967
    * - M5
      - 0.01930
      - 0.1716
-     - 0.01910
-     - 0.2182
+     - 0.01913
+     - 0.2069
      - 0.01904
-     - 0.2093
+     - 0.2108
    * - M6
      - 0.01186
      - 0.1761
-     - 0.01194
-     - 0.2274
-     - 0.01205
-     - 0.1744
+     - 0.01192
+     - 0.2215
+     - 0.01212
+     - 0.1902
    * - M7
      - 0.01253
      - 0.1470
      - platform
      - platform
-     - 0.01254
-     - 0.2193
+     - 0.01255
+     - 0.2268
 
-The slice's values come from run slice-route-7 and the top's from run
-top-route-2. M1 keeps the platform's resistance and a capacitance of
-1e-10 fF/um, and the vias keep the platform's resistance.
+The slice's values come from the finished slice of slice-eco-8 and the
+top's from the routed top of top-route-5, ahead of its ECO stage. They
+replace values fitted on slice-route-7 and top-route-2, against which
+slice-eco-8 read M5 capacitance 5.02% above extraction and top-route-5 read
+M6 capacitance 7.50% below it; no layout has been built with them yet. M1
+keeps the platform's resistance and a capacitance of 1e-10 fF/um, and the
+vias keep the platform's resistance.
 
-.. list-table:: Error against extraction, resistance and capacitance in %
+.. list-table:: Error against extraction, resistance and capacitance in %, on slice-route-7 and top-route-2 with the values fitted there
    :header-rows: 1
 
    * - Layer
