@@ -53,10 +53,14 @@ capacitance is 5.02% off the fitted set-up. The top on that slice is routed
 (top-route-5) but has not finished, so flat timing, the top's sign-off and the checks of
 both levels together have not run on the new layout. `signoff/pending`
 lists each open item with its figure; the new slice's two sign-off misses
-stand there as `isu_slice:ir` and `isu_slice:clocks`. Since that run the
+stand there as `isu_slice:ir` and `isu_slice:clocks`. Since those runs the
 flow at head keeps only M2 and M3 off the strip along the notch's left edge
 (commit c6a37f6), where the M5 and M7 strip had taken away every via onto
-the M2S pins; no layout has been built with it yet.
+the M2S pins; gives a slice row piece beside a macro an M5 strap pair near
+its end (commit e2424fc), for the IR drop beside the tag table; and reads
+layer values fitted on slice-eco-8 and top-route-5 (commit ea9cf5c). No
+layout has been built with these yet, and the port skew of the slice's
+ingress registers has no mend yet.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
 routes the top again with the router kept off its last markers. It runs at
