@@ -93,3 +93,10 @@ Own checks on the finished slice:
   against 35%, passed.
 - ``scripts/check_floorplan.tcl`` on the final database: passed, 52.9%
   utilization.
+
+The late ingress registers hang under the feeder ``clkbuf_feed_12``, which
+the tree stage put on the tree's first level (``clkbuf_1_1_0_core_clk``)
+through its repeater ``clkbuf_feed_12_repeat``. On the final database at SS
+that repeater takes 96.4 ps over its long wire, where the feeder placement
+counts one tree stage for a repeater, and ``u_request.ingress_data[281]`` is
+clocked at 420.2 ps against 334.3 ps for ``u_completion.cpl_data[10]``.
