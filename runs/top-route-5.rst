@@ -87,3 +87,8 @@ that its ECO and fix stages have not yet repaired, not the checks of record.
   worst of them, so the view reads that input 6.8 ps better than the flat
   netlists. The top's ECO stage repairs hold on those views to a margin of
   10 ps.
+- ``make flat-timing`` in ``shift`` at FF: worst hold -54.0 ps over 1,642
+  endpoints, all across a slice boundary. In ``func`` at SS: worst setup
+  -17.3 ps on 8 endpoints, from ``u_slice6``'s ``cpl_valid`` register into
+  the merge hub's arbiter grants, the paths on which the top's ECO stage
+  reads -36.0 ps before its repair.
