@@ -90,5 +90,6 @@ that its ECO and fix stages have not yet repaired, not the checks of record.
 - ``make flat-timing`` in ``shift`` at FF: worst hold -54.0 ps over 1,642
   endpoints, all across a slice boundary. In ``func`` at SS: worst setup
   -17.3 ps on 8 endpoints, from ``u_slice6``'s ``cpl_valid`` register into
-  the merge hub's arbiter grants, the paths on which the top's ECO stage
-  reads -36.0 ps before its repair.
+  the merge hub's arbiter grants. The top's ECO stage reads -36.0 ps of
+  setup on its own extraction before its repair; which path that is was not
+  read.
