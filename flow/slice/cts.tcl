@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm core_clk] getNet]
 set tree_master [[ord::get_db] findMaster [lindex [lsearch -all -inline $tech::clock_buffers BUFx12*] 0]]
+set delay_master [[ord::get_db] findMaster [lindex [lsearch -all -inline $tech::clock_buffers BUFx4*] 0]]
 
 # The scan enable stays free, so that hold repair also covers the shift paths
 # of the chains.
@@ -352,10 +353,23 @@ proc tree_pins {nets} {
 
 # the net whose nearest pin to (x, y) best meets the target, skipping full
 # nets, with its cost and that pin's place
-# A pin over 60 um away will get a repeater, one tree stage, ahead of the
-# hung buffer, which left registers up to 130 ps after the free registers in
-# slice-route-9 when the choice ignored it.
-proc best_net {pins x y target full repeat_ps} {
+# A pin over 60 um away will get a repeater ahead of the hung buffer, which
+# left registers up to 130 ps after the free registers in slice-route-9 when
+# the choice ignored it. Its delay is counted by the repeater model {base
+# per_um}: base ps and per_um ps for each um from the pin to the buffer (see
+# the repeaters below).
+proc repeat_delay {model distance} {
+  lassign $model base per_um
+  return [expr {$base + $per_um * $distance}]
+}
+
+# A net that is early for a buffer can take it behind up to three delay
+# stages, each counted at the delay model's ps, at 2 ps of cost each. In a
+# trial without them, a feeder at the slice's right edge had only the clock
+# entry net, 88 ps early, and a tree net 80 ps late within reach, since the
+# net between them had its four buffers. With stages given, only those
+# stages are tried.
+proc best_net {pins x y target full repeat_model delay_ps {stages {0 1 2 3}}} {
   set best ""
   set best_cost ""
   dict for {net points} $pins {
@@ -371,75 +385,96 @@ proc best_net {pins x y target full repeat_ps} {
       }
     }
     if {$nearest > 60.0} {
-      set nearest_arrival [expr {$nearest_arrival + $repeat_ps}]
+      set nearest_arrival [expr {$nearest_arrival + [repeat_delay $repeat_model $nearest]}]
     }
-    set cost [expr {abs($nearest_arrival - $target) + 0.25 * $nearest}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best [list $net $cost $nearest_x $nearest_y]
-      set best_cost $cost
+    foreach count $stages {
+      set cost [expr {abs($nearest_arrival + $count * $delay_ps - $target) + 0.25 * $nearest + 2.0 * $count}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $net $cost $nearest_x $nearest_y $count]
+        set best_cost $cost
+      }
     }
   }
   return $best
 }
 
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set nets [tree_nets $clock_net]
-  set free_mean [mean_arrival [free_registers $nets]]
-  if {$round == 0} {
-    set stages {}
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set name [[$driver getInst] getName]
-      lappend stages [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
-        - [get_property [get_pins $name/A] arrival_max_rise]}]
-    }
-    set stage_ps [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
-  }
-  set pins [tree_pins $nets]
-  set taken [dict create]
-  foreach {feeder sinks levels} $hung {
-    set net [[$feeder findITerm A] getNet]
-    if {$net ne "NULL"} {
-      dict incr taken $net
-    }
-  }
-  set moved 0
-  foreach {feeder sinks levels} $hung {
-    set input [$feeder findITerm A]
-    set current [$input getNet]
-    if {$current eq "NULL"} {
-      set delay [expr {$levels * $stage_ps}]
-    } else {
-      set delay [expr {[mean_arrival $sinks] - [get_property [get_pins [$feeder getName]/A] arrival_max_rise]}]
-    }
-    set full [dict keys [dict filter $taken script {net count} {expr {$count >= 4 && $net ne $current}}]]
-    lassign [$feeder getLocation] x y
-    set target [expr {$free_mean - $delay}]
-    lassign [best_net $pins $x $y $target $full $stage_ps] best best_cost
-    if {$current ne "NULL"} {
-      lassign [best_net [dict filter $pins key $current] $x $y $target {} $stage_ps] - current_cost
-      if {$current_cost - $best_cost < 5.0} continue
-      $input disconnect
-      dict incr taken $current -1
-    }
-    $input connect $best
-    dict incr taken $best
-    incr moved
-  }
-  puts [format "cts: round %d, free registers at %.1f ps, %d buffers hung" $round $free_mean $moved]
-  if {$moved == 0} break
-}
-
 # repeaters on long input wires
 # A hung buffer more than 60 um from the nearest tree pin of its net gets a
 # repeater halfway, since that wire alone gave up to 133 ps of slew at the
-# typical corner. The choice of net above has counted its delay.
-set repeated 0
-foreach {feeder sinks levels} $hung {
+# typical corner. The repeater goes in as soon as the buffer is hung, so
+# that every round measures the tree as it will stay: in a trial that hung
+# the buffers without their repeaters, their long wires loaded the tree and
+# put the free registers 45 ps later than with the repeaters in, and the
+# ingress data registers ended 81 ps after the mean of the port registers.
+# The repeater's delay, from the arrival at the nearest pin of its net to
+# that at the hung buffer's input, is counted by the repeater model. The
+# first round counts one tree stage. Each later round measures the
+# repeaters in place and takes their delay above one tree stage for each um
+# of wire: in slice-eco-8 a repeater counted as one tree stage took 96.4 ps
+# at SS, and the registers below it came 72 ps after the mean of the port
+# registers.
+proc repeater_of {feeder} {
+  global block
+  return [$block findInst [$feeder getName]_repeat]
+}
+
+# the delay stages ahead of a hung buffer, from the first
+proc delay_stages {feeder} {
+  global block
+  set found {}
+  for {set count 0} {1} {incr count} {
+    set stage [$block findInst [$feeder getName]_delay_$count]
+    if {$stage eq "NULL"} break
+    lappend found $stage
+  }
+  return $found
+}
+
+# the net that a hung buffer, its delay stages or its repeater take their
+# clock from
+proc hung_net {feeder} {
+  set repeater [repeater_of $feeder]
+  if {$repeater ne "NULL"} {
+    return [[$repeater findITerm A] getNet]
+  }
+  set stages [delay_stages $feeder]
+  if {[llength $stages] > 0} {
+    return [[[lindex $stages 0] findITerm A] getNet]
+  }
+  return [[$feeder findITerm A] getNet]
+}
+
+proc unhang {feeder} {
   set input [$feeder findITerm A]
-  set net [$input getNet]
+  foreach cell [concat [delay_stages $feeder] [list [repeater_of $feeder]]] {
+    if {$cell eq "NULL"} continue
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+}
+
+# puts a new cell ahead of a buffer's input, its own input left open
+proc insert_ahead {input master name x y} {
+  global block
+  set cell [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block clknet_$name]
+  $output setSigType CLOCK
+  [$cell findITerm Y] connect $output
+  $input connect $output
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# hangs a buffer on a net behind its delay stages, with a repeater ahead of
+# them where its nearest tree pin is over 60 um away
+proc hang {feeder net count} {
+  global block units tree_master delay_master
+  set input [$feeder findITerm A]
   lassign [$feeder getLocation] x y
   set nearest ""
   foreach iterm [$net getITerms] {
@@ -452,19 +487,140 @@ foreach {feeder sinks levels} $hung {
       set nearest_y $pin_y
     }
   }
-  if {$nearest <= 60 * $units} continue
-  set repeater [odb::dbInst_create $block $tree_master [$feeder getName]_repeat]
-  set repeat_net [odb::dbNet_create $block clknet_[$feeder getName]_repeat]
-  $repeat_net setSigType CLOCK
-  $input disconnect
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $repeat_net
-  $input connect $repeat_net
-  $repeater setLocation [expr {($x + $nearest_x) / 2}] [expr {($y + $nearest_y) / 2}]
-  $repeater setPlacementStatus PLACED
-  incr repeated
+  # from the buffer back to the net
+  for {set stage [expr {$count - 1}]} {$stage >= 0} {incr stage -1} {
+    set cell [insert_ahead $input $delay_master [$feeder getName]_delay_$stage $x $y]
+    set input [$cell findITerm A]
+  }
+  if {$nearest > 60 * $units} {
+    set cell [insert_ahead $input $tree_master [$feeder getName]_repeat \
+      [expr {($x + $nearest_x) / 2}] [expr {($y + $nearest_y) / 2}]]
+    set input [$cell findITerm A]
+  }
+  $input connect $net
 }
-puts "cts: $repeated repeaters on long input wires"
+
+# {repeater distance measured} of every hung buffer with a repeater, the
+# delay from the nearest pin of its net to the input after it
+proc measure_repeaters {hung} {
+  global units
+  set found {}
+  foreach {feeder sinks levels} $hung {
+    set repeater [repeater_of $feeder]
+    if {$repeater eq "NULL"} continue
+    lassign [$feeder getLocation] x y
+    set nearest ""
+    foreach iterm [[[$repeater findITerm A] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^clkbuf_(gate|feed|macro)_} [$inst getName]]} continue
+      lassign [$inst getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_pin [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set next [lindex [delay_stages $feeder] 0]
+    set next_pin [expr {$next eq "" ? [$feeder getName] : [$next getName]}]/A
+    lappend found $repeater [expr {double($nearest) / $units}] \
+      [expr {[get_property [get_pins $next_pin] arrival_max_rise] \
+        - [get_property [get_pins $nearest_pin] arrival_max_rise]}]
+  }
+  return $found
+}
+
+# the delay of every delay stage, from its input to the next input
+proc measure_stages {hung} {
+  set found {}
+  foreach {feeder sinks levels} $hung {
+    set stages [delay_stages $feeder]
+    if {[llength $stages] == 0} continue
+    foreach stage $stages next [concat [lrange $stages 1 end] [list $feeder]] {
+      lappend found [expr {[get_property [get_pins [$next getName]/A] arrival_max_rise] \
+        - [get_property [get_pins [$stage getName]/A] arrival_max_rise]}]
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set nets [tree_nets $clock_net]
+  set free_mean [mean_arrival [free_registers $nets]]
+  if {![info exists stage_ps]} {
+    set stages {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set name [[$driver getInst] getName]
+      lappend stages [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
+        - [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+    set stage_ps [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+    set repeat_model [list $stage_ps 0.0]
+    set delay_ps $stage_ps
+  }
+  set stage_delays [measure_stages $hung]
+  if {[llength $stage_delays] > 0} {
+    set delay_ps [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+  }
+  set measured [measure_repeaters $hung]
+  if {[llength $measured] > 0} {
+    set excess 0.0
+    set span 0.0
+    foreach {repeater distance delay} $measured {
+      set excess [expr {$excess + $delay - $stage_ps}]
+      set span [expr {$span + $distance}]
+    }
+    set repeat_model [list $stage_ps [expr {max(0.0, $excess / $span)}]]
+  }
+  set pins [tree_pins $nets]
+  set taken [dict create]
+  foreach {feeder sinks levels} $hung {
+    set net [hung_net $feeder]
+    if {$net ne "NULL"} {
+      dict incr taken $net
+    }
+  }
+  set moved 0
+  foreach {feeder sinks levels} $hung {
+    set current [hung_net $feeder]
+    if {$current eq "NULL"} {
+      set delay [expr {$levels * $stage_ps}]
+    } else {
+      set delay [expr {[mean_arrival $sinks] - [get_property [get_pins [$feeder getName]/A] arrival_max_rise]}]
+    }
+    set full [dict keys [dict filter $taken script {net count} {expr {$count >= 4 && $net ne $current}}]]
+    lassign [$feeder getLocation] x y
+    set target [expr {$free_mean - $delay}]
+    lassign [best_net $pins $x $y $target $full $repeat_model $delay_ps] best best_cost - - count
+    if {$current ne "NULL"} {
+      lassign [best_net [dict filter $pins key $current] $x $y $target {} $repeat_model $delay_ps \
+        [list [llength [delay_stages $feeder]]]] - current_cost
+      if {$current_cost - $best_cost < 5.0} continue
+      dict incr taken $current -1
+    }
+    unhang $feeder
+    hang $feeder $best $count
+    dict incr taken $best
+    incr moved
+    puts [format "cts: round %d, %s to %s behind %d delay stages, target %.1f ps, cost %.1f ps" $round \
+      [$feeder getName] [$best getName] $count $target $best_cost]
+  }
+  puts [format "cts: round %d, free registers at %.1f ps, repeaters %.1f ps and %.3f ps/um, delay stages %.1f ps, %d buffers hung" \
+    $round $free_mean {*}$repeat_model $delay_ps $moved]
+  if {$moved == 0} break
+}
+estimate_parasitics -placement
+foreach {repeater distance delay} [measure_repeaters $hung] {
+  puts [format "cts: %s over %.1f um: %.1f ps measured, %.1f ps modelled" \
+    [$repeater getName] $distance $delay [repeat_delay $repeat_model $distance]]
+}
+set stage_delays [measure_stages $hung]
+if {[llength $stage_delays] > 0} {
+  puts [format "cts: %d delay stages, %.1f to %.1f ps" [llength $stage_delays] \
+    [tcl::mathfunc::min {*}$stage_delays] [tcl::mathfunc::max {*}$stage_delays]]
+}
 
 # arrival by branch
 # cells from the clock pin to each register, gates counted
