@@ -355,12 +355,16 @@ proc tree_pins {nets} {
 # nets, with its cost and that pin's place
 # A pin over 60 um away will get a repeater ahead of the hung buffer, which
 # left registers up to 130 ps after the free registers in slice-route-9 when
-# the choice ignored it. Its delay is counted by the repeater model {base
-# per_um}: base ps and per_um ps for each um from the pin to the buffer (see
-# the repeaters below).
+# the choice ignored it. Their delay is counted by the repeater model
+# {per_repeater per_um}: ps for each repeater and ps for each um from the
+# pin to the buffer (see the repeaters below).
+proc repeat_count {distance} {
+  return [expr {int(ceil($distance / 60.0)) - 1}]
+}
+
 proc repeat_delay {model distance} {
-  lassign $model base per_um
-  return [expr {$base + $per_um * $distance}]
+  lassign $model per_repeater per_um
+  return [expr {$per_repeater * [repeat_count $distance] + $per_um * $distance}]
 }
 
 # A net that is early for a buffer can take it behind up to three delay
@@ -399,23 +403,37 @@ proc best_net {pins x y target full repeat_model delay_ps {stages {0 1 2 3}}} {
 }
 
 # repeaters on long input wires
-# A hung buffer more than 60 um from the nearest tree pin of its net gets a
-# repeater halfway, since that wire alone gave up to 133 ps of slew at the
-# typical corner. The repeater goes in as soon as the buffer is hung, so
+# A hung buffer more than 60 um from the nearest tree pin of its net gets
+# repeaters that split the way into equal pieces of at most 60 um, since
+# that wire alone gave up to 133 ps of slew at the typical corner, and one
+# repeater halfway on a longer way left 160.2 ps at its input at the typical
+# corner (slice-fix-2). The repeaters go in as soon as the buffer is hung, so
 # that every round measures the tree as it will stay: in a trial that hung
 # the buffers without their repeaters, their long wires loaded the tree and
 # put the free registers 45 ps later than with the repeaters in, and the
 # ingress data registers ended 81 ps after the mean of the port registers.
-# The repeater's delay, from the arrival at the nearest pin of its net to
-# that at the hung buffer's input, is counted by the repeater model. The
-# first round counts one tree stage. Each later round measures the
-# repeaters in place and takes their delay above one tree stage for each um
-# of wire: in slice-eco-8 a repeater counted as one tree stage took 96.4 ps
-# at SS, and the registers below it came 72 ps after the mean of the port
-# registers.
-proc repeater_of {feeder} {
+# The repeaters' delay, from the arrival at the nearest pin of their net to
+# that at the input after them, is counted by the repeater model. The
+# first round counts one tree stage for a repeater. Each later round
+# measures the repeaters in place and fits the model to them: in
+# slice-eco-8 a repeater counted as one tree stage took 96.4 ps at SS, and
+# the registers below it came 72 ps after the mean of the port registers.
+
+# the repeaters of a hung buffer, from the one on its net
+proc repeaters_of {feeder} {
   global block
-  return [$block findInst [$feeder getName]_repeat]
+  set found {}
+  for {set count 0} {1} {incr count} {
+    set repeater [$block findInst [$feeder getName]_repeat_$count]
+    if {$repeater eq "NULL"} break
+    lappend found $repeater
+  }
+  return $found
+}
+
+proc repeater_of {feeder} {
+  set repeaters [repeaters_of $feeder]
+  return [expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : "NULL"}]
 }
 
 # the delay stages ahead of a hung buffer, from the first
@@ -446,8 +464,7 @@ proc hung_net {feeder} {
 
 proc unhang {feeder} {
   set input [$feeder findITerm A]
-  foreach cell [concat [delay_stages $feeder] [list [repeater_of $feeder]]] {
-    if {$cell eq "NULL"} continue
+  foreach cell [concat [delay_stages $feeder] [lreverse [repeaters_of $feeder]]] {
     set output [[$cell findITerm Y] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
@@ -470,8 +487,9 @@ proc insert_ahead {input master name x y} {
   return $cell
 }
 
-# hangs a buffer on a net behind its delay stages, with a repeater ahead of
-# them where its nearest tree pin is over 60 um away
+# hangs a buffer on a net behind its delay stages, with repeaters ahead of
+# them where its nearest tree pin is over 60 um away, one for each 60 um
+# begun after the first
 proc hang {feeder net count} {
   global block units tree_master delay_master
   set input [$feeder findITerm A]
@@ -492,9 +510,12 @@ proc hang {feeder net count} {
     set cell [insert_ahead $input $delay_master [$feeder getName]_delay_$stage $x $y]
     set input [$cell findITerm A]
   }
-  if {$nearest > 60 * $units} {
-    set cell [insert_ahead $input $tree_master [$feeder getName]_repeat \
-      [expr {($x + $nearest_x) / 2}] [expr {($y + $nearest_y) / 2}]]
+  # evenly along the way to the nearest pin, the last nearest the pin
+  set count [expr {int(ceil(double($nearest) / (60 * $units))) - 1}]
+  for {set repeat [expr {$count - 1}]} {$repeat >= 0} {incr repeat -1} {
+    set share [expr {double($count - $repeat) / ($count + 1)}]
+    set cell [insert_ahead $input $tree_master [$feeder getName]_repeat_$repeat \
+      [expr {round($x + ($nearest_x - $x) * $share)}] [expr {round($y + ($nearest_y - $y) * $share)}]]
     set input [$cell findITerm A]
   }
   $input connect $net
@@ -527,6 +548,30 @@ proc measure_repeaters {hung} {
         - [get_property [get_pins $nearest_pin] arrival_max_rise]}]
   }
   return $found
+}
+
+# the repeater model fitted to measured delays by least squares
+# With one count of repeaters among them, or a fit below zero, a repeater
+# counts one tree stage and the wire takes the rest.
+proc fit_repeaters {measured stage_ps} {
+  set nn 0.0; set nd 0.0; set dd 0.0; set nm 0.0; set dm 0.0
+  foreach {repeater distance delay} $measured {
+    set n [repeat_count $distance]
+    set nn [expr {$nn + $n * $n}]
+    set nd [expr {$nd + $n * $distance}]
+    set dd [expr {$dd + $distance * $distance}]
+    set nm [expr {$nm + $n * $delay}]
+    set dm [expr {$dm + $distance * $delay}]
+  }
+  set det [expr {$nn * $dd - $nd * $nd}]
+  if {abs($det) > 1e-6 * $nn * $dd} {
+    set per_repeater [expr {($nm * $dd - $dm * $nd) / $det}]
+    set per_um [expr {($nn * $dm - $nd * $nm) / $det}]
+    if {$per_repeater >= 0.0 && $per_um >= 0.0} {
+      return [list $per_repeater $per_um]
+    }
+  }
+  return [list $stage_ps [expr {max(0.0, ($dm - $stage_ps * $nd) / $dd)}]]
 }
 
 # the delay of every delay stage, from its input to the next input
@@ -566,13 +611,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   set measured [measure_repeaters $hung]
   if {[llength $measured] > 0} {
-    set excess 0.0
-    set span 0.0
-    foreach {repeater distance delay} $measured {
-      set excess [expr {$excess + $delay - $stage_ps}]
-      set span [expr {$span + $distance}]
-    }
-    set repeat_model [list $stage_ps [expr {max(0.0, $excess / $span)}]]
+    set repeat_model [fit_repeaters $measured $stage_ps]
   }
   set pins [tree_pins $nets]
   set taken [dict create]
@@ -607,7 +646,7 @@ for {set round 0} {$round < 12} {incr round} {
     puts [format "cts: round %d, %s to %s behind %d delay stages, target %.1f ps, cost %.1f ps" $round \
       [$feeder getName] [$best getName] $count $target $best_cost]
   }
-  puts [format "cts: round %d, free registers at %.1f ps, repeaters %.1f ps and %.3f ps/um, delay stages %.1f ps, %d buffers hung" \
+  puts [format "cts: round %d, free registers at %.1f ps, repeaters %.1f ps each and %.3f ps/um, delay stages %.1f ps, %d buffers hung" \
     $round $free_mean {*}$repeat_model $delay_ps $moved]
   if {$moved == 0} break
 }
