@@ -528,3 +528,13 @@ memory macros rest on their typical-only views and are estimates.
      - 23 router after twenty passes, all but one at the notch's M2S pins
      - 180,608 (placement)
      - ``top-route-5.rst``
+   * - slice-cts-5
+     - ``isu_slice``
+     - five trials of the tree stage on the placement of the flow of commit 720e931, read at the stage's estimate
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - ``slice-cts-5.rst``
