@@ -286,12 +286,39 @@ dict for {macro iterms} $macro_leaves {
   lappend hung $leaf $sinks 1
 }
 
+# early branches
+# The clock pin is on the slice's right edge and the tree's root in its
+# middle, so the gates at the right edge had no net within reach that
+# switched early enough: on clknet_0_core_clk and below, feeders 11 to 13
+# stayed 70 to 155 ps from their mark. Two branch buffers beside the clock
+# entry take the entry's arrival to the right edge without lengthening the
+# trunk's wires, and feeders may hang on them; one left without a load is
+# taken out after the rounds.
+lassign [$entry getLocation] entry_x entry_y
+set early_buffers {}
+for {set count 0} {$count < 2} {incr count} {
+  set early [odb::dbInst_create $block $tree_master clkbuf_core_clk_early_$count]
+  set early_net [odb::dbNet_create $block clknet_core_clk_early_$count]
+  $early_net setSigType CLOCK
+  [$early findITerm A] connect $entry_net
+  [$early findITerm Y] connect $early_net
+  $early setLocation $entry_x $entry_y
+  $early setPlacementStatus PLACED
+  lappend early_buffers $early
+}
+
 # feeders on the register tree
 # The tree is walked from the clock pin through its buffers. Each feeder and
-# macro leaf buffer goes on the net whose pin nearest to the middle of its
-# loads switches closest to the free registers' mean arrival less the delay
-# from the buffer to its loads, counting 0.25 ps for each um of wire to that
-# pin, and a net takes at most four of them. The first round takes the delay
+# macro leaf buffer goes on a net below the clock entry: the clock pin's net
+# and the entry's net carry the trunk's long wires, and in a trial that hung
+# four feeders on them, their wires at global route gave the clock pin's net
+# 212 ps of slew and the entry buffer's load 499 ps at SS, which put the
+# tree 238 ps later than the tree stage's estimate and everything hung there
+# early, so hold missed by 138 ps at FF. Each goes on the net whose pin
+# nearest to the middle of its loads switches closest to the free
+# registers' mean arrival less the delay from the buffer to its loads,
+# counting 0.25 ps for each um of wire to that pin, and a net takes at most
+# four of them. The first round takes the delay
 # of three tree levels behind a feeder and one behind a macro leaf buffer,
 # later rounds the delay measured, and a buffer moves only for a gain of 5 ps.
 proc tree_nets {root} {
@@ -588,78 +615,96 @@ proc measure_stages {hung} {
   return $found
 }
 
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set nets [tree_nets $clock_net]
-  set free_mean [mean_arrival [free_registers $nets]]
-  if {![info exists stage_ps]} {
-    set stages {}
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set name [[$driver getInst] getName]
-      lappend stages [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
-        - [get_property [get_pins $name/A] arrival_max_rise]}]
+# rounds of hanging, judged on the tree stage's estimate
+proc hang_rounds {label rounds} {
+  global clock_net entry_net hung stage_ps repeat_model delay_ps
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set nets [tree_nets $clock_net]
+    set free_mean [mean_arrival [free_registers $nets]]
+    if {![info exists stage_ps]} {
+      set stages {}
+      foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        lappend stages [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
+          - [get_property [get_pins $name/A] arrival_max_rise]}]
+      }
+      set stage_ps [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+      set repeat_model [list $stage_ps 0.0]
+      set delay_ps $stage_ps
     }
-    set stage_ps [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
-    set repeat_model [list $stage_ps 0.0]
-    set delay_ps $stage_ps
+    set stage_delays [measure_stages $hung]
+    if {[llength $stage_delays] > 0} {
+      set delay_ps [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+    }
+    set measured [measure_repeaters $hung]
+    if {[llength $measured] > 0} {
+      set repeat_model [fit_repeaters $measured $stage_ps]
+    }
+    set pins [dict remove [tree_pins $nets] $clock_net $entry_net]
+    set taken [dict create]
+    foreach {feeder sinks levels} $hung {
+      set net [hung_net $feeder]
+      if {$net ne "NULL"} {
+        dict incr taken $net
+      }
+    }
+    set moved 0
+    foreach {feeder sinks levels} $hung {
+      set current [hung_net $feeder]
+      if {$current eq "NULL"} {
+        set delay [expr {$levels * $stage_ps}]
+      } else {
+        set delay [expr {[mean_arrival $sinks] - [get_property [get_pins [$feeder getName]/A] arrival_max_rise]}]
+      }
+      set full [dict keys [dict filter $taken script {net count} {expr {$count >= 4 && $net ne $current}}]]
+      lassign [$feeder getLocation] x y
+      set target [expr {$free_mean - $delay}]
+      lassign [best_net $pins $x $y $target $full $repeat_model $delay_ps] best best_cost - - count
+      if {$current ne "NULL"} {
+        lassign [best_net [dict filter $pins key $current] $x $y $target {} $repeat_model $delay_ps \
+          [list [llength [delay_stages $feeder]]]] - current_cost
+        if {$current_cost - $best_cost < 5.0} continue
+        dict incr taken $current -1
+      }
+      unhang $feeder
+      hang $feeder $best $count
+      dict incr taken $best
+      incr moved
+      puts [format "cts: %s round %d, %s to %s behind %d delay stages, target %.1f ps, cost %.1f ps" $label $round \
+        [$feeder getName] [$best getName] $count $target $best_cost]
+    }
+    puts [format "cts: %s round %d, free registers at %.1f ps, repeaters %.1f ps each and %.3f ps/um, delay stages %.1f ps, %d buffers hung" \
+      $label $round $free_mean {*}$repeat_model $delay_ps $moved]
+    if {$moved == 0} break
+  }
+}
+
+proc report_hung {} {
+  global hung repeat_model
+  foreach {repeater distance delay} [measure_repeaters $hung] {
+    puts [format "cts: %s over %.1f um: %.1f ps measured, %.1f ps modelled" \
+      [$repeater getName] $distance $delay [repeat_delay $repeat_model $distance]]
   }
   set stage_delays [measure_stages $hung]
   if {[llength $stage_delays] > 0} {
-    set delay_ps [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
+    puts [format "cts: %d delay stages, %.1f to %.1f ps" [llength $stage_delays] \
+      [tcl::mathfunc::min {*}$stage_delays] [tcl::mathfunc::max {*}$stage_delays]]
   }
-  set measured [measure_repeaters $hung]
-  if {[llength $measured] > 0} {
-    set repeat_model [fit_repeaters $measured $stage_ps]
-  }
-  set pins [tree_pins $nets]
-  set taken [dict create]
-  foreach {feeder sinks levels} $hung {
-    set net [hung_net $feeder]
-    if {$net ne "NULL"} {
-      dict incr taken $net
-    }
-  }
-  set moved 0
-  foreach {feeder sinks levels} $hung {
-    set current [hung_net $feeder]
-    if {$current eq "NULL"} {
-      set delay [expr {$levels * $stage_ps}]
-    } else {
-      set delay [expr {[mean_arrival $sinks] - [get_property [get_pins [$feeder getName]/A] arrival_max_rise]}]
-    }
-    set full [dict keys [dict filter $taken script {net count} {expr {$count >= 4 && $net ne $current}}]]
-    lassign [$feeder getLocation] x y
-    set target [expr {$free_mean - $delay}]
-    lassign [best_net $pins $x $y $target $full $repeat_model $delay_ps] best best_cost - - count
-    if {$current ne "NULL"} {
-      lassign [best_net [dict filter $pins key $current] $x $y $target {} $repeat_model $delay_ps \
-        [list [llength [delay_stages $feeder]]]] - current_cost
-      if {$current_cost - $best_cost < 5.0} continue
-      dict incr taken $current -1
-    }
-    unhang $feeder
-    hang $feeder $best $count
-    dict incr taken $best
-    incr moved
-    puts [format "cts: round %d, %s to %s behind %d delay stages, target %.1f ps, cost %.1f ps" $round \
-      [$feeder getName] [$best getName] $count $target $best_cost]
-  }
-  puts [format "cts: round %d, free registers at %.1f ps, repeaters %.1f ps each and %.3f ps/um, delay stages %.1f ps, %d buffers hung" \
-    $round $free_mean {*}$repeat_model $delay_ps $moved]
-  if {$moved == 0} break
+}
+
+hang_rounds placement 12
+foreach early $early_buffers {
+  set early_net [[$early findITerm Y] getNet]
+  if {[llength [$early_net getITerms]] > 1} continue
+  puts "cts: [$early getName] drives no load and is taken out"
+  odb::dbInst_destroy $early
+  odb::dbNet_destroy $early_net
 }
 estimate_parasitics -placement
-foreach {repeater distance delay} [measure_repeaters $hung] {
-  puts [format "cts: %s over %.1f um: %.1f ps measured, %.1f ps modelled" \
-    [$repeater getName] $distance $delay [repeat_delay $repeat_model $distance]]
-}
-set stage_delays [measure_stages $hung]
-if {[llength $stage_delays] > 0} {
-  puts [format "cts: %d delay stages, %.1f to %.1f ps" [llength $stage_delays] \
-    [tcl::mathfunc::min {*}$stage_delays] [tcl::mathfunc::max {*}$stage_delays]]
-}
+report_hung
 
 # arrival by branch
 # cells from the clock pin to each register, gates counted
