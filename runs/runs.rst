@@ -530,7 +530,7 @@ memory macros rest on their typical-only views and are estimates.
      - ``top-route-5.rst``
    * - slice-cts-5
      - ``isu_slice``
-     - five trials of the tree stage on the placement of the flow of commit 720e931, read at the stage's estimate
+     - eight trials of the tree stage on the placement of the flow of commit 720e931, read at the stage's estimate and on a global route
      - not read
      - not read
      - not read
