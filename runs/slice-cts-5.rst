@@ -77,7 +77,8 @@ repeaters of feeders 0 and 1 on the clock pin's and the clock entry's nets.
 On the global route those nets carried 45.2 and 64.8 fF of wire: the clock
 pin's net reached 212.6 ps of slew at SS, the input of the tree's root
 (``clkbuf_0_core_clk``) 498.7 ps, and the root's output switched at
-406.9 ps at SS where the tree stage had it near 170 ps. Everything hung on
+406.9 ps at SS, where the tree stage's estimate of trial 1, with
+nothing hung on the trunk, had it at 169.1 ps. Everything hung on
 the trunk came early by as much: the worst hold path at FF was clocked from
 the clock pin through feeder 1's repeaters at 229.4 ps and captured at the
 completion buffer's clock pin at 488.4 ps.
