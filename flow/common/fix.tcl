@@ -59,7 +59,7 @@ foreach {clock_name root} $fix_clocks {
     [expr {$limit_ps - 10.0}] 20.0 8]
 }
 unset_case_analysis [get_ports scan_en]
-puts "fix: $clock_cells clock cells given a faster threshold voltage"
+puts "fix: $clock_cells clock cells given another threshold voltage for the port skew"
 
 # slew and capacitance
 eco_step "slew and capacitance"

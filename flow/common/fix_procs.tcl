@@ -47,12 +47,15 @@ proc fix_faster_master {master} {
   return $faster
 }
 
-# Moves the late port registers of a clock towards the mean: each round
-# takes the clock cells with a port register under them later than the
-# mean by more than the target and none within the guard of the mean,
-# keeps the highest of them that can still be made faster, and gives each
-# a faster threshold voltage. Stops when no port register is over the
-# target, or no such cell is left.
+# Moves the port registers of a clock towards the mean: each round takes,
+# on each side of the mean, the clock cells with a port register under them
+# off the mean by more than the target and none within the guard of the
+# mean, keeps the highest of them that can still be changed, and gives each
+# a faster threshold voltage above late registers and a slower one above
+# early registers. Stops when no port register is over the target, or no
+# such cell is left. The early side was added after the slice's tree stage
+# gave the right edge's gates early branches (slice-cts-5), which left the
+# ingress data registers 67.7 ps early at global route.
 proc fix_port_skew {clock_name root_net target_ps guard_ps rounds} {
   global block
   set registers [port_registers $clock_name]
@@ -88,58 +91,64 @@ proc fix_port_skew {clock_name root_net target_ps guard_ps rounds} {
       set sum [expr {$sum + $arrival}]
     }
     set mean [expr {$sum / [dict size $arrivals]}]
-    set late {}
     set worst 0.0
+    set off {late 0 early 0}
     dict for {name arrival} $arrivals {
       set worst [expr {max($worst, abs($arrival - $mean))}]
-      if {$arrival - $mean > $target_ps} { dict set late $name 1 }
+      if {$arrival - $mean > $target_ps} { dict incr off late }
+      if {$mean - $arrival > $target_ps} { dict incr off early }
     }
-    puts [format "fix: %s round %d: mean %.1f ps, worst %.1f ps from it, %d port registers later than %.1f ps" \
-      $clock_name $round $mean $worst [dict size $late] $target_ps]
-    if {[dict size $late] == 0} break
-    # Clock cells with a late port register under them and none that is
-    # not later than the mean by the guard: a faster cell moves each of
-    # them earlier by a few picoseconds, which brings none of them to the
-    # early side.
-    set candidates {}
-    dict for {name regs} $under {
-      if {$name eq "" || [dict exists $registers $name] || [llength $regs] == 0} continue
-      set any_late 0
-      set all_over_guard 1
-      foreach reg $regs {
-        set offset [expr {[dict get $arrivals $reg] - $mean}]
-        if {$offset > $target_ps} { set any_late 1 }
-        if {$offset <= $guard_ps} { set all_over_guard 0; break }
-      }
-      if {$any_late && $all_over_guard} { dict set candidates $name 1 }
-    }
-    # the highest of them that can still be made faster
-    set chosen {}
-    dict for {name _} $candidates {
-      if {[fix_faster_master [[$block findInst $name] getMaster]] eq ""} continue
-      set top 1
-      set up $name
-      while {[dict exists $parent $up]} {
-        set up [dict get $parent $up]
-        if {[dict exists $candidates $up] && [fix_faster_master [[$block findInst $up] getMaster]] ne ""} {
-          set top 0
-          break
-        }
-      }
-      if {$top} { lappend chosen $name }
-    }
+    puts [format "fix: %s round %d: mean %.1f ps, worst %.1f ps from it, %d port registers later and %d earlier than %.1f ps" \
+      $clock_name $round $mean $worst [dict get $off late] [dict get $off early] $target_ps]
+    if {[dict get $off late] == 0 && [dict get $off early] == 0} break
     set changed 0
-    foreach name $chosen {
-      set inst [$block findInst $name]
-      set faster [fix_faster_master [$inst getMaster]]
-      if {$faster eq ""} continue
-      puts "fix:   $name [[$inst getMaster] getName] -> [$faster getName], [llength [dict get $under $name]] port registers"
-      replace_cell $name [$faster getName]
-      incr changed
-      incr swapped
+    foreach {side sign} {late 1 early -1} {
+      if {[dict get $off $side] == 0} continue
+      # Clock cells with a port register under them off the mean by more
+      # than the target on this side, and none that is not off by the guard
+      # on it: a faster cell moves each of them earlier by a few
+      # picoseconds, a slower one later, which brings none of them to the
+      # other side.
+      set candidates {}
+      dict for {name regs} $under {
+        if {$name eq "" || [dict exists $registers $name] || [llength $regs] == 0} continue
+        set any_off 0
+        set all_over_guard 1
+        foreach reg $regs {
+          set offset [expr {$sign * ([dict get $arrivals $reg] - $mean)}]
+          if {$offset > $target_ps} { set any_off 1 }
+          if {$offset <= $guard_ps} { set all_over_guard 0; break }
+        }
+        if {$any_off && $all_over_guard} { dict set candidates $name 1 }
+      }
+      # the highest of them that can still be changed
+      set swap [expr {$sign > 0 ? "fix_faster_master" : "fix_slower_master"}]
+      set chosen {}
+      dict for {name _} $candidates {
+        if {[$swap [[$block findInst $name] getMaster]] eq ""} continue
+        set top 1
+        set up $name
+        while {[dict exists $parent $up]} {
+          set up [dict get $parent $up]
+          if {[dict exists $candidates $up] && [$swap [[$block findInst $up] getMaster]] ne ""} {
+            set top 0
+            break
+          }
+        }
+        if {$top} { lappend chosen $name }
+      }
+      foreach name $chosen {
+        set inst [$block findInst $name]
+        set master [$swap [$inst getMaster]]
+        if {$master eq ""} continue
+        puts "fix:   $name [[$inst getMaster] getName] -> [$master getName], [llength [dict get $under $name]] port registers $side"
+        replace_cell $name [$master getName]
+        incr changed
+        incr swapped
+      }
     }
     if {$changed == 0} {
-      puts "fix: $clock_name: no clock cell above the late port registers can be made faster"
+      puts "fix: $clock_name: no clock cell above the port registers off the mean can be changed"
       break
     }
   }
