@@ -41,6 +41,19 @@
 # transition of the view's constraints for their input checks, which makes
 # the clock inside the slice later and the input hold arcs larger.
 #
+# Both models' input checks then take the slice's own derates and the
+# clock transition of hold_clock_transition_ps, which write_timing_model
+# leaves out: it writes the same checks with the derates unset as with them
+# set, and the top's derates apply to the views' delays but not to their
+# checks, where flat timing derates every cell and net of the slice. On the
+# slice's global route at the fast corner the derates alone lowered the hold
+# slack at media_rsp_data[3] from 58.9 to 33.0 ps. Each data input's setup
+# checks in the view are raised by its setup slack with the derates unset
+# and the views' clock transition less that with the derates and
+# hold_clock_transition_ps, at the view's input transition; its hold checks
+# in the hold view likewise by its hold slack, at no input transition. A
+# check is never lowered.
+#
 # The top's hand-off views are written the same way (flow/top/views.tcl).
 #
 # The caller has read the design, its parasitics and the view's constraints.
@@ -49,6 +62,81 @@
 
 set input_transition_ps 80.0
 set hold_clock_transition_ps 10.0
+# the clock transition that the slice's view constraints and the top's views
+# set, and that write_timing_model times in
+set view_clock_transition_ps 60.0
+
+# The worst slack at each data input, rise and fall, as a dict from port
+# name to {rise fall}, "" where no path is timed.
+proc view_input_slacks {min_max} {
+  set slacks [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set values {}
+    foreach rf {rise fall} {
+      set value [get_property $port slack_${min_max}_$rf]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        set value ""
+      }
+      lappend values $value
+    }
+    dict set slacks [get_full_name $port] $values
+  }
+  return $slacks
+}
+
+# The checks of one timing type of a model's lines, each data input's raised
+# by its slack in the state that write_timing_model times in less its slack
+# in the state of the model. Returns the lines.
+proc view_check_lines {lines check plain actual} {
+  set out {}
+  set pin ""
+  set timing_type ""
+  set table ""
+  set raised 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^    (pin|bus)\("([^"]+)"\) \{$} $line -> kind pin]} {
+      set timing_type ""
+    } elseif {[regexp {^\s+timing\(\) \{$} $line]} {
+      set timing_type ""
+    } elseif {[regexp {^\s+timing_type : (\S+);$} $line -> timing_type]} {
+    } elseif {[regexp {^\s+(rise_constraint|fall_constraint)\(} $line -> table]} {
+    } elseif {[regexp {^(\s+values\(")([^"]*)("\);)$} $line -> head values tail] && $timing_type eq $check
+              && $table in {rise_constraint fall_constraint}} {
+      set index [expr {$table eq "rise_constraint" ? 0 : 1}]
+      set table ""
+      if {![dict exists $plain $pin] || ![dict exists $actual $pin]} {
+        puts stderr "view models: $pin has a $check check but is not a data input"
+        exit 1
+      }
+      set before [lindex [dict get $plain $pin] $index]
+      set after [lindex [dict get $actual $pin] $index]
+      if {$before eq "" || $after eq ""} {
+        lappend out $line
+        continue
+      }
+      set raise [expr {max(0.0, $before - $after)}]
+      set new {}
+      foreach value [split $values ,] {
+        lappend new [format "%.5f" [expr {[string trim $value] + $raise}]]
+      }
+      set line "$head[join $new ,]$tail"
+      incr raised
+      if {$raise > $largest} {
+        set largest $raise
+        set largest_at "$pin [lindex {rise fall} $index]"
+      }
+    }
+    lappend out $line
+  }
+  if {$raised == 0} {
+    puts stderr "view models: the model has no $check check on a timed data input"
+    exit 1
+  }
+  puts [format "view models: %d %s tables raised by up to %.1f ps (%s)" $raised $check $largest $largest_at]
+  return $out
+}
 
 # The latest or earliest arrival at each output port's driver, rise and
 # fall, as a dict from port name to {rise fall}.
@@ -172,7 +260,7 @@ proc view_hold_lines {lines latest earliest} {
 }
 
 proc view_models {views corner cell} {
-  global input_transition_ps hold_clock_transition_ps
+  global input_transition_ps hold_clock_transition_ps view_clock_transition_ps
   set view $views/${cell}_$corner.lib
   set hold_view $views/${cell}_${corner}_hold.lib
   set clock_ports {core_clk ring_clk}
@@ -185,18 +273,33 @@ proc view_models {views corner cell} {
   set_input_transition $input_transition_ps $data_inputs
   write_timing_model -library_name ${cell}_$corner $view.model
 
-  # arrivals at the outputs, in the state that write_timing_model times in
+  # input slacks with the derates and the clock transition of the top's
+  # tree, then in the state that write_timing_model times in
+  set_input_transition $hold_clock_transition_ps [get_ports $clock_ports]
+  set_input_transition 0 $data_inputs
+  set hold_actual [view_input_slacks min]
+  set_input_transition $input_transition_ps $data_inputs
+  set setup_actual [view_input_slacks max]
+  set_input_transition $view_clock_transition_ps [get_ports $clock_ports]
   unset_timing_derate
+  set_input_transition 0 $data_inputs
+  set hold_plain [view_input_slacks min]
+  set_input_transition $input_transition_ps $data_inputs
+  set setup_plain [view_input_slacks max]
+
+  # arrivals at the outputs, in the state that write_timing_model times in
   unset_input_delay $data_inputs
   set_load 0 [all_outputs]
   set latest [view_arrivals max]
   set_input_transition $hold_clock_transition_ps [get_ports $clock_ports]
   set earliest [view_arrivals min]
 
-  lassign [view_input_limits [view_read $view.model] $input_transition_ps $clock_ports] lines count
+  set lines [view_check_lines [view_read $view.model] setup_rising $setup_plain $setup_actual]
+  lassign [view_input_limits $lines $input_transition_ps $clock_ports] lines count
   view_write_lines $view $lines
   puts [format "view models: %s, %d data inputs limited to %.0f ps" $view $count $input_transition_ps]
   set lines [view_hold_lines [view_read $hold_view.model] $latest $earliest]
+  set lines [view_check_lines $lines hold_rising $hold_plain $hold_actual]
   lassign [view_input_limits $lines $input_transition_ps $clock_ports] lines count
   view_write_lines $hold_view $lines
   puts [format "view models: %s, %d data inputs limited to %.0f ps" $hold_view $count $input_transition_ps]
