@@ -538,3 +538,13 @@ memory macros rest on their typical-only views and are estimates.
      - n/a
      - n/a
      - ``slice-cts-5.rst``
+   * - slice-route-13
+     - ``isu_slice``
+     - the same RTL, placement to detailed route with the tree stage of slice-cts-5, through the make flow of commit 22bcfe5
+     - +63.9 (global route)
+     - 0
+     - +1.4 (global route, FF)
+     - 0 tracks
+     - 0 router after seventeen passes
+     - 10,464 (placement)
+     - ``slice-route-13.rst``
