@@ -43,24 +43,26 @@ The flow of commits 18dfcce to 4f092b1 mends those misses where it can: a
 slice core of 264.87 um, routing blockages along the slices' pin edges and
 the notch in the top's floorplan, hold views of the slice from its
 earliest arrivals for the top's min delays, view setup arcs for an 80 ps
-input transition, and removal of buffers that drive no load. Its slice is
-finished (slice-route-12 and slice-eco-8): setup +13.4 ps at SS and hold
-+5.8 ps at FF at sign-off, no router violation, 52.9% utilization, slack
-correlation passed. Its sign-off is SIGNOFF FAIL on two checks, IR drop at
-one spot beside the tag table (0.890% against 0.75%) and `core_clk` port
-skew of the request ingress registers (72.2 ps against 62.5 ps), and its M5
-capacitance is 5.02% off the fitted set-up. The top on that slice is routed
-(top-route-5) but has not finished, so flat timing, the top's sign-off and the checks of
-both levels together have not run on the new layout. `signoff/pending`
-lists each open item with its figure; the new slice's two sign-off misses
-stand there as `isu_slice:ir` and `isu_slice:clocks`. Since those runs the
-flow at head keeps only M2 and M3 off the strip along the notch's left edge
-(commit c6a37f6), where the M5 and M7 strip had taken away every via onto
-the M2S pins; gives a slice row piece beside a macro an M5 strap pair near
-its end (commit e2424fc), for the IR drop beside the tag table; and reads
-layer values fitted on slice-eco-8 and top-route-5 (commit ea9cf5c). No
-layout has been built with these yet, and the port skew of the slice's
-ingress registers has no mend yet.
+input transition, and removal of buffers that drive no load. Its slice
+(slice-route-12 and slice-eco-8) finished with setup +13.4 ps at SS and hold
++5.8 ps at FF, no router violation and 52.9% utilization, but its sign-off
+was SIGNOFF FAIL on IR drop at one spot beside the tag table (0.890% against
+0.75%) and on `core_clk` port skew of the request ingress registers (72.2 ps
+against 62.5 ps); the top on it (top-route-5) stopped after detailed route.
+
+The flow at head adds, since those runs: strips along the notch's left edge
+on M2 and M3 only (commit c6a37f6), M5 strap pairs near the ends of slice
+row pieces beside the macros (commit e2424fc), layer values fitted on
+slice-eco-8 and top-route-5 (commit ea9cf5c), a slice tree stage that hangs
+its feeders with their repeaters measured in place, delay stages behind
+early nets, nothing on the trunk's nets and two early branch buffers beside
+the clock entry (commits 23c1b4d to 22bcfe5, `runs/slice-cts-5.rst`), a fix
+stage that also slows the clock above early port registers (commit
+211f870), and views whose input checks take the level's derates, which
+`write_timing_model` leaves out (commit c47544c). The slice of that flow is
+routed clean (slice-route-13); its ECO stage, finish and sign-off, and the
+top on it, had not finished when this was written. `signoff/pending` lists
+each open item with its figure.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
 routes the top again with the router kept off its last markers. It runs at
