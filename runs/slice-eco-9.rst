@@ -1,0 +1,44 @@
+Slice ECO and fix stages on slice-route-13
+==========================================
+
+The ECO stage, both fix stages, the finish and the views ran through make on
+the routed slice of slice-route-13 (flow of commit 22bcfe5 up to detailed
+route), six threads. The fix stage ran the port skew repair of commit
+211f870, and the views are those of commit c47544c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup, SS
+     - hold, FF
+     - slew pins, SS
+   * - before the ECO stage, extracted
+     - +51.6 ps
+     - +0.7 ps
+     - 178
+   * - after repair, estimate
+     - +51.6 ps
+     - +10.2 ps
+     - 0
+   * - after the ECO stage's detailed route, extracted
+     - +53.9 ps
+     - +2.6 ps
+     - 0
+   * - first fix stage, extracted
+     - +53.7 ps
+     - +2.6 ps
+     - 0
+
+The ECO stage added 122 cells and resized 5; its detailed route from the
+guides took 71 minutes and left no violation after 15 passes. The finished
+area is 11,019 um2, 53% of the core.
+
+The first fix stage read 2,507 port registers of ``core_clk`` at SS on the
+extraction, with a mean of 355.6 ps and the worst 65.8 ps from it: 53 later
+and 160 earlier than 52.5 ps. In two rounds it gave
+``clkbuf_feed_0_repeat_0`` SLVT (384 late registers) and
+``clkbuf_core_clk_early_0`` and ``clkbuf_feed_14_repeat_0`` RVT (160 early
+registers, the request ingress data behind the early branch), which left
+the worst 47.5 ps from the mean. No cell needed a faster or slower
+threshold voltage for setup, hold or slew.
