@@ -548,3 +548,13 @@ memory macros rest on their typical-only views and are estimates.
      - 0 router after seventeen passes
      - 10,464 (placement)
      - ``slice-route-13.rst``
+   * - top-route-6
+     - ``isu_top``
+     - the same RTL, tree and global route on the views of slice-route-13, through the make flow of commit c47544c
+     - -121.7 (global route)
+     - -0.6
+     - -36.6 (global route, estimate)
+     - 3 tracks
+     - not finished
+     - 182,309 (tree)
+     - ``top-route-6.rst``

@@ -59,9 +59,15 @@ early nets, nothing on the trunk's nets and two early branch buffers beside
 the clock entry (commits 23c1b4d to 22bcfe5, `runs/slice-cts-5.rst`), a fix
 stage that also slows the clock above early port registers (commit
 211f870), and views whose input checks take the level's derates, which
-`write_timing_model` leaves out (commit c47544c). The slice of that flow is
-routed clean (slice-route-13); its ECO stage, finish and sign-off, and the
-top on it, had not finished when this was written. `signoff/pending` lists
+`write_timing_model` leaves out (commit c47544c). The slice of that flow
+(slice-route-13 and slice-eco-9) routes clean and reads setup +53.7 ps at SS
+and hold +2.6 ps at FF on its extraction after the first fix stage, 53%
+utilization, and its port registers within 47.5 ps of their mean at SS on
+the fix stage's own timing. Its whole sign-off and the top on it had not
+finished when this was written: the top's global route on it reads setup
+-103.0 ps at SS after repair, on the path from `u_slice6`'s `cpl_valid` into
+the merge hub's arbiter grants, where the top's registers are clocked about
+200 ps before the slices' (`runs/top-route-6.rst`). `signoff/pending` lists
 each open item with its figure.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
