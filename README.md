@@ -67,7 +67,7 @@ the fix stage's own timing. Its whole sign-off and the top on it had not
 finished when this was written: the top's global route on it reads setup
 -103.0 ps at SS after repair, on the path from `u_slice6`'s `cpl_valid` into
 the merge hub's arbiter grants, where the top's registers are clocked about
-200 ps before the slices' (`runs/top-route-6.rst`). `signoff/pending` lists
+180 ps before the slices' (`runs/top-route-6.rst`). `signoff/pending` lists
 each open item with its figure.
 
 The mend stage (`flow/top/mend_route.tcl`, `make build/isu_top/mend.odb`)
