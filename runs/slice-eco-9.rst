@@ -42,3 +42,24 @@ and 160 earlier than 52.5 ps. In two rounds it gave
 registers, the request ingress data behind the early branch), which left
 the worst 47.5 ps from the mean. No cell needed a faster or slower
 threshold voltage for setup, hold or slew.
+
+Own checks on the finished slice
+--------------------------------
+
+- ``scripts/check_floorplan.tcl`` on the final database: passed, 52.8%
+  utilization (cells 4,326 um2 and macros 6,693 um2 over a core of
+  20,882 um2, as the script counts them).
+- ``make slvt-share-slice``: 1,846 of 29,624 standard cells SLVT, 6.23%
+  against 35%, passed.
+- ``make tech-fit`` on the final database: every fitted layer within 0.29%
+  of extraction (M4 capacitance), passed.
+- ``make slack-correlation LEVEL=isu_slice``: passed; the worst optimism is
+  14.8 ps, setup at global route, and every other stage is pessimistic.
+- ``make four-state-slice RESET_STAGE=final``: passed, 7 outputs over 800
+  cycles after reset, none unknown.
+- ``make scan-flush-slice``: passed, 5 chains flushed with 1,400 bits each.
+- ``make clock-tree CLOCK_LEVELS=isu_slice``: failed at the typical corner,
+  21 clock network pins over 60 ps, the worst 97.8 ps at
+  ``clkbuf_macro_17/A`` (a macro leaf buffer within 60 um of its net's
+  nearest pin, so without a repeater), then the feeders' first repeaters
+  (76 to 85 ps); slice-fix-2 read 17 pins and 160.2 ps. SS and FF passed.
