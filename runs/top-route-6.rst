@@ -36,8 +36,8 @@ against the slices' (trunk at the pins 311.8 to 326.7 ps, plus an insertion
 of 300.2 ps taken midway between the view's shortest and longest clock tree
 paths); at global route the trunk reaches the pins about 60 ps later and
 the register branch about 45 ps earlier than the tree stage estimated, and
-the slice's own registers are clocked at 369.0 ps on average at its global
-route, 69 ps after the midway figure. The worst path of top-route-6t is the
+the slice's 2,507 port registers are clocked at 369.0 ps on average at its
+global route, 69 ps after the midway figure. The worst path of top-route-6t is the
 media response write input of ``u_slice1`` (560 ps budget), where the
 slice's setup check of 229.4 ps at SS follows the early ingress registers
 of that slice's tree.
