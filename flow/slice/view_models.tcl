@@ -66,20 +66,26 @@ set hold_clock_transition_ps 10.0
 # set, and that write_timing_model times in
 set view_clock_transition_ps 60.0
 
+# A timing property of an object, rise and fall, as {rise fall}, "" where
+# it has no finite value.
+proc view_rise_fall {object property} {
+  set values {}
+  foreach rf {rise fall} {
+    set value [get_property $object ${property}_$rf]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      set value ""
+    }
+    lappend values $value
+  }
+  return $values
+}
+
 # The worst slack at each data input, rise and fall, as a dict from port
 # name to {rise fall}, "" where no path is timed.
 proc view_input_slacks {min_max} {
   set slacks [dict create]
   foreach port [all_inputs -no_clocks] {
-    set values {}
-    foreach rf {rise fall} {
-      set value [get_property $port slack_${min_max}_$rf]
-      if {![string is double -strict $value] || abs($value) > 1e6} {
-        set value ""
-      }
-      lappend values $value
-    }
-    dict set slacks [get_full_name $port] $values
+    dict set slacks [get_full_name $port] [view_rise_fall $port slack_$min_max]
   }
   return $slacks
 }
@@ -148,15 +154,7 @@ proc view_arrivals {min_max} {
     if {$net eq ""} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
-    set values {}
-    foreach rf {rise fall} {
-      set value [get_property $driver arrival_${min_max}_$rf]
-      if {![string is double -strict $value] || abs($value) > 1e6} {
-        set value ""
-      }
-      lappend values $value
-    }
-    dict set arrivals $name $values
+    dict set arrivals $name [view_rise_fall $driver arrival_$min_max]
   }
   return $arrivals
 }
