@@ -558,3 +558,13 @@ memory macros rest on their typical-only views and are estimates.
      - not finished
      - 182,309 (tree)
      - ``top-route-6.rst``
+   * - slice-eco-9
+     - ``isu_slice``
+     - ECO stage, both fix stages, finish, views and sign-off (SIGNOFF PASS) on slice-route-13 through the make flow of commit c47544c
+     - +51.6 (sign-off)
+     - 0
+     - +2.6 (sign-off, FF)
+     - not measured
+     - 0 router after the ECO stage's 15 passes
+     - 11,019 (finished)
+     - ``slice-eco-9.rst``

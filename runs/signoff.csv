@@ -28,19 +28,19 @@ isu_slice,bench_write_rate_stall_01pct,0.9925
 isu_slice,bench_write_rate_stall_1pct,0.928
 isu_slice,bench_write_stall_cost_01pct,9
 isu_slice,bench_write_stall_cost_1pct,8.15
-isu_slice,cell_area_um2,4274.46
+isu_slice,cell_area_um2,4237.17
 isu_slice,core_area_um2,20882.4
 isu_slice,die_area_um2,21535.2
 isu_slice,excepted_endpoints,528
 isu_slice,exceptions,10
-isu_slice,hold_slack_ns,0.00584
+isu_slice,hold_slack_ns,0.002583
 isu_slice,max_delays_ns,1.25
 isu_slice,period_ns,1.25
-isu_slice,power_mw,21.9388
-isu_slice,setup_slack_ns,0.013444
+isu_slice,power_mw,21.852
+isu_slice,setup_slack_ns,0.051565
 isu_slice,synth_cells,20139
 isu_slice,timed_endpoints,26650
-isu_slice,wire_length_um,637101
+isu_slice,wire_length_um,634750
 isu_top,bench_completion_latency_cycles,5
 isu_top,bench_merge_share_random_error_percent,0
 isu_top,bench_merge_share_ratio_0_4,4

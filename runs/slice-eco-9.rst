@@ -63,3 +63,20 @@ Own checks on the finished slice
   ``clkbuf_macro_17/A`` (a macro leaf buffer within 60 um of its net's
   nearest pin, so without a repeater), then the feeders' first repeaters
   (76 to 85 ps); slice-fix-2 read 17 pins and 160.2 ps. SS and FF passed.
+
+Sign-off
+--------
+
+``signoff run signoff/isu_slice.toml -j 8 --record`` on the finished slice
+(48 minutes)::
+
+    SIGNOFF PASS isu_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is met by 51.6 ps at SS and hold by 2.6 ps at FF; static IR drop is
+0.46% on VDD and 0.37% on VSS against 0.75% (slice-eco-8: 0.890% and
+0.760%); the clocks check passes, port skew included (the fix stage's own
+figure 47.5 ps at SS, and 46.0 ps at TT and 46.4 ps at FF on the final
+extraction by a scratch script); power at SS is 21.852 mW. An earlier whole
+run on the same layout ended SIGNOFF FAIL only because the pending rows
+``isu_slice:clocks`` and ``isu_slice:ir`` had nothing left failing under
+them; the rows were removed and the run repeated.

@@ -63,8 +63,11 @@ stage that also slows the clock above early port registers (commit
 (slice-route-13 and slice-eco-9) routes clean and reads setup +53.7 ps at SS
 and hold +2.6 ps at FF on its extraction after the first fix stage, 53%
 utilization, and its port registers within 47.5 ps of their mean at SS on
-the fix stage's own timing. Its whole sign-off and the top on it had not
-finished when this was written: the top's global route on it reads setup
+the fix stage's own timing. Its whole sign-off (`signoff run` with
+`--record`) gave SIGNOFF PASS on 29 checks, with setup met by 51.6 ps at SS,
+hold by 2.6 ps at FF, static IR drop 0.46% on VDD and 0.37% on VSS, and the
+clocks check passed. The top on it had not finished when this was written:
+its global route reads setup
 -103.0 ps at SS after repair, on the path from `u_slice6`'s `cpl_valid` into
 the merge hub's arbiter grants, where the top's registers are clocked about
 180 ps before the slices' (`runs/top-route-6.rst`). `signoff/pending` lists
