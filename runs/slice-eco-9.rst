@@ -4,7 +4,8 @@ Slice ECO and fix stages on slice-route-13
 The ECO stage, both fix stages, the finish and the views ran through make on
 the routed slice of slice-route-13 (flow of commit 22bcfe5 up to detailed
 route), six threads. The fix stage ran the port skew repair of commit
-211f870, and the views are those of commit c47544c.
+211f870, and the views are those of commit c47544c. The layout picture is
+``slice-eco-9.png``.
 
 .. list-table::
    :header-rows: 1
